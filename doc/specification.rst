@@ -1,0 +1,473 @@
+.. ==========================================================================
+.. specification.rst -- koocanusa-ca block specification
+.. ==========================================================================
+
+========================================
+koocanusa-ca Segment Linker Specification
+========================================
+
+1. Design
+=========
+
+koocanusa-ca is the cellular-automaton segment linker of one azimuthal sector
+of the heavy-ion tracker trigger chip. It receives phi-sorted hits from five
+barrel layers for each time slice, builds cells (hit doublets) for the four
+adjacent layer pairs, links cells of neighbouring pairs that share a middle
+hit, evolves a 2-bit state per cell and streams every cell with its state to
+the track fitter. The block is one flat level, ``koocanusa_ca``, in IHP
+SG13G2, with the core clock ``clk`` at 137.5 MHz (7.272 ns) and the APB clock
+``pclk`` at 50 MHz. Every memory is a kit SRAM macro.
+
+A slice passes through four steps. Hit input of the following slices overlaps
+all four, because each hit buffer has two halves.
+
+1. Build. Doublet builder p (p = 0 to 3) pairs the hits of layer p (inner)
+   with those of layer p+1 (outer) and writes the cells to cell bank p.
+2. Link. Linker j (j = 0 to 2) tests each cell of pair j+1 (outer pair)
+   against the cells of pair j (inner pair) and writes up to four links per
+   outer-pair cell to neighbour bank j.
+3. Evolve. The evolution engine sets the state of every cell of pairs 1 to 3,
+   pair by pair, from the states of its linked inner neighbours.
+4. Readout. Every cell of pairs 0 to 3 leaves on the 64-bit readout stream
+   with its state, followed by one trailer beat.
+
+The port list and the register map are in the interface specification. The
+cell counts in this document are those of the first synthesis
+(runs/ records the run).
+
+2. Parameters and Formats
+=========================
+
+2.1 Parameters
+--------------
+
+The block has one sizing parameter. Every other size follows from it.
+
+==============  =======  =================================================
+Name            Value    Meaning
+==============  =======  =================================================
+``LANES``       4        Compare lanes per builder and per linker (3 to 6)
+``W``           4*LANES  Builder window (outer hits) and linker window (slots)
+``C``           2*LANES  Most candidates tested for one outer-pair cell
+==============  =======  =================================================
+
+2.2 Hit word
+------------
+
+Each hit beat carries one hit word. Hits of a layer must arrive in
+non-decreasing phi. The field layout is given in the following table.
+
+=========  ====================  =========================================
+Bits       Field                 Format
+=========  ====================  =========================================
+[13:0]     phi                   unsigned, sector-local
+[26:14]    z                     signed two's complement
+[30:27]    cluster size          unsigned, not used by the block
+[31]       split-half flag       set by the clusterer on both halves
+=========  ====================  =========================================
+
+2.3 Cell word
+-------------
+
+A cell is stored in its cell bank as one 48-bit word with the fields below.
+Cells of a pair are stored at consecutive addresses from 0 in the order in
+which the builder finds them.
+
+=========  ====================  =========================================
+Bits       Field                 Meaning
+=========  ====================  =========================================
+[7:0]      inner index           hit index in layer p
+[15:8]     outer index           hit index in layer p+1
+[23:16]    window start          first outer-hit index of the builder's
+                                 window for this inner hit (section 4.2)
+[33:24]    slope                 signed, section 4.3
+[43:34]    curvature             signed, section 4.3
+[44]       inner split           split-half flag of the inner hit
+[45]       outer split           split-half flag of the outer hit
+[46]       window saturated      the builder window was saturated
+                                 for this inner hit (section 4.2)
+[47]       reserved              written 0
+=========  ====================  =========================================
+
+The middle hit of a junction j is layer j+1. For an inner-pair cell it is the
+outer index, and for an outer-pair cell it is the inner index.
+
+3. Input and Slice Alignment
+============================
+
+3.1 Ingress
+-----------
+
+Each layer has one ingress unit and one hit buffer of 256 words. Address bit
+7 selects the half. Each half holds one slice of up to 128 hits at addresses
+0 to 127 of that half. A half is in one of four states: free, filling, closed
+or in use.
+
+A beat with both ``hitN_tuser`` and ``hitN_tlast`` low is a hit. It is
+written at the next address of the filling half. Hits beyond 128 in one
+slice are dropped, counted in HIT_DROPS, and mark the slice as having a hit
+overflow.
+
+A beat with ``hitN_tuser`` or ``hitN_tlast`` high is a closing beat. Its
+``hitN_tdata[15:0]`` is the slice number. It closes the filling half with
+that number and its hit count. If only one of the two flags is high, the beat
+is still a closing beat and the framing-error bit of STATUS is set. After a
+closing beat the ingress takes the other half, once that half is free.
+``hitN_tready`` is low while no half is filling, and while ``rst_n`` is
+asserted.
+
+After ``rst_n`` is released, each ingress discards every beat up to and
+including the next closing beat. This realigns a layer that was cut in the
+middle of a slice.
+
+3.2 Alignment
+-------------
+
+The sequencer looks at the oldest closed half of each layer. When all five
+layers have a closed half, it compares their slice numbers. Slice numbers are
+compared in serial-number arithmetic: number a is older than b when
+(b - a) mod 65536 lies in 1 to 32768.
+
+* If the five numbers are equal, the slice is built.
+* Otherwise every layer whose number is older than that of some other layer
+  has its half freed. Each freed half adds one to the dropped count of SLICES
+  and sets the slice-dropped bit of STATUS and of the next trailer. The
+  sequencer then waits again for five closed halves.
+
+A slice is built only when the previous slice's trailer has been accepted,
+the reset trailer has been sent, and the core holds a complete cut set
+(section 6.2).
+
+4. Build
+========
+
+4.1 Cuts
+--------
+
+At the start of each slice every builder and linker copies its cuts from the
+cut set that the core holds. A slice uses one cut set from start to end. The
+builder cuts of pair p are the phi window [phi_min, phi_max] and the z window
+[z_min, z_max], each bound a signed 16-bit number and each test inclusive.
+The linker cuts of junction j are slope_cut and curv_cut, unsigned 10-bit
+bounds on the absolute differences.
+
+4.2 Builder window
+------------------
+
+For inner hit i, with dphi = phi(outer) - phi(inner) and dz = z(outer) -
+z(inner) computed without overflow, the builder works as follows.
+
+1. Advance. The window start ws (initially 0 for the slice) is increased
+   while ws < n_outer and dphi of outer hit ws is below phi_min. ws never
+   decreases within a slice.
+2. Window. The window holds outer hits ws to ws+W-1 that exist (index below
+   n_outer). Its phi-prefix is the run of window hits from ws up to, not
+   including, the first hit whose dphi is above phi_max.
+3. Saturation. The window is saturated when it holds W hits and all W are in
+   the phi-prefix. Each saturated inner hit adds one to the builder-saturation
+   count and sets bit 46 of each of its cells.
+4. Cells. Each hit of the phi-prefix, in index order, whose dz lies in
+   [z_min, z_max] gives one cell with window start ws.
+
+A pair holds at most 255 cells. Cells beyond 255 are dropped, counted in
+CELL_DROPS, and mark the slice as having a cell overflow.
+
+The window start written into the cell lets the linker find every cell of one
+middle hit without scanning the bank (section 5.2).
+
+4.3 Slope and curvature
+-----------------------
+
+Because the layer radii are fixed, slope and curvature are differences
+scaled by one constant per pair, with no divide. With M(p) the pair's
+constant,
+
+* slope = sat10((dz * M(p)) >>> 6)
+* curvature = sat10((dphi * M(p)) >>> 6)
+
+where >>> is an arithmetic shift (rounding toward minus infinity) and sat10
+clamps to -512 to 511. M(p) is 2048 divided by the radial gap of the pair in
+millimetres, rounded. The radii are taken as 39, 85, 155, 215 and 275 mm.
+
+========  =============  ======
+Pair p    Radial gap     M(p)
+========  =============  ======
+0         46 mm          45
+1         70 mm          29
+2         60 mm          34
+3         60 mm          34
+========  =============  ======
+
+5. Link
+=======
+
+5.1 Link condition
+------------------
+
+Linker j links inner-pair cell X (pair j) to outer-pair cell Y (pair j+1)
+when X's outer index equals Y's inner index, |slope(Y) - slope(X)| is at most
+slope_cut and |curvature(Y) - curvature(X)| is at most curv_cut.
+
+The B stepping adds a second condition, the split term: X's outer index and
+Y's inner index differ only in bit 0, X's outer split and Y's inner split are
+both set, and the same slope and curvature cuts hold. In the A stepping the
+split term is computed in every lane but does not link.
+
+5.2 Window rule
+---------------
+
+Each linker keeps a window of W slots. A slot holds one inner-pair cell: its
+address in bank j, middle index, outer split flag, slope and curvature. The
+outer-pair cells are taken in address order, which is also middle-index
+order. For each outer-pair cell Y with middle index m:
+
+1. Free. Every slot whose middle index shifted right by one is below m >> 1
+   is freed.
+2. Fill. While inner-pair cells remain and the window start of the next one
+   is at most (m | 1), that cell is taken. If its middle index shifted right
+   by one is below m >> 1, it is skipped. Otherwise it goes into the lowest
+   free slot, or, with no slot free, it is dropped and counted as a linker
+   window overflow.
+3. Candidates. A slot is a candidate when its middle index equals m, or when
+   its middle index differs from m only in bit 0 and both its outer split
+   flag and Y's inner split flag are set. Candidates are taken in slot order.
+   At most C are tested; each further one is dropped and counted as a
+   candidate overflow.
+4. Links. Each tested candidate that meets the link condition is a link. The
+   first four links, in slot order, are written to neighbour bank j at Y's
+   address, one per byte from bits [7:0] up, and unused bytes hold 255. A
+   link that arrives with all four bytes full is dropped in the A stepping.
+
+Every outer-pair address below the pair's cell count is written once, so the
+neighbour bank needs no clearing. Because window starts do not decrease with
+address, every cell that can share a middle hit with Y, and its split-half
+partner, has been taken when Y is tested. The bit-0 term of the fill bound
+is needed for the partner (design review, row S1).
+
+5.3 B stepping provisions
+-------------------------
+
+The A layout carries what the B changes need.
+
+* Both split flags travel through the window slots, the candidate crossbar
+  and the outer-cell register to every lane.
+* Each lane computes the split term as a kept net (``split_term``).
+* Each lane's link decision passes through a kept two-input OR whose second
+  input is tied low in A (``split_link``). The B change ties it to the split
+  term.
+* Each linker keeps a net (``links_over_four``) that is high when a link
+  arrives with all four slots full.
+* STATUS bit 7 is reserved. Its clear-command bit crosses in full, and its
+  read-back input is tied low in A.
+
+6. Evolve and Readout
+=====================
+
+6.1 Evolution
+-------------
+
+Each cell of pairs 1 to 3 gets a 2-bit state, and every pair-0 cell has state
+0. For pair p = 1, 2, 3 in turn and each cell c of pair p in address order,
+the engine reads the neighbour word of c from bank p-1 and sets
+
+* state(c) = min(3, 1 + the largest state among the linked cells), when the
+  word holds at least one link, and
+* state(c) = 0 otherwise.
+
+States of pairs 1 and 2 are held in flops, 256 entries per pair, because the
+next pair reads them through 256-entry multiplexers. Pair 3 states are
+streamed to readout and not stored.
+
+6.2 Readout
+-----------
+
+Readout sends every cell of pair 0, then of pairs 1, 2 and 3, in address
+order, one cell per beat, and then one trailer beat with
+``readout_tlast`` high. Each slice sends a trailer, an empty one too. Pair 0
+readout starts when the build ends and reads cell bank 0 in cycles that
+linker 0 leaves free. Readout of pair p (1 to 3) runs beside the evolution
+of pair p, one cell per cycle, so each state is sent as it is computed.
+
+The record and trailer formats are in the interface specification.
+
+7. Clocks, Resets and Crossings
+===============================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table. ``clk`` and ``pclk`` are
+asynchronous to each other.
+
+=========  ==========  ========  ==========================================
+Clock      Period      Mode      Logic
+=========  ==========  ========  ==========================================
+``clk``    7.272 ns    func      Datapath, core side of every handshake
+``pclk``   20 ns       func      APB register file, APB side of handshakes
+both       40 ns       shift     Scan shift at 25 MHz
+=========  ==========  ========  ==========================================
+
+7.2 Crossings
+-------------
+
+Every transfer between the clocks uses one held request word and a four-phase
+level handshake. The request and the acknowledge each pass a two-flop
+synchronizer. The held word is stable from before the request rises until
+after the acknowledge is seen, so the receiving side reads it as qualified
+data. The reset state of both sides is idle, so a reset never leaves a
+toggle to be lost or doubled.
+
+The APB side sends three kinds of request: a cut word, a commit, and a core
+access (a status read or a W1C clear, whose data crosses in full, 32 bits).
+The core answers a status read with a held 32-bit response word.
+
+7.3 Cut set transfer
+--------------------
+
+The cut registers live in ``pclk``. A write to a cut register marks the set
+as pending. When the set is pending and the channel is free, the APB side
+clears the pending mark and sends all eleven cut words, then a commit. If
+the set was marked pending again while the words were sent, the commit is
+replaced by a new pass. While CUT_CONTROL.hold is set no commit is sent.
+
+The core writes arriving cut words into its staging registers and clears its
+cut-valid flag at the first word. The commit sets cut-valid. Slices start
+only with cut-valid set, so a slice always copies a set that was committed
+whole, and the cuts in use equal the cuts read back once the commit is done.
+
+7.4 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop reset synchronizer in each clock domain that must see them. Each
+reset clears only its own domain. The other domain sees it through its own
+synchronized copy and returns its side of the handshake to idle.
+
+===============  =========================================================
+Event            Result
+===============  =========================================================
+``rst_n`` only   Core state, staging cuts and cut-valid are cleared. Hit
+                 input stops (tready low) and readout stops (tvalid low).
+                 The APB side aborts a pending core access with pslverr,
+                 marks the cut set pending and resends it after release.
+                 The first readout beat after release is a reset trailer.
+``presetn`` only APB registers return to defaults and pready is low. The
+                 core clears cut-valid, so no new slice starts until the
+                 default set has been sent and committed. A slice already
+                 running completes with the cuts it copied.
+both             Both of the above.
+===============  =========================================================
+
+Each reset must be held low for at least 3 cycles of its own clock. Because
+the copy of each reset in the other domain is asserted asynchronously and
+released after two edges of that domain's clock, no other minimum applies.
+In ``test_mode`` the reset synchronizers are bypassed and the reset pins
+drive every flop directly.
+
+8. Slice Budget
+===============
+
+8.1 Worst case at LANES = 4
+---------------------------
+
+The budget counts core cycles from the start of the build to the accepted
+trailer, with ``readout_tready`` held high. The bounds below assume every
+capacity full: 128 hits per layer, 255 cells per pair and full windows.
+
+============================  ===========================================  ======
+Step                          Count                                         Cycles
+============================  ===========================================  ======
+Build compares                128 inner hits x W/LANES cycles                512
+Build window advance          one outer hit per cycle, 128 per slice        128
+Build cell writes             255 writes, overlapped with compares except   255
+                              where the cell queue is full (upper bound)
+Link                          255 fills + 255 outer cells x C/LANES         765
+Evolve and readout, pairs     3 x 255 cells at one per cycle                765
+1 to 3
+Trailer and hand-offs         pipeline fill at each step                    40
+Total (upper bound)                                                         2,465
+============================  ===========================================  ======
+
+Pair 0 readout (255 beats) runs in the link step on cell bank 0 cycles that
+linker 0 leaves free. Linker 0 uses at most 255 of them for fills, and its
+compare cycles leave at least 255 free. The margin to 2,560 cycles is 95
+cycles, 3.7% of the budget.
+
+8.2 Measured cases
+------------------
+
+The stress runs of the testbench measure the worst cases of the design
+review (rows R7 and S2). Their figures are printed by
+the testbench and recorded in runs/.
+
+9. Timing Budgets
+=================
+
+9.1 SRAM paths
+--------------
+
+Every SRAM read data output goes straight into a flop placed at the macro's
+pin edge. The slow-corner clock-to-output is about 5.3 ns, which leaves about
+1.2 ns of the 7.272 ns period after 0.22 ns of uncertainty and the flop's
+setup.
+
+SRAM inputs need about 1.0 ns of hold on data and mask and 0.85 ns on
+address at the slow corner (0.4 ns at fast). The mask inputs are tied high.
+Data, address and enables are launched by rising-edge flops, and the hold
+repair of the flow inserts delay cells at both corners. The address paths
+have more than 5 ns of setup slack, so each delay cell costs no setup.
+
+9.2 One-cycle loops
+-------------------
+
+The evolution loop reads four states through 256-entry multiplexers (eight
+levels of 2:1 selection), takes the maximum of four 2-bit values, increments
+with saturation and writes back, about 14 gate levels. Its inputs come from
+the neighbour-bank data flops, so the SRAM output does not share the cycle.
+
+The linker loop decides the window for the next cycle: it compares the next
+cell's window start against m | 1, compares W middle indices against m for
+free and candidate masks, and selects the next LANES candidates. The slope
+and curvature tests of the selected candidates are in the following pipeline
+stage, because their result does not change the window.
+
+9.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers. Every
+input port enters a flop and every output leaves a flop.
+
+=================  ===========  ============================================
+Ports              Budget       Remaining for the block at 7.272 ns / 20 ns
+=================  ===========  ============================================
+hit inputs         3.3 ns       3.75 ns after 0.22 ns uncertainty
+readout outputs    2.9 ns       4.15 ns
+APB                11 ns        8.8 ns of 20 ns
+=================  ===========  ============================================
+
+10. Floorplan
+=============
+
+The outline, the macro rows and the power grid are derived in the
+implementation records in runs/ from the first synthesis, and the figures
+below are fixed at RTL freeze.
+
+The core is a strip of about 4:1 with its long edges north and south. Data
+flows north to south: the hit pins on the north edge, the five hit buffers in
+row 1 with their pins facing south, the four cell banks in row 2 with pins
+south, and the three neighbour banks in row 3 with pins north toward the
+linkers. A band of standard-cell rows about 40 um wide runs along each long
+edge, between the edge and its macro row, for the port registers and the
+spare cells, because a point on the edge above a 137 um macro would
+otherwise be more than 150 um from any cell. APB, scan, resets and clocks
+enter on the west edge.
+
+Signals use Metal1 to Metal5. The grid uses Metal5 horizontal straps, which
+cross every SRAM to reach its Metal4 supply pins, and TopMetal1 vertical
+straps, which are the block's supply pins. Nothing is drawn on TopMetal2.
+
+11. Review Findings
+===================
+
+The design review table is in the design review document. Each row names the
+test or run that covers it.
