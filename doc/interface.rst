@@ -116,7 +116,7 @@ Bits       Field                       Meaning
 [51]       linker window overflow      a linker dropped a cell at fill
 [52]       candidate overflow          a linker dropped a candidate
 [53]       slice dropped               a slice was dropped at alignment
-                                       since the previous trailer
+                                       before this slice started
 [62:54]    reserved                    0
 [63]       reset trailer               0 on slice trailers
 =========  ==========================  =====================================

@@ -131,8 +131,9 @@ compared in serial-number arithmetic: number a is older than b when
 * If the five numbers are equal, the slice is built.
 * Otherwise every layer whose number is older than that of some other layer
   has its half freed. Each freed half adds one to the dropped count of SLICES
-  and sets the slice-dropped bit of STATUS and of the next trailer. The
-  sequencer then waits again for five closed halves.
+  and sets the slice-dropped bit of STATUS. The trailer of the next slice
+  that starts carries the slice-dropped bit. The sequencer then waits again
+  for five closed halves.
 
 A slice is built only when the previous slice's trailer has been accepted,
 the reset trailer has been sent, and the core holds a complete cut set
@@ -231,8 +232,8 @@ order. For each outer-pair cell Y with middle index m:
 3. Candidates. A slot is a candidate when its middle index equals m, or when
    its middle index differs from m only in bit 0 and both its outer split
    flag and Y's inner split flag are set. Candidates are taken in slot order.
-   At most C are tested; each further one is dropped and counted as a
-   candidate overflow.
+   At most C are tested and the rest are dropped. An outer-pair cell that
+   loses candidates this way counts one candidate overflow.
 4. Links. Each tested candidate that meets the link condition is a link. The
    first four links, in slot order, are written to neighbour bank j at Y's
    address, one per byte from bits [7:0] up, and unused bytes hold 255. A
@@ -274,9 +275,13 @@ the engine reads the neighbour word of c from bank p-1 and sets
   word holds at least one link, and
 * state(c) = 0 otherwise.
 
-States of pairs 1 and 2 are held in flops, 256 entries per pair, because the
-next pair reads them through 256-entry multiplexers. Pair 3 states are
-streamed to readout and not stored.
+States are held in two banks of 256 flop entries, current and previous.
+The state of each cell of the pair being evolved is written into the
+current bank one cycle after it is computed. The last write of pair 1 and
+of pair 2 also copies the whole current bank into the previous bank, which
+the next pair reads through 256-entry multiplexers. Pair 3 states are
+streamed to readout and never read back. Each bank is gated in groups of 16
+entries.
 
 6.2 Readout
 -----------
@@ -381,7 +386,7 @@ Build compares                128 inner hits x W/LANES cycles                512
 Build window advance          one outer hit per cycle, 128 per slice        128
 Build cell writes             255 writes, overlapped with compares except   255
                               where the cell queue is full (upper bound)
-Link                          255 fills + 255 outer cells x C/LANES         765
+Link                          255 cells taken + 255 outer cells x C/LANES   765
 Evolve and readout, pairs     3 x 255 cells at one per cycle                765
 1 to 3
 Trailer and hand-offs         pipeline fill at each step                    40

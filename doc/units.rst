@@ -27,7 +27,8 @@ Module                 Qty   Job
                              status and cut staging
 ``kca_apb_regs``       1     APB side (``pclk``), inside kca_control
 ``kca_core_regs``      1     Core side (``clk``), inside kca_control
-``kca_read_arbiter``   3     Hit buffer 1 to 3 read port, round-robin
+``kca_read_arbiter``   5     Hit buffer read port, round-robin (one
+                             requester tied off at buffers 0 and 4)
 ``kca_cell_port``      4     Cell bank port: build write, link reads,
                              readout reads
 ``kca_sram_2p``        8     Wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -41,7 +42,10 @@ Every unit clocked by ``clk`` takes the synchronized core reset
 ``core_rst_n`` from kca_control and gates its own clock through
 kca_clock_gate. Each ingress, each builder, each linker, the evolution
 engine (one gate per group of 16 states), the readout and the sequencer has
-its own gate.
+its own gate. The linkers and the readout also gate their data registers
+(window slots, queue entries, lane and result stages, output beat) with
+gates of their own, which replaces the hold multiplexers of those
+registers. The read-data flops of the SRAM wrappers run on the free clock.
 
 2. Memory Ports
 ===============

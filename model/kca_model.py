@@ -266,6 +266,8 @@ class LinkResult:
     links_over_four: int
     links: int
     candidates_tested: int
+    fullest_window: int = 0
+    most_candidates: int = 0
 
 
 def link_condition(inner, outer, cuts, junction):
@@ -302,6 +304,8 @@ def link_junction(junction, inner_cells, outer_cells, cuts, lanes=4, stepping="A
             else:
                 result.window_overflows += 1
 
+        result.fullest_window = max(result.fullest_window, sum(slot is not None for slot in slots))
+
         # candidates
         candidates = []
         for s in range(width):
@@ -312,6 +316,7 @@ def link_junction(junction, inner_cells, outer_cells, cuts, lanes=4, stepping="A
                 candidates.append(slots[s])
             elif (cell.outer ^ middle) == 1 and cell.outer_split and outer.inner_split:
                 candidates.append(slots[s])
+        result.most_candidates = max(result.most_candidates, len(candidates))
         if len(candidates) > most_candidates:
             result.candidate_overflow_cells += 1
             result.candidate_overflows += len(candidates) - most_candidates
@@ -512,27 +517,27 @@ class Block:
         self.slices.append(result)
         self.output.extend(result.beats)
 
-        e = self.events
+        events = self.events
         for bit, flag in enumerate(result.flags):
             if flag:
-                e.status |= 1 << bit
+                events.status |= 1 << bit
         if self.stepping == "B" and result.links_over_four:
-            e.status |= 1 << STATUS_LINK_OVERFLOW
-        e.cell_drops += result.cell_drops
-        e.link_drops += result.window_overflows
+            events.status |= 1 << STATUS_LINK_OVERFLOW
+        events.cell_drops += result.cell_drops
+        events.link_drops += result.window_overflows
         if self.candidate_count == "cell":
-            e.link_drops += result.candidate_overflow_cells
+            events.link_drops += result.candidate_overflow_cells
         else:
-            e.link_drops += result.candidate_overflows
-        e.slices_built += 1
+            events.link_drops += result.candidate_overflows
+        events.slices_built += 1
 
     def registers(self):
-        e = self.events
-        return [e.status,
-                saturate16(e.hit_drops),
-                saturate16(e.cell_drops),
-                saturate16(e.link_drops),
-                saturate16(e.slices_built) | (saturate16(e.slices_dropped) << 16)]
+        events = self.events
+        return [events.status,
+                saturate16(events.hit_drops),
+                saturate16(events.cell_drops),
+                saturate16(events.link_drops),
+                saturate16(events.slices_built) | (saturate16(events.slices_dropped) << 16)]
 
 
 # ---------------------------------------------------------------------------
@@ -558,7 +563,7 @@ def read_counted(path):
 
 def run_streams(layers, cut_sets, selection=(), resets=(), lanes=4, stepping="A",
                 candidate_count="cell"):
-    """Replay layer streams with reset points (8 words each, see generate.py)."""
+    """Replay layer streams with reset points (9 words each, see generate.py)."""
 
     def cuts_for_slice(built):
         if built < len(selection):
@@ -567,7 +572,7 @@ def run_streams(layers, cut_sets, selection=(), resets=(), lanes=4, stepping="A"
 
     block = Block(lanes, stepping, candidate_count)
     sent = [0] * LAYERS
-    for point in range(0, len(resets), 8):
+    for point in range(0, len(resets), 9):
         counts = resets[point:point + 5]
         readout = resets[point + 5]
         for layer in range(LAYERS):

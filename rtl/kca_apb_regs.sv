@@ -149,9 +149,10 @@ module kca_apb_regs (
   assign cut_update  = register_write && select_cut;
   assign sender_want = sender_active && !sender_busy && ((sender_step != COMMIT_STEP) || (!pending && !hold));
 
-  // A new write during a pass replaces the pending commit with a new pass
+  // Restart after a write in mid pass
   assign pass_start  = pending && core_rst_pclk_n && (!sender_active || ((sender_step == COMMIT_STEP) && !sender_busy));
 
+  // Pass state
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       pending <= 1'b1;
@@ -217,11 +218,11 @@ module kca_apb_regs (
     .q     (acknowledge_sync)
   );
 
-  // A stale acknowledge from before a core reset has left the synchronizer
-  // by the time the core reset view is released.
+  // A new request waits for the acknowledge to read low, so that a stale
+  // acknowledge from before a core reset is never taken as the answer.
   assign channel_free = (channel_state == CHANNEL_IDLE) && !acknowledge_sync && core_rst_pclk_n;
 
-  // APB accesses go ahead of the sender's next word
+  // APB access first
   assign bus_issue    = channel_free && bus_waiting;
   assign sender_issue = channel_free && !bus_waiting && sender_want;
 
@@ -310,6 +311,7 @@ module kca_apb_regs (
   assign access_core  = select_status || (select_counter && !pwrite);
   assign access_error = !(select_id || select_control || select_state || select_cut || access_core) || (pwrite && (select_id || select_state));
 
+  // Read data
   always_comb begin
     local_data = 32'd0;
     if (select_id) begin
@@ -326,8 +328,7 @@ module kca_apb_regs (
     end
   end
 
-  // pclk registers answer in the first access cycle. Core registers wait
-  // for the channel, and fail at once while the core is in reset.
+  // Access outcome
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       pready_q    <= 1'b0;

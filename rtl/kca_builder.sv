@@ -53,6 +53,15 @@ module kca_builder #(
   } hit_t;
 
   typedef struct packed {
+    hit_t        hit;
+    logic [6:0]  index;
+    logic [16:0] phi_low;
+    logic [16:0] phi_high;
+    logic [16:0] z_low;
+    logic [16:0] z_high;
+  } slot_t;
+
+  typedef struct packed {
     logic [LANES-1:0] mask;
     hit_t [LANES-1:0] lane;
     hit_t             inner;
@@ -68,32 +77,32 @@ module kca_builder #(
     FLUSH
   } state_t;
 
-  // (difference * SCALE) >>> 6 with the factored forms 45 = 9 * 5,
-  // 29 = 32 - 4 + 1 and 34 = 32 + 2
-  function automatic logic signed [15:0] scaled(input logic signed [14:0] difference);
-    logic signed [21:0] extended;
-    logic signed [21:0] nine;
-    logic signed [21:0] product;
-    extended = {{7{difference[14]}}, difference};
-    if (SCALE == 45) begin
-      nine    = (extended <<< 3) + extended;
-      product = (nine <<< 2) + nine;
-    end else if (SCALE == 29) begin
-      product = (extended <<< 5) - (extended <<< 2) + extended;
-    end else begin
-      product = (extended <<< 5) + (extended <<< 1);
-    end
-    return product[21:6];
-  endfunction
+  // sat10((difference * SCALE) >>> 6). The limits are tested on the
+  // difference itself, so the product is needed only modulo 2^16. The
+  // factored forms are 45 = 9 * 5, 29 = 32 - 4 + 1 and 34 = 32 + 2.
+  localparam int SAT_HIGH = (32768 + SCALE - 1) / SCALE;
+  localparam int SAT_LOW  = -((32769 + SCALE - 1) / SCALE);
 
-  function automatic logic [9:0] saturate(input logic signed [15:0] value);
-    logic [9:0] result;
-    if (value > 16'sd511) begin
+  function automatic logic [9:0] scaled(input logic signed [14:0] difference);
+    logic [15:0] extended;
+    logic [15:0] nine;
+    logic [15:0] product;
+    logic [9:0]  result;
+    extended = 16'(difference);
+    if (SCALE == 45) begin
+      nine    = (extended << 3) + extended;
+      product = (nine << 2) + nine;
+    end else if (SCALE == 29) begin
+      product = (extended << 5) - (extended << 2) + extended;
+    end else begin
+      product = (extended << 5) + (extended << 1);
+    end
+    if (difference >= 15'(SAT_HIGH)) begin
       result = 10'h1FF;
-    end else if (value < -16'sd512) begin
+    end else if (difference <= 15'(SAT_LOW)) begin
       result = 10'h200;
     end else begin
-      result = 10'(value);
+      result = product[15:6];
     end
     return result;
   endfunction
@@ -198,7 +207,8 @@ module kca_builder #(
     .push_data  ({inner_rdata[31], inner_rdata[26:0]}),
     .pop        (inner_load && inner_filled[0]),
     .entries    (inner_entries),
-    .filled     (inner_filled)
+    .filled     (inner_filled),
+    .load       ()
   );
 
   // ==========================================================================
@@ -216,6 +226,7 @@ module kca_builder #(
   logic                                advance;
   hit_t [DEPTH-1:0]                    window_entries;
   logic [DEPTH-1:0]                    window_filled;
+  logic [DEPTH-1:0]                    window_load;
 
   // Hits from window_start on, in flight or requested, occupy one entry each.
   // The entry freed by an advance in this cycle is already counted, which
@@ -275,56 +286,98 @@ module kca_builder #(
     .push_data  ({outer_rdata[31], outer_rdata[26:0]}),
     .pop        (advance),
     .entries    (window_entries),
-    .filled     (window_filled)
+    .filled     (window_filled),
+    .load       (window_load)
   );
 
   // ==========================================================================
-  // Current inner hit
+  // Inner hit slots
   // ==========================================================================
 
-  logic               cur_valid;
-  hit_t               cur_hit;
-  logic [6:0]         cur_index;
-  logic signed [16:0] cur_phi_low;
-  logic signed [16:0] cur_phi_high;
-  logic signed [16:0] cur_z_low;
-  logic signed [16:0] cur_z_high;
+  // Two slots hold the current inner hit and the next one with its cut
+  // bounds, so the end of a hit only flips the slot select and the flags.
+  slot_t [1:0]        slots;
+  logic [1:0]         slot_valid;
+  logic [1:0]         slot_valid_next;
+  logic               slot_select;
+  logic               load_target;
+  logic               load_current;
+  logic               refresh;
+  slot_t              current;
+  slot_t              incoming;
+  slot_t              fresh;
+  logic               current_valid;
+  logic signed [16:0] current_phi_low;
+  logic signed [16:0] current_phi_high;
+  logic signed [16:0] current_z_low;
+  logic signed [16:0] current_z_high;
+  logic signed [16:0] fresh_phi_low;
+  logic signed [16:0] fresh_phi_high;
   logic signed [16:0] head_phi;
   logic signed [16:0] head_z;
   logic               hit_finish;
 
   // An empty queue passes the returning hit straight on, which saves the
   // cycle that would otherwise need a fifth prefetch entry.
-  assign next_inner   = inner_filled[0] ? inner_entries[0] : {inner_rdata[31], inner_rdata[26:0]};
-  assign head_phi     = {3'b000, next_inner.phi};
-  assign head_z       = 17'(signed'(next_inner.z));
-  assign inner_load   = (state == RUN) && (inner_filled[0] || inner_rvalid) && (!cur_valid || hit_finish);
+  assign next_inner = inner_filled[0] ? inner_entries[0] : {inner_rdata[31], inner_rdata[26:0]};
+  assign head_phi   = {3'b000, next_inner.phi};
+  assign head_z     = 17'(signed'(next_inner.z));
+
+  assign incoming = {next_inner,
+                     inner_taken[6:0],
+                     head_phi + {phi_min_q[15], phi_min_q},
+                     head_phi + {phi_max_q[15], phi_max_q},
+                     head_z + {z_min_q[15], z_min_q},
+                     head_z + {z_max_q[15], z_max_q}};
+
+  assign current   = slots[slot_select];
+  assign current_valid = slot_valid[slot_select];
+
+  assign inner_load   = (state == RUN) && (inner_filled[0] || inner_rvalid) && !(&slot_valid);
   assign inner_bypass = inner_load && !inner_filled[0];
+  assign load_target  = slot_valid[slot_select] ? !slot_select : slot_select;
+  assign load_current = inner_load && !slot_valid[slot_select];
+
+  // Bounds of the hit that is current after this cycle, for the flags
+  assign refresh = hit_finish || load_current;
+  assign fresh   = inner_load ? incoming : slots[!slot_select];
+
+  assign current_phi_low    = current.phi_low;
+  assign current_phi_high   = current.phi_high;
+  assign current_z_low      = current.z_low;
+  assign current_z_high     = current.z_high;
+  assign fresh_phi_low  = fresh.phi_low;
+  assign fresh_phi_high = fresh.phi_high;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (hit_finish) begin
+      slot_valid_next[slot_select] = 1'b0;
+    end
+    if (inner_load) begin
+      slot_valid_next[load_target] = 1'b1;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cur_valid    <= 1'b0;
-      cur_hit      <= '0;
-      cur_index    <= '0;
-      cur_phi_low  <= '0;
-      cur_phi_high <= '0;
-      cur_z_low    <= '0;
-      cur_z_high   <= '0;
-      inner_taken  <= '0;
-    end else if (start) begin
-      cur_valid   <= 1'b0;
+      slots       <= '0;
+      slot_valid  <= '0;
+      slot_select         <= 1'b0;
       inner_taken <= '0;
-    end else if (inner_load) begin
-      cur_valid    <= 1'b1;
-      cur_hit      <= next_inner;
-      cur_index    <= inner_taken[6:0];
-      cur_phi_low  <= head_phi + {phi_min_q[15], phi_min_q};
-      cur_phi_high <= head_phi + {phi_max_q[15], phi_max_q};
-      cur_z_low    <= head_z + {z_min_q[15], z_min_q};
-      cur_z_high   <= head_z + {z_max_q[15], z_max_q};
-      inner_taken  <= inner_taken + 8'd1;
-    end else if (hit_finish) begin
-      cur_valid <= 1'b0;
+    end else if (start) begin
+      slot_valid  <= '0;
+      slot_select         <= 1'b0;
+      inner_taken <= '0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      if (hit_finish) begin
+        slot_select <= !slot_select;
+      end
+      if (inner_load) begin
+        slots[load_target] <= incoming;
+        inner_taken        <= inner_taken + 8'd1;
+      end
     end
   end
 
@@ -332,23 +385,87 @@ module kca_builder #(
   // Window evaluation
   // ==========================================================================
 
-  logic signed [16:0] window_phi [W];
+  logic signed [16:0] window_phi [W+1];
+  logic signed [16:0] push_phi;
   logic [W-1:0]       filled;
   logic [W-1:0]       exists;
   logic [W-1:0]       above;
+  logic [W-1:0]       above_next;
+  logic [W-1:0]       fresh_above;
+  logic               push_above;
+  logic               push_fresh_above;
+  logic               tail_above;
+  logic [1:0]         below;
+  logic [1:0]         below_next;
+  logic [1:0]         fresh_below;
+  logic               push_below;
+  logic               push_fresh_below;
+  logic               tail_below;
   logic [W-1:0]       stop;
   logic [W-1:0]       in_prefix;
   logic               prefix_ready;
   logic               head_below;
   logic [1:0]         last_step_now;
 
-  assign filled = window_filled[W-1:0];
+  assign filled   = window_filled[W-1:0];
+  assign push_phi = {3'b000, outer_rdata[13:0]};
 
   always_comb begin
-    for (int k = 0; k < W; k++) begin
+    for (int k = 0; k <= W; k++) begin
       window_phi[k] = {3'b000, window_entries[k].phi};
-      exists[k]     = outer_left > 8'(k);
-      above[k]      = window_phi[k] > cur_phi_high;
+    end
+    for (int k = 0; k < W; k++) begin
+      exists[k]      = outer_left > 8'(k);
+      fresh_above[k] = window_phi[k] > fresh_phi_high;
+    end
+  end
+
+  assign push_above       = push_phi > current_phi_high;
+  assign push_fresh_above = push_phi > fresh_phi_high;
+  assign tail_above       = window_phi[W] > current_phi_high;
+
+  assign fresh_below[0]   = window_phi[0] < fresh_phi_low;
+  assign fresh_below[1]   = window_phi[1] < fresh_phi_low;
+  assign push_below       = push_phi < current_phi_low;
+  assign push_fresh_below = push_phi < fresh_phi_low;
+  assign tail_below       = window_phi[2] < current_phi_low;
+
+  // The phi_max test of every window entry, and the phi_min test of the
+  // first two, are kept in flag registers that follow the window, so the
+  // evaluation and the advance start from flops. A change of the current
+  // hit and an advance never fall in the same cycle.
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      if (refresh) begin
+        above_next[k] = (outer_rvalid && window_load[k]) ? push_fresh_above : fresh_above[k];
+      end else if (outer_rvalid && window_load[k]) begin
+        above_next[k] = push_above;
+      end else if (advance) begin
+        above_next[k] = (k == W - 1) ? tail_above : above[(k + 1) % W];
+      end else begin
+        above_next[k] = above[k];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (refresh) begin
+        below_next[k] = (outer_rvalid && window_load[k]) ? push_fresh_below : fresh_below[k];
+      end else if (outer_rvalid && window_load[k]) begin
+        below_next[k] = push_below;
+      end else if (advance) begin
+        below_next[k] = (k == 1) ? tail_below : below[(k + 1) % 2];
+      end else begin
+        below_next[k] = below[k];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      above <= '0;
+      below <= '0;
+    end else begin
+      above <= above_next;
+      below <= below_next;
     end
   end
 
@@ -365,7 +482,7 @@ module kca_builder #(
   // Filled entries form a run from the head, so the prefix is known once a
   // filled entry lies above the window or no hit of the window is missing.
   assign prefix_ready = !(|(exists & ~filled)) || (|(above & filled));
-  assign head_below   = window_filled[0] && (window_phi[0] < cur_phi_low);
+  assign head_below   = window_filled[0] && below[0];
 
   assign last_step_now = in_prefix[3*LANES] ? 2'd3
                        : in_prefix[2*LANES] ? 2'd2
@@ -386,9 +503,9 @@ module kca_builder #(
   logic [W-1:0] prefix_mask;
   logic         builder_saturated_q;
 
-  assign advance  = (state == RUN) && cur_valid && (step == 2'd0) && head_below;
-  assign evaluate = (state == RUN) && cur_valid && (step == 2'd0) && !head_below && prefix_ready;
-  assign issue    = !stall && (evaluate || ((state == RUN) && cur_valid && (step != 2'd0)));
+  assign advance  = (state == RUN) && current_valid && (step == 2'd0) && head_below;
+  assign evaluate = (state == RUN) && current_valid && (step == 2'd0) && !head_below && prefix_ready;
+  assign issue    = !stall && (evaluate || ((state == RUN) && current_valid && (step != 2'd0)));
 
   assign hit_finish  = issue && (step == ((step == 2'd0) ? last_step_now : last_step_q));
   assign prefix_mask = (step == 2'd0) ? in_prefix : prefix_q;
@@ -448,7 +565,7 @@ module kca_builder #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_z[l]    = 17'(signed'(lane_hit[l].z));
-      lane_cell[l] = lane_valid[l] && (lane_z[l] >= cur_z_low) && (lane_z[l] <= cur_z_high);
+      lane_cell[l] = lane_valid[l] && (lane_z[l] >= current_z_low) && (lane_z[l] <= current_z_high);
     end
   end
 
@@ -461,14 +578,15 @@ module kca_builder #(
   logic [GROUPS-1:0]   group_filled;
   logic                group_pop;
 
-  // A full queue holds the compare even when the next step finds no cell,
-  // which keeps the lane results off the stall path.
-  assign stall = group_filled[GROUPS-1] && !group_pop;
+  // A full queue holds the compare even when it empties in this cycle or the
+  // next step finds no cell, which keeps the writer and the lane results off
+  // the issue path.
+  assign stall = group_filled[GROUPS-1];
 
   assign group_in = {lane_cell,
                      lane_hit,
-                     cur_hit,
-                     cur_index,
+                     current.hit,
+                     current.index,
                      window_start,
                      step,
                      (step == 2'd0) ? in_prefix[W-1] : saturated_q};
@@ -484,7 +602,8 @@ module kca_builder #(
     .push_data  (group_in),
     .pop        (group_pop),
     .entries    (group_entries),
-    .filled     (group_filled)
+    .filled     (group_filled),
+    .load       ()
   );
 
   // ==========================================================================
@@ -502,16 +621,16 @@ module kca_builder #(
   logic             take;
   logic             cell_drop_q;
 
-  logic               w1_valid;
-  logic [7:0]         w1_addr;
-  logic signed [13:0] w1_dz;
-  logic signed [14:0] w1_dphi;
-  logic [7:0]         w1_outer_index;
-  logic [7:0]         w1_window_start;
-  logic [6:0]         w1_inner_index;
-  logic               w1_inner_split;
-  logic               w1_outer_split;
-  logic               w1_saturated;
+  logic               scale_valid;
+  logic [7:0]         scale_addr;
+  logic signed [13:0] scale_dz;
+  logic signed [14:0] scale_dphi;
+  logic [7:0]         scale_outer_index;
+  logic [7:0]         scale_window_start;
+  logic [6:0]         scale_inner_index;
+  logic               scale_inner_split;
+  logic               scale_outer_split;
+  logic               scale_saturated;
 
   assign head       = group_entries[0];
   assign head_lanes = head.lane;
@@ -536,15 +655,15 @@ module kca_builder #(
     if (!core_rst_n) begin
       written     <= '0;
       taken       <= '0;
-      w1_valid    <= 1'b0;
+      scale_valid    <= 1'b0;
       cell_drop_q <= 1'b0;
     end else if (start) begin
       written     <= '0;
       taken       <= '0;
-      w1_valid    <= 1'b0;
+      scale_valid    <= 1'b0;
       cell_drop_q <= 1'b0;
     end else begin
-      w1_valid    <= take && (taken != 8'd255);
+      scale_valid    <= take && (taken != 8'd255);
       cell_drop_q <= take && (taken == 8'd255);
       if (take && (taken != 8'd255)) begin
         taken <= taken + 8'd1;
@@ -559,25 +678,25 @@ module kca_builder #(
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      w1_addr         <= '0;
-      w1_dz           <= '0;
-      w1_dphi         <= '0;
-      w1_outer_index  <= '0;
-      w1_window_start <= '0;
-      w1_inner_index  <= '0;
-      w1_inner_split  <= 1'b0;
-      w1_outer_split  <= 1'b0;
-      w1_saturated    <= 1'b0;
+      scale_addr         <= '0;
+      scale_dz           <= '0;
+      scale_dphi         <= '0;
+      scale_outer_index  <= '0;
+      scale_window_start <= '0;
+      scale_inner_index  <= '0;
+      scale_inner_split  <= 1'b0;
+      scale_outer_split  <= 1'b0;
+      scale_saturated    <= 1'b0;
     end else begin
-      w1_addr         <= taken;
-      w1_dz           <= {picked.z[12], picked.z} - {head.inner.z[12], head.inner.z};
-      w1_dphi         <= {1'b0, picked.phi} - {1'b0, head.inner.phi};
-      w1_outer_index  <= head.window_start + (8'(head.step) * 8'(LANES)) + picked_offset;
-      w1_window_start <= head.window_start;
-      w1_inner_index  <= head.inner_index;
-      w1_inner_split  <= head.inner.split;
-      w1_outer_split  <= picked.split;
-      w1_saturated    <= head.saturated;
+      scale_addr         <= taken;
+      scale_dz           <= {picked.z[12], picked.z} - {head.inner.z[12], head.inner.z};
+      scale_dphi         <= {1'b0, picked.phi} - {1'b0, head.inner.phi};
+      scale_outer_index  <= head.window_start + (8'(head.step) * 8'(LANES)) + picked_offset;
+      scale_window_start <= head.window_start;
+      scale_inner_index  <= head.inner_index;
+      scale_inner_split  <= head.inner.split;
+      scale_outer_split  <= picked.split;
+      scale_saturated    <= head.saturated;
     end
   end
 
@@ -593,7 +712,7 @@ module kca_builder #(
     if (!core_rst_n) begin
       cell_wr_en_q <= 1'b0;
     end else begin
-      cell_wr_en_q <= w1_valid;
+      cell_wr_en_q <= scale_valid;
     end
   end
 
@@ -602,17 +721,17 @@ module kca_builder #(
       cell_wr_addr_q <= '0;
       cell_wr_data_q <= '0;
     end else begin
-      cell_wr_addr_q <= w1_addr;
+      cell_wr_addr_q <= scale_addr;
       cell_wr_data_q <= {1'b0,
-                         w1_saturated,
-                         w1_outer_split,
-                         w1_inner_split,
-                         saturate(scaled(w1_dphi)),
-                         saturate(scaled({w1_dz[13], w1_dz})),
-                         w1_window_start,
-                         w1_outer_index,
+                         scale_saturated,
+                         scale_outer_split,
+                         scale_inner_split,
+                         scaled(scale_dphi),
+                         scaled({scale_dz[13], scale_dz}),
+                         scale_window_start,
+                         scale_outer_index,
                          1'b0,
-                         w1_inner_index};
+                         scale_inner_index};
     end
   end
 
@@ -623,7 +742,7 @@ module kca_builder #(
   logic drained;
 
   assign drained = !group_filled[0]
-                && !w1_valid
+                && !scale_valid
                 && !inner_req_q
                 && !outer_req_q
                 && (outer_inflight == 2'd0);
@@ -641,7 +760,7 @@ module kca_builder #(
           end
         end
         RUN: begin
-          if (!cur_valid && (inner_taken == inner_total)) begin
+          if ((slot_valid == 2'b00) && (inner_taken == inner_total)) begin
             state <= FLUSH;
           end
         end

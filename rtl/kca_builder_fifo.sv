@@ -13,20 +13,22 @@ module kca_builder_fifo #(
   input  logic [WIDTH-1:0]            push_data,
   input  logic                        pop,
   output logic [DEPTH-1:0][WIDTH-1:0] entries,
-  output logic [DEPTH-1:0]            filled
+  output logic [DEPTH-1:0]            filled,
+  output logic [DEPTH-1:0]            load
 );
 
   logic [DEPTH-1:0] kept;
   logic [DEPTH-1:0] kept_below;
-  logic [DEPTH-1:0] load;
 
   // ---------------------------------------------------------------------------
   // Write position
   // ---------------------------------------------------------------------------
 
+  // The first free entry takes push_data in every cycle and push only moves
+  // the boundary, so a late push does not reach the entry multiplexers.
   assign kept       = pop ? (filled >> 1) : filled;
   assign kept_below = {kept[DEPTH-2:0], 1'b1};
-  assign load       = {DEPTH{push}} & ~kept & kept_below;
+  assign load       = ~kept & kept_below;
 
   // ---------------------------------------------------------------------------
   // Occupancy

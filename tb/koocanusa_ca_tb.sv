@@ -11,10 +11,15 @@ module koocanusa_ca_tb;
   localparam int LAYERS       = 5;
   localparam int LAYER_DEPTH  = 8192;
   localparam int EXPECT_DEPTH = 8192;
-  localparam int CUT_SETS     = 16;
+  localparam int CUT_SETS     = 32;
   localparam int CUT_WORDS    = 11;
   localparam int BUDGET       = 2560;
   localparam int APB_WATCHDOG = 400;
+
+  // Inputs change 1 ns after the clock edge. A gated clock inside the block
+  // rises some delta cycles after its source clock, so an input changed
+  // right at the edge would be taken in that same edge by its flops.
+  localparam realtime DRIVE_DELAY = 1.0;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CUT_CONTROL = 12'h004;
@@ -135,6 +140,37 @@ module koocanusa_ca_tb;
   end
 
   // -------------------------------------------------------------------------
+  // Output samples
+  // -------------------------------------------------------------------------
+
+  // Handshakes are judged on outputs sampled at the falling edge. Flops on a
+  // gated clock may already show their new value when a process woken by
+  // the rising edge of clk reads them, which would make a beat look taken
+  // one cycle early.
+  logic        tready_seen [LAYERS];
+  logic [63:0] tdata_seen;
+  logic        tlast_seen;
+  logic        tvalid_seen;
+  logic [31:0] prdata_seen;
+  logic        pready_seen;
+  logic        pslverr_seen;
+
+  always @(negedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      tready_seen[layer] = hit_tready[layer];
+    end
+    tdata_seen = readout_tdata;
+    tlast_seen = readout_tlast;
+    tvalid_seen = readout_tvalid;
+  end
+
+  always @(negedge pclk) begin
+    prdata_seen = prdata;
+    pready_seen = pready;
+    pslverr_seen = pslverr;
+  end
+
+  // -------------------------------------------------------------------------
   // Failure reporting
   // -------------------------------------------------------------------------
 
@@ -172,15 +208,31 @@ module koocanusa_ca_tb;
     return {case_dir, "/", name};
   endfunction
 
+  // Every entry starts all ones, which no beat can be, so a short file or
+  // a count that does not match the lines shows.
   task automatic load_counted_layer(input int layer);
     string name;
+    int    base;
     name = $sformatf("layer%0d.hex", layer);
-    layer_mem[layer * LAYER_DEPTH] = '1;
-    $readmemh(case_file(name), layer_mem, layer * LAYER_DEPTH);
-    if (&layer_mem[layer * LAYER_DEPTH] || layer_mem[layer * LAYER_DEPTH] >= LAYER_DEPTH) begin
-      fail({"missing or unreadable case file ", case_file(name)});
+    base = layer * LAYER_DEPTH;
+    for (int index = 0; index < LAYER_DEPTH; index++) begin
+      layer_mem[base + index] = '1;
     end
-    layer_count[layer] = int'(layer_mem[layer * LAYER_DEPTH]);
+    $readmemh(case_file(name), layer_mem, base);
+    if (&layer_mem[base] || layer_mem[base] >= LAYER_DEPTH - 1) begin
+      fail({"missing or unreadable case file ", case_file(name)});
+      return;
+    end
+    layer_count[layer] = int'(layer_mem[base]);
+    for (int index = 1; index <= layer_count[layer]; index++) begin
+      if (layer_mem[base + index][35:34] != 2'b00) begin
+        fail({"case file shorter than its count: ", case_file(name)});
+        return;
+      end
+    end
+    if (!(&layer_mem[base + layer_count[layer] + 1])) begin
+      fail({"case file longer than its count: ", case_file(name)});
+    end
   endtask
 
   task automatic load_case(input bit need_status);
@@ -194,12 +246,24 @@ module koocanusa_ca_tb;
       load_counted_layer(layer);
     end
 
-    expect_mem[0] = '1;
+    for (int index = 0; index < EXPECT_DEPTH; index++) begin
+      expect_mem[index] = '1;
+    end
     $readmemh(case_file("expect.hex"), expect_mem);
-    if (&expect_mem[0] || expect_mem[0] >= EXPECT_DEPTH) begin
+    if (&expect_mem[0] || expect_mem[0] >= EXPECT_DEPTH - 1) begin
       fail("missing or unreadable expect.hex");
+      return;
     end
     expect_count = int'(expect_mem[0]);
+    for (int index = 1; index <= expect_count; index++) begin
+      if (&expect_mem[index]) begin
+        fail("expect.hex is shorter than its count");
+        return;
+      end
+    end
+    if (!(&expect_mem[expect_count + 1])) begin
+      fail("expect.hex is longer than its count");
+    end
 
     cut_set_count = 0;
     load_cut_set(0);
@@ -223,8 +287,7 @@ module koocanusa_ca_tb;
     cut_set_count = set + 1;
   endtask
 
-  // The selection names the cut set of each slice; sets 1 to the largest
-  // named are loaded with it.
+  // Cut sets 1 up to the largest that the selection names are loaded.
   task automatic load_cut_selection();
     int largest;
     cutsel_mem[0] = 32'hFFFF_FFFF;
@@ -249,7 +312,7 @@ module koocanusa_ca_tb;
   task automatic load_resets();
     reset_mem[0] = 32'hFFFF_FFFF;
     $readmemh(case_file("resets.hex"), reset_mem);
-    if (reset_mem[0] == 32'hFFFF_FFFF || reset_mem[0] % 8 != 0) begin
+    if (reset_mem[0] == 32'hFFFF_FFFF || reset_mem[0] % 9 != 0) begin
       fail("missing or unreadable resets.hex");
     end
   endtask
@@ -374,6 +437,8 @@ module koocanusa_ca_tb;
   int          accepted [LAYERS];
   int          file_cursor [LAYERS];
   bit          hit_gaps = 1'b0;
+  bit          hit_pauses = 1'b0;
+  int          pause_left [LAYERS];
   bit          drop_on_core_reset = 1'b0;
   longint      beats_while_stalled = 0;
   longint      stalled_cycles = 0;
@@ -386,46 +451,60 @@ module koocanusa_ca_tb;
       hit_tvalid[layer] = 1'b0;
       accepted[layer] = 0;
       file_cursor[layer] = 0;
+      pause_left[layer] = 0;
     end
   end
 
   task automatic drive_layer(input int layer);
     logic [33:0] next_beat;
+    bit          hold;
+    bit          next_valid;
     forever begin
       @(posedge clk);
+      hold = 1'b0;
+      next_valid = 1'b0;
 
-      // random traffic is abandoned when rst_n cuts it
       if (!rst_n && drop_on_core_reset) begin
+        // random traffic is abandoned when rst_n cuts it
         lane_clear(layer);
-        hit_tvalid[layer] <= 1'b0;
-        continue;
-      end
-
-      if (hit_tvalid[layer] && hit_tready[layer]) begin
-        accepted[layer]++;
-        if (hit_tuser[layer] || hit_tlast[layer]) begin
-          close_push(layer, cycle);
-        end
-        if (readout_tvalid && !readout_tready) begin
-          beats_while_stalled++;
-        end
-        if (lane_size(layer) > 0) begin
-          lane_pop(layer);
-        end
-      end
-
-      // Offer the next beat. A beat already offered stays until accepted.
-      if (hit_tvalid[layer] && !hit_tready[layer] && lane_size(layer) > 0) begin
-        continue;
-      end
-      if (lane_size(layer) > 0 && (!hit_gaps || $urandom_range(0, 3) != 0)) begin
-        next_beat = lane_front(layer);
-        hit_tvalid[layer] <= 1'b1;
-        hit_tuser[layer] <= next_beat[33];
-        hit_tlast[layer] <= next_beat[32];
-        hit_tdata[layer] <= next_beat[31:0];
       end else begin
-        hit_tvalid[layer] <= 1'b0;
+        if (hit_tvalid[layer] && tready_seen[layer] && rst_n) begin
+          accepted[layer]++;
+          if (hit_tuser[layer] || hit_tlast[layer]) begin
+            close_push(layer, cycle);
+          end
+          if (tvalid_seen && !readout_tready) begin
+            beats_while_stalled++;
+          end
+          if (lane_size(layer) > 0) begin
+            lane_pop(layer);
+          end
+        end else if (hit_tvalid[layer] && lane_size(layer) > 0) begin
+          // a beat already offered stays until accepted
+          hold = 1'b1;
+        end
+
+        // long pauses of one layer let the others run up to two slices ahead
+        if (hit_pauses && pause_left[layer] == 0 && $urandom_range(0, 299) == 0) begin
+          pause_left[layer] = $urandom_range(100, 1500);
+        end
+
+        if (!hold && pause_left[layer] > 0) begin
+          pause_left[layer]--;
+        end else if (!hold && lane_size(layer) > 0 && (!hit_gaps || $urandom_range(0, 3) != 0)) begin
+          next_valid = 1'b1;
+          next_beat = lane_front(layer);
+        end
+      end
+
+      #(DRIVE_DELAY);
+      if (!hold) begin
+        hit_tvalid[layer] = next_valid;
+        if (next_valid) begin
+          hit_tuser[layer] = next_beat[33];
+          hit_tlast[layer] = next_beat[32];
+          hit_tdata[layer] = next_beat[31:0];
+        end
       end
     end
   endtask
@@ -492,22 +571,9 @@ module koocanusa_ca_tb;
     return 1'b1;
   endfunction
 
-  task automatic drop_queued_beats();
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      lane_clear(layer);
-      hit_tvalid[layer] <= 1'b0;
-    end
-  endtask
-
   // -------------------------------------------------------------------------
   // Readout sink and scoreboard
   // -------------------------------------------------------------------------
-  //
-  // Slice time for FIGURE lines: the number of clk edges from the edge that
-  // accepted the last of the five closing beats of a slice (or the edge that
-  // accepted the previous trailer, if that came later) to the edge that
-  // accepted the slice's own trailer. The build start is not visible at the
-  // ports, so this is the time from the moment the slice could start.
 
   logic [64:0] expect_queue [$];
   longint      trailer_cycles [$];
@@ -521,6 +587,7 @@ module koocanusa_ca_tb;
   bit          check_flags_clear = 1'b0;
   bit          rst_n_seen = 1'b0;
   bit          checks_armed = 1'b0;
+  bit          ready_next = 1'b0;
   logic        last_valid = 1'b0;
   logic        last_ready = 1'b0;
   logic [64:0] last_beat = '0;
@@ -536,7 +603,7 @@ module koocanusa_ca_tb;
     logic [64:0] wanted;
     bit          next_ready;
 
-    beat = {readout_tlast, readout_tdata};
+    beat = {tlast_seen, tdata_seen};
 
     // reset state of the ports
     if (!rst_n) begin
@@ -553,13 +620,13 @@ module koocanusa_ca_tb;
       await_reset_trailer = 1'b1;
     end
 
-    if (rst_n && readout_tvalid && !readout_tready) begin
+    if (rst_n && tvalid_seen && !readout_tready) begin
       stalled_cycles++;
     end
 
     // AXI4-Stream source rules
     if (rst_n && rst_n_seen && last_valid && !last_ready) begin
-      if (!readout_tvalid) begin
+      if (!tvalid_seen) begin
         fail("readout_tvalid dropped before the beat was accepted");
       end else if (beat != last_beat) begin
         fail($sformatf("readout beat changed while stalled: %h -> %h", last_beat, beat));
@@ -567,9 +634,9 @@ module koocanusa_ca_tb;
     end
 
     // accepted beat
-    if (rst_n && readout_tvalid && readout_tready) begin
+    if (rst_n && tvalid_seen && readout_tready) begin
       readout_accepted++;
-      if (readout_tlast) begin
+      if (tlast_seen) begin
         trailer_cycles.push_back(cycle);
       end
       if (await_reset_trailer) begin
@@ -578,8 +645,8 @@ module koocanusa_ca_tb;
         end
         await_reset_trailer = 1'b0;
       end
-      if (check_flags_clear && readout_tlast && !readout_tdata[63] && readout_tdata[53:48] != 0) begin
-        fail($sformatf("trailer of slice %0d has overflow flags %b", readout_tdata[15:0], readout_tdata[53:48]));
+      if (check_flags_clear && tlast_seen && !tdata_seen[63] && tdata_seen[53:48] != 0) begin
+        fail($sformatf("trailer of slice %0d has overflow flags %b", tdata_seen[15:0], tdata_seen[53:48]));
       end
       if (!ignore_readout) begin
         if (expect_queue.size() == 0) begin
@@ -594,7 +661,7 @@ module koocanusa_ca_tb;
       end
     end
 
-    last_valid = readout_tvalid && rst_n;
+    last_valid = tvalid_seen && rst_n;
     last_ready = readout_tready;
     last_beat = beat;
     rst_n_seen = rst_n;
@@ -632,8 +699,13 @@ module koocanusa_ca_tb;
     if (readout_limit >= 0 && readout_accepted >= readout_limit) begin
       next_ready = 1'b0;
     end
-    readout_tready <= next_ready;
+    ready_next = next_ready;
   endtask
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    readout_tready = ready_next;
+  end
 
   function automatic string describe_difference(input logic [64:0] seen, input logic [64:0] wanted);
     if (wanted[64] != seen[64]) begin
@@ -717,8 +789,10 @@ module koocanusa_ca_tb;
   // APB master
   // -------------------------------------------------------------------------
 
-  bit     apb_busy = 1'b0;
-  longint apb_setup_time = 0;
+  bit      apb_busy = 1'b0;
+  longint  apb_setup_time = 0;
+  realtime apb_setup_realtime = 0;
+  realtime apb_done_time = 0;
   event   apb_setup_event;
 
   always @(posedge pclk) begin
@@ -737,16 +811,19 @@ module koocanusa_ca_tb;
     error = 1'b0;
 
     @(posedge pclk);
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= write ? data : 32'($urandom);
     apb_setup_time = cycle;
+    apb_setup_realtime = $realtime;
     ->apb_setup_event;
+    #(DRIVE_DELAY);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'($urandom);
 
     @(posedge pclk);
-    penable <= 1'b1;
+    #(DRIVE_DELAY);
+    penable = 1'b1;
 
     waited = 0;
     forever begin
@@ -755,9 +832,10 @@ module koocanusa_ca_tb;
         aborted = 1'b1;
         break;
       end
-      if (pready) begin
-        read_data = prdata;
-        error = pslverr;
+      if (pready_seen) begin
+        read_data = prdata_seen;
+        error = pslverr_seen;
+        apb_done_time = $realtime;
         break;
       end
       waited++;
@@ -768,8 +846,9 @@ module koocanusa_ca_tb;
       end
     end
 
-    psel <= 1'b0;
-    penable <= 1'b0;
+    #(DRIVE_DELAY);
+    psel = 1'b0;
+    penable = 1'b0;
     apb_busy = 1'b0;
   endtask
 
@@ -878,9 +957,12 @@ module koocanusa_ca_tb;
   // Resets
   // -------------------------------------------------------------------------
 
+  realtime core_reset_fall = 0;
+
   task automatic pulse_core_reset(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
+    core_reset_fall = $realtime;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
   endtask
@@ -940,6 +1022,11 @@ module koocanusa_ca_tb;
   // Figures
   // -------------------------------------------------------------------------
 
+  // Slice time for FIGURE lines: the number of clk edges from the edge that
+  // accepted the last of the five closing beats of a slice (or the edge that
+  // accepted the previous trailer, if that came later) to the edge that
+  // accepted the slice's own trailer. The build start is not visible at the
+  // ports, so the count starts in the first cycle the slice could start.
   // Slices are counted from the second closing beat of each layer, because
   // the first one is discarded after reset. Trailer 0 is the reset trailer.
   function automatic longint slice_cycles_max(input int slices);
@@ -1000,21 +1087,62 @@ module koocanusa_ca_tb;
     end
   endtask
 
+  int widest_skew = 0;
+
+  // Layer (s - 1) mod 5 leads slice s. The other layers send slice s only
+  // once the leader has closed s + 1 as well, so each layer in turn holds
+  // two closed halves, in both orders of the halves over the run.
+  task automatic feed_with_leaders(input int layer, input int slices);
+    int leader;
+    push_through(layer, 0);
+    for (int number = 1; number <= slices; number++) begin
+      leader = (number - 1) % LAYERS;
+      if (layer != leader && layer != (number - 2 + LAYERS) % LAYERS) begin
+        while (close_count(leader) < number + 2 && number < slices) @(posedge clk);
+      end
+      push_through(layer, number);
+      while (lane_size(layer) > 0) @(posedge clk);
+    end
+  endtask
+
   task automatic test_backpressure();
+    int slices;
     load_case(1'b1);
     push_expected_all();
     start_run();
     ready_mode = 1;
-    push_all();
-    wait_expected_done(400000);
+    hit_pauses = 1'b1;
+    slices = trailers_expected();
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      automatic int which = layer;
+      fork
+        feed_with_leaders(which, slices);
+      join_none
+    end
+    fork
+      begin
+        while (expect_queue.size() > 0) begin
+          @(posedge clk);
+          for (int first = 0; first < LAYERS; first++) begin
+            for (int second = 0; second < LAYERS; second++) begin
+              if (close_count(first) - close_count(second) > widest_skew) begin
+                widest_skew = close_count(first) - close_count(second);
+              end
+            end
+          end
+        end
+      end
+      wait_expected_done(400000);
+    join
+    hit_pauses = 1'b0;
     ready_mode = 0;
     wait_clk(200);
     check_status(status_mem, "at the end");
     if (beats_while_stalled == 0) begin
       fail("no hit beat was accepted while the readout was stalled");
     end
-    $display("backpressure: %0d stalled readout cycles, %0d hit beats accepted while stalled",
-             stalled_cycles, beats_while_stalled);
+    $display("backpressure: %0d stalled readout cycles, %0d hit beats accepted while stalled, layers up to %0d slices apart",
+             stalled_cycles, beats_while_stalled, widest_skew);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1046,6 +1174,7 @@ module koocanusa_ca_tb;
   // -------------------------------------------------------------------------
 
   task automatic test_reset_core();
+    logic [31:0] state;
     int points;
     int waited;
     bit reached;
@@ -1053,15 +1182,20 @@ module koocanusa_ca_tb;
     load_resets();
     push_expected_all();
     start_run();
-    points = int'(reset_mem[0]) / 8;
+    points = int'(reset_mem[0]) / 9;
 
     for (int point = 0; point < points; point++) begin
-      int base;
-      base = 1 + 8 * point;
+      int  base;
+      bit  immediate;
+      base = 1 + 9 * point;
+      immediate = reset_mem[base + 8][0];
       for (int layer = 0; layer < LAYERS; layer++) begin
         push_until(layer, int'(reset_mem[base + layer]));
       end
-      readout_limit = int'(reset_mem[base + 5]);
+
+      // An immediate reset holds back the last readout beat until the
+      // layers are in place, then falls just after that beat is accepted.
+      readout_limit = int'(reset_mem[base + 5]) - (immediate ? 1 : 0);
 
       waited = 0;
       reached = 1'b0;
@@ -1081,6 +1215,18 @@ module koocanusa_ca_tb;
       end
       wait_clk(200);
 
+      if (immediate) begin
+        readout_limit++;
+        while (readout_accepted < readout_limit) @(posedge clk);
+        #0.5;
+        rst_n = 1'b0;
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+        readout_limit = -1;
+        $display("reset_core: rst_n pulse %0d just after readout beat %0d", point, readout_accepted);
+        continue;
+      end
+
       for (int layer = 0; layer < LAYERS; layer++) begin
         if (reset_mem[base + 7][layer] && hit_tready[layer] != reset_mem[base + 6][layer]) begin
           fail($sformatf("hit%0d_tready is %0d before reset %0d, expected %0d",
@@ -1091,8 +1237,14 @@ module koocanusa_ca_tb;
         fail("readout beats accepted while readout_tready was low");
       end
 
+      $display("reset_core: rst_n pulse %0d at layer beats %0d %0d %0d %0d %0d, readout beat %0d",
+               point, accepted[0], accepted[1], accepted[2], accepted[3], accepted[4], readout_accepted);
       pulse_core_reset(8);
       readout_limit = -1;
+      apb_read(ADDR_CUT_STATE, state);
+      if (state[1]) begin
+        fail($sformatf("CUT_STATE %h shows committed just after rst_n", state));
+      end
     end
 
     push_all();
@@ -1107,22 +1259,26 @@ module koocanusa_ca_tb;
 
   task automatic hold_access_in_reset(input int cycles);
     @(posedge pclk);
-    psel <= 1'b1;
-    pwrite <= 1'b0;
-    paddr <= ADDR_ID;
+    #(DRIVE_DELAY);
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = ADDR_ID;
     @(posedge pclk);
-    penable <= 1'b1;
+    #(DRIVE_DELAY);
+    penable = 1'b1;
     repeat (cycles) begin
       @(posedge pclk);
       if (pready) begin
         fail("access accepted while presetn is asserted");
       end
     end
-    psel <= 1'b0;
-    penable <= 1'b0;
+    #(DRIVE_DELAY);
+    psel = 1'b0;
+    penable = 1'b0;
   endtask
 
   task automatic test_reset_apb();
+    logic [31:0] state;
     int stalled_beats;
     load_case(1'b1);
     load_cut_selection();
@@ -1135,6 +1291,10 @@ module koocanusa_ca_tb;
     // one write, presetn while its pass may still be on the way
     apb_write(cut_address(1), cut_mem[CUT_WORDS + 1]);
     pulse_apb_reset(3);
+    apb_read(ADDR_CUT_STATE, state);
+    if (state[1]) begin
+      fail($sformatf("CUT_STATE %h shows committed just after presetn", state));
+    end
     check_cut_readback(0, 1'b1);
     wait_committed();
     push_slice(1);
@@ -1309,8 +1469,8 @@ module koocanusa_ca_tb;
     expect_queue.push_back(RESET_BEAT);
     start_run();
 
-    // from a random state, each kind twice
-    for (int round = 0; round < 6; round++) begin
+    // from a random state, each kind four times
+    for (int round = 0; round < 12; round++) begin
       int kind;
       kind = 1 + round % 3;
       ignore_readout = 1'b1;
@@ -1346,6 +1506,13 @@ module koocanusa_ca_tb;
             apb_transfer(1'b0, ADDR_STATUS, '0, data, error, aborted);
             if (!aborted && error && data != 0) begin
               fail($sformatf("STATUS read cut by %s returns %h with pslverr", kinds[kind], data));
+            end
+
+            // rst_n that fell before pready rose must end the read with pslverr
+            if (!aborted && kind == 1 && !error && core_reset_fall > apb_setup_realtime
+                && core_reset_fall < apb_done_time - 20.0) begin
+              fail($sformatf("STATUS read completed without pslverr, rst_n fell %0.1f ns before it ended",
+                             apb_done_time - core_reset_fall));
             end
           end
           begin
@@ -1444,6 +1611,7 @@ module koocanusa_ca_tb;
 
   task automatic test_cut_writes();
     logic [31:0] state;
+    longint      closed_at;
     int          stalled_beats;
     load_case(1'b1);
     load_cut_selection();
@@ -1453,10 +1621,14 @@ module koocanusa_ca_tb;
       push_through(layer, 0);
     end
 
-    // slice 1 keeps cuts.hex while set 1 is written and committed
+    // slice 1 keeps cuts.hex while set 1 is written and committed during
+    // its build, which starts when its last closing beat is accepted
     ready_mode = 2;
     push_slice(1);
-    while (!readout_tvalid) @(posedge clk);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      while (close_count(layer) < 2) @(posedge clk);
+    end
+    closed_at = cycle;
     apb_write(cut_address(0), cut_mem[CUT_WORDS + 0]);
     apb_read(ADDR_CUT_STATE, state);
     if (state[1]) begin
@@ -1467,6 +1639,7 @@ module koocanusa_ca_tb;
     end
     current_cut_set = 1;
     wait_committed();
+    $display("cut_writes: set 1 committed %0d clk cycles after slice 1 closed", cycle - closed_at);
     ready_mode = 0;
     wait_trailer(1, 20000);
 
@@ -1662,12 +1835,25 @@ module koocanusa_ca_tb;
       fail("no trial cleared STATUS bit 0 before its dropped hit");
     end
 
-    push_until(0, layer_count[0]);
+    push_through(0, 8);
     wait_trailer(8, 20000);
+    wait_clk(50);
+    check_status('{32'h1, mid_mem[1] + 32'd1 + 32'(extra_hits), mid_mem[2], mid_mem[3], mid_mem[4] + 32'd1},
+                 "after slice 8");
+
+    // HIT_DROPS saturates: slice 9 gets 65,600 more hits on layer 0
+    for (int layer = 1; layer < LAYERS; layer++) begin
+      push_through(layer, 9);
+    end
+    push_until(0, file_cursor[0] + 129);
+    for (int hit = 0; hit < 65600; hit++) begin
+      lane_push(0, spare_hit);
+    end
+    push_through(0, 9);
+    wait_trailer(9, 100000);
     wait_expected_done(20000);
     wait_clk(50);
-    check_status('{32'h1, status_mem[1] + 32'(extra_hits), status_mem[2], status_mem[3], status_mem[4]},
-                 "at the end");
+    check_status('{32'h1, 32'hFFFF, status_mem[2], status_mem[3], status_mem[4]}, "at the end");
   endtask
 
   // -------------------------------------------------------------------------

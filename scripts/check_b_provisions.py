@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_b_provisions.py -- B-stepping provisions in a netlist
+# ==========================================================================
+"""Usage: check_b_provisions.py NETLIST [--lanes N]
+
+Exits 1 when a provision is missing, 2 when the netlist can't be read.
+"""
+
+import argparse
+import re
+import sys
+
+LINKERS = 3
+SLOTS_PER_LANE = 4
+
+CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
+PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
+END = re.compile(r"^\s*\);\s*$")
+WIRE = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
+
+def strip(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.strip()
+
+
+def read_netlist(path):
+    cells = {}
+    wires = set()
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if current is None:
+                wire = WIRE.match(line)
+                if wire:
+                    wires.add(strip(wire.group(1)))
+                    continue
+                cell = CELL.match(line)
+                if cell and cell.group(1) not in ("module", "wire", "input", "output"):
+                    current = (cell.group(1), strip(cell.group(2)), {})
+                continue
+            pin = PIN.match(line)
+            if pin:
+                current[2][pin.group(1)] = strip(pin.group(2))
+            elif END.match(line):
+                cells[current[1]] = (current[0], current[2])
+                current = None
+    return cells, wires
+
+
+def drivers_of(cells):
+    drivers = {}
+    for name, (kind, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (kind, name, pin)
+    return drivers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--lanes", type=int, default=4)
+    arguments = parser.parse_args()
+
+    try:
+        cells, wires = read_netlist(arguments.netlist)
+    except OSError as error:
+        print(f"FAIL: cannot read {arguments.netlist}: {error}")
+        return 2
+    if not cells:
+        print(f"FAIL: no cell instances found in {arguments.netlist}")
+        return 2
+    drivers = drivers_of(cells)
+    misses = []
+    found = 0
+
+    # Kept OR and split term of every lane
+    for linker in range(LINKERS):
+        for lane in range(arguments.lanes):
+            gate = f"u_linker{linker}.g_lane[{lane}].u_split_link.u_cell"
+            if gate not in cells:
+                misses.append(f"{gate}: kept link OR missing")
+            else:
+                kind, pins = cells[gate]
+                tie = drivers.get(pins.get("B", ""))
+                tied_low = pins.get("B") == "1'h0" or (tie is not None and tie[2] == "L_LO")
+                if kind != "sg13g2_or2_1":
+                    misses.append(f"{gate}: is {kind}, not sg13g2_or2_1")
+                elif not tied_low:
+                    misses.append(f"{gate}: input B is not tied low")
+                else:
+                    found += 1
+            term = f"u_linker{linker}.split_term[{lane}]"
+            if term not in drivers:
+                misses.append(f"{term}: kept split-term net has no driver")
+            else:
+                found += 1
+
+        # Links beyond four
+        net = f"u_linker{linker}.links_over_four"
+        if net not in drivers:
+            misses.append(f"{net}: kept net has no driver")
+        else:
+            found += 1
+
+        # Split flags in every window slot and the outer-cell register
+        for slot in range(SLOTS_PER_LANE * arguments.lanes):
+            flop = f"u_linker{linker}.g_slot[{slot}].split_q"
+            if not any(name.startswith(flop + "$") or name == flop for name in cells):
+                misses.append(f"{flop}: slot split flag flop missing")
+            else:
+                found += 1
+        outer = f"u_linker{linker}.outer_split"
+        if not any(name.startswith(outer + "$") or name == outer for name in cells):
+            misses.append(f"{outer}: outer-cell split flag flop missing")
+        else:
+            found += 1
+
+    # Reserved STATUS bit
+    flag = "u_control.u_core_regs.link_overflow_flag"
+    if not any(name.startswith(flag + "$") or name == flag for name in cells):
+        misses.append(f"{flag}: reserved STATUS flop missing")
+    else:
+        found += 1
+
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"provisions found: {found}, missing: {len(misses)}")
+    if misses:
+        print("FAIL")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
