@@ -1769,7 +1769,7 @@ module koocanusa_ca_tb;
     wait_clk(50);
     check_status(mid_mem, "after slices 1 to 7");
 
-    // W1C one bit at a time; bit 7 is reserved and reads 0
+    // W1C one bit at a time, bit 7 reserved and reading 0
     apb_write(ADDR_STATUS, 32'h80);
     apb_expect(ADDR_STATUS, mid_mem[0] & 32'h7F, "STATUS after writing bit 7");
     data = mid_mem[0];
@@ -1782,14 +1782,15 @@ module koocanusa_ca_tb;
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after clearing all");
     check_status('{32'h0, mid_mem[1], mid_mem[2], mid_mem[3], mid_mem[4]}, "after W1C");
 
-    // W1C of bit 0 against a dropped hit. Slice 8 has 129 hits on layer 0;
-    // 128 are sent, then one extra hit is dropped per trial, offered a swept
-    // number of clk cycles after the setup edge of the clear. The sweep steps
-    // one clk cycle at a time across the clear's whole transfer, so one trial
-    // puts the set in the clear's core cycle or next to it. The ports do not
-    // show which trial that is, so a clear that wins would only move the
-    // change from 0 to 1 by one trial. What is checked is that an early hit
-    // is cleared, a hit after the completed write stays set, and the count.
+    // W1C of bit 0 against a dropped hit. Slice 8 has 129 hits on layer 0,
+    // of which 128 are sent. Then one extra hit is dropped per trial, offered
+    // a swept number of clk cycles after the setup edge of the clear. The
+    // sweep steps one clk cycle at a time across the clear's whole transfer,
+    // so one trial puts the set in the clear's core cycle or next to it. The
+    // ports do not show which trial that is, so a clear that wins would only
+    // move the change from 0 to 1 by one trial. What is checked is that an
+    // early hit is cleared, a hit after the completed write stays set, and
+    // the count.
     for (int layer = 1; layer < LAYERS; layer++) begin
       push_through(layer, 8);
     end
@@ -1851,9 +1852,16 @@ module koocanusa_ca_tb;
     end
     push_through(0, 9);
     wait_trailer(9, 100000);
+
+    // half-range slice numbers on every pair of layers, which also set
+    // STATUS bit 5 again
+    for (int number = 10; number < 30; number++) begin
+      push_slice(number);
+      wait_trailer(number, 20000);
+    end
     wait_expected_done(20000);
     wait_clk(50);
-    check_status('{32'h1, 32'hFFFF, status_mem[2], status_mem[3], status_mem[4]}, "at the end");
+    check_status('{32'h21, 32'hFFFF, status_mem[2], status_mem[3], status_mem[4]}, "at the end");
   endtask
 
   // -------------------------------------------------------------------------

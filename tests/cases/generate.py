@@ -343,7 +343,7 @@ def directed_slices():
     cuts = kca.cut_words([(-5, 5)] * 4, zero_z, wide_links)
     slices.append(("R4 five links", [l0, l1, l2, l3, l4], cuts, None))
 
-    # Split halves: layer-2 hits 6 and 7 flagged; the pair-1 cell ends on 7
+    # Split halves: layer-2 hits 6 and 7 are flagged, the pair-1 cell ends on 7
     # with window start 7, the pair-2 cell starts on 6.
     l2 = [(100 * (k + 1), 0, 0) for k in range(6)] + [(700, 0, 1), (702, 0, 1)]
     l0 = [(702, 0, 0)]
@@ -637,7 +637,7 @@ def case_registers():
     # dropped on all layers. Slice 7 has a framing error.
     # Slices 8 and 9 have 129 hits on layer 0, and the testbench adds
     # dropped hits to them: to slice 8 while it clears STATUS bit 0, and to
-    # slice 9 until HIT_DROPS saturates.
+    # slice 9 until HIT_DROPS saturates. Slices 10 to 29 follow, empty.
     streams = Streams()
     zero_z = [(-20, 20)] * 4
     cuts = kca.cut_words([(0, 5), (0, 5), (0, 20), (0, 5)], zero_z, [(1023, 1023)] * 3)
@@ -658,6 +658,21 @@ def case_registers():
     middle = [list(beats) for beats in streams.layers]
     streams.add(8, [[kca.hit_word(4000 + n, 0) for n in range(129)], [], [], [], []])
     streams.add(9, [[kca.hit_word(4000 + n, 0) for n in range(129)], [], [], [], []])
+
+    # Half-range numbers for each pair of layers f < s: before slice n, layer
+    # f closes n + 0x8000 and the other three close n + 0x7FFF. Layer f is
+    # then older than layer s alone, only by the half-range rule.
+    number = 10
+    for first in range(kca.LAYERS):
+        for second in range(first + 1, kca.LAYERS):
+            for layer in range(kca.LAYERS):
+                if layer == first:
+                    streams.layers[layer] += [closing(number + 0x8000)]
+                elif layer != second:
+                    streams.layers[layer] += [closing(number + 0x7FFF)]
+            streams.add(number, [[], [], [], [], []])
+            streams.add(number + 1, [[], [], [], [], []])
+            number += 2
     block = write_case("registers", streams, [cuts])
 
     # registers after slice 7, before the testbench clears STATUS

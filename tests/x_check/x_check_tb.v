@@ -126,11 +126,13 @@ module x_check_tb;
     input [11:0] address;
     begin
       @(posedge pclk);
-      psel <= 1'b1;
-      pwrite <= 1'b0;
-      paddr <= address;
+      #1.0;
+      psel = 1'b1;
+      pwrite = 1'b0;
+      paddr = address;
       @(posedge pclk);
-      penable <= 1'b1;
+      #1.0;
+      penable = 1'b1;
       waited = 0;
       @(posedge pclk);
       while (pready !== 1'b1 && waited < 200) begin
@@ -146,8 +148,9 @@ module x_check_tb;
         $display("X_CHECK FAIL prdata is %b after the read of %h", prdata, address);
         failures = failures + 1;
       end
-      psel <= 1'b0;
-      penable <= 1'b0;
+      #1.0;
+      psel = 1'b0;
+      penable = 1'b0;
     end
   endtask
 
