@@ -1,0 +1,121 @@
+# ===========================================================================
+# config.mk -- ORFS settings for koocanusa_ca
+# ===========================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = koocanusa_ca
+export DESIGN_NICKNAME = koocanusa_ca
+
+export NUM_CORES = 8
+
+# ---------------------------------------------------------------------------
+# Sources and constraints
+# ---------------------------------------------------------------------------
+
+RTL_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_DIR)/,$(RTL_LIST))
+export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
+export FUNC_SDC_FILE       = $(PROJECT_DIR)/constraints/func.sdc
+
+LANES ?= 4
+export VERILOG_TOP_PARAMS  = LANES $(LANES)
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+KIT_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR    = $(KIT_DIR)/sg13g2_sram
+CELL_DIR    = $(KIT_DIR)/sg13g2_stdcell/lib
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# The 2P macro is not in the platform folder, so both come from the kit.
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+# Synthesis maps against the slow corner, where the period has to close.
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7272
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline for 52% utilization, derived in the floorplan record
+export DIE_AREA  = 0 0 4391.04 1115.10
+export CORE_AREA = 10.08 11.34 4380.96 1103.76
+
+export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
+# ABC's buffers are stripped and the cell count is taken without them.
+export REMOVE_ABC_BUFFERS  = 1
+
+# Macro rows, bands and keep-outs (um)
+export KCA_EDGE_BAND       = 40
+export KCA_HALO_PINS       = 6
+export KCA_HALO_SIDES      = 10
+export KCA_CHANNEL_DENSITY = 50
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/io_pins.tcl
+export PRE_RESIZE_TCL                 = $(FLOW_DIR)/place_buffers.tcl
+export POST_RESIZE_TCL                = $(FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/spares.tcl
+export IO_PLACER_H                    = Metal3
+export IO_PLACER_V                    = Metal2
+export PLACE_PINS_ARGS                = -min_distance 4 -min_distance_in_tracks
+
+# Local density of the free rows is about 0.4. At 0.60 cells stay near their
+# macro pins and room is left for the tree and repair buffers.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export KCA_SPARE_DISTANCE     = 150
+export KCA_SPARE_SHARE        = 0.025
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE   = 8
+export CTS_BUF_DISTANCE   = 100
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

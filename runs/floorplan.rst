@@ -1,0 +1,198 @@
+.. ==========================================================================
+.. floorplan.rst -- first synthesis, outline, macro rows and power grid
+.. ==========================================================================
+
+=====================================
+koocanusa-ca Floorplan Derivation
+=====================================
+
+1. First Synthesis
+==================
+
+The outline is sized from the first synthesis of the full RTL at
+``LANES = 4`` (``make synth``, flat, ``ABC_AREA = 1``, slow-corner Liberty).
+ABC leaves about one buffer for every logic cell on this kit, and the flow
+strips them at the floorplan, so the counts are given both ways in the
+following table.
+
+=================================  ===========  ==============
+Figure                             Cells        Area (um2)
+=================================  ===========  ==============
+As mapped, ABC buffers included    154,216      1,994,657
+Without ABC buffers                72,703       1,163,355
+of which flops (sg13g2_dfrbpq_1)   13,036       638,618
+of which logic                     59,667       524,737
+Clock gates (sg13g2_slgcp_1)       138          4,257
+SRAM macros                        12           1,053,533
+=================================  ===========  ==============
+
+Flops keep their unit's name through flat synthesis and logic cells do not,
+so logic is counted by the unit whose flop or macro input it feeds first.
+The split is given in the following table.
+
+=========================  ========  ========  ==============
+Unit (instances)           Flops     Logic     Area (um2)
+=========================  ========  ========  ==============
+kca_builder (4)            5,552     29,652    541,005
+kca_linker (3)             3,831     15,473    321,851
+kca_readout, evolution     1,531     6,422     130,671
+kca_control                921       3,185     72,130
+kca_ingress (5)            520       1,252     36,330
+kca_sequencer              180       1,651     23,163
+SRAM read registers        428       0         20,967
+Arbiters and cell ports    41        111       2,928
+Top level and unowned      32        2,824     29,493
+=========================  ========  ========  ==============
+
+Note that 72,703 cells before the tree and the repairs already lie above the
+cell ceiling of 62,000 in the sign-off limits.
+
+The RTL changed after this run (builder queue rework), and the outline
+follows the current RTL until it is frozen. The same synthesis on the
+current RTL is given in the following table.
+
+=================================  ===========  ==============
+Figure                             Cells        Area (um2)
+=================================  ===========  ==============
+As mapped, ABC buffers included    157,631      1,941,615
+Without ABC buffers                74,165       1,189,659
+of which flops                     13,529       662,769
+of which logic                     60,636       526,890
+=================================  ===========  ==============
+
+2. Outline
+==========
+
+Every flop becomes a scan flop (sg13g2_sdfrbpq_1, 63.50 um2 against
+48.99 um2). The spare clusters are sized by their own coverage rule
+(section 6), 209 clusters of 210.5 um2 with their ties. The core holds
+these at 52% utilization, as derived from both syntheses in the following
+table.
+
+=================================  ==============  ==============
+Item (um2)                         First           Current
+=================================  ==============  ==============
+Flops with scan                    827,803         859,146
+Logic                              524,737         526,890
+Spare clusters                     43,988          43,988
+SRAM macros                        1,053,533       1,053,533
+Total                              2,450,061       2,483,557
+Core at 52%                        4,711,656       4,776,071
+=================================  ==============  ==============
+
+At 4:1 the current core is 4,371 x 1,093 um. It is snapped to 9,106 sites
+of 0.48 um and 289 rows of 3.78 um, and the die adds 10.08 um in x and
+11.34 um in y on each side for the pins. The first synthesis gave
+4,339.20 x 1,084.86 um in the same way, which the earlier runs used. The
+current outline is given in the following table.
+
+=========  ============  ============  ===========================
+Box        Width (um)    Height (um)   Corners (um)
+=========  ============  ============  ===========================
+Die        4,391.04      1,115.10      (0, 0) to (4391.04, 1115.10)
+Core       4,370.88      1,092.42      (10.08, 11.34) to (4380.96, 1103.76)
+=========  ============  ============  ===========================
+
+The core is 4,774,847 um2, so the total above fills 52.01% of it. At
+placement the fanout trees that ``repair_design`` builds for the Liberty
+limit of 8 (about 12,700 buffers on the 1,940 nets above it, mostly
+``scan_en``, the core reset and the gate enables) and the setup pass add 4
+to 5 points. ``check_floorplan`` accepts 50% to 58% for that reason.
+
+3. Macro Rows
+=============
+
+The macro rows are placed by query on the wrapper instance names, never by
+copied coordinates. Row 1 leaves the north band of about 40 um, row 3 sits
+on the south band, and row 2 splits the space between them evenly. Five
+hit buffers and six equal channels fill the width, which gives channels of
+142.8 um in row 1. The rows are listed in the following table.
+
+=====  ===========================  ===========  ======  ============
+Row    Macros                       Orient       Pins    Bottom (um)
+=====  ===========================  ===========  ======  ============
+1      u_hit_buffer0..4 (2P)        R0           south   926.10
+2      u_cell_bank0..3 (1P)         R0           south   498.96
+3      u_neighbour_bank0..2 (2P)    MX           north   52.92
+=====  ===========================  ===========  ======  ============
+
+Cell bank p is centred under the channel between hit buffers p and p+1,
+where builder p sits, and neighbour bank j under the gap between cell banks
+j and j+1, where linker j sits. The builders therefore fill the band
+between rows 1 and 2 (308 um), and the linkers, the evolution engine and
+the readout the band between rows 2 and 3.
+
+Rows are cut 10 um from the macro sides and 6 um from the pin and back
+edges, which keeps the read registers close to the pins. The gaps between
+macros of one row carry partial placement blockages at 50% density.
+
+4. Pins
+=======
+
+Pins are placed by ``place_pins`` inside regions found by port name. Each
+hit group spreads over 160 um of the north edge above the channel west of
+its hit buffer, the readout stream over 400 um in the middle of the south
+edge, and clocks, resets, APB and test pins along the west edge. Signal
+pins use Metal2 on the north and south edges and Metal3 on the west edge.
+
+5. Power Grid
+=============
+
+The grid is made of Metal1 rails, TopMetal1 vertical straps that are the
+block's supply pins, and Metal5 horizontal straps over every SRAM. The rails
+run parallel to Metal5, so they rise through stacked vias straight to
+TopMetal1, and Metal5 outside the SRAMs stays free for east-west buses.
+
+The first power estimate was taken on the placed design at the typical
+corner with ideal clocks and 20% toggle activity: 148 mW, of which 25 to
+48 mW in the SRAMs. The derivation allows 200 mW for the tree and margin,
+and twice the average density in the builder band, which gives
+6.8e-8 A/um2 of standard-cell current at 1.2 V. The estimate is given in
+the following table.
+
+==================================  =================  ==============
+Element                             Current            Drop
+==================================  =================  ==============
+Metal1 rail, 0.44 um, half span     13 uA per end      0.1 mV
+  50.4 um between VDD straps
+Via stack Metal1 to TopMetal1,      26 uA              0.3 mV
+  about 10 ohm
+Metal5 SRAM strap, 2 um, fed every  1.1 mA per strap   0.1 mV
+  100.8 um
+Sum against the 36 mV limit (3%)                       below 1 mV
+==================================  =================  ==============
+
+Drop therefore sets no bound here. The TopMetal1 pitch of 100.8 um (4 um
+wide, VDD and VSS 50.4 um apart) is kept so that each net offers 43 straps
+to the chip's TopMetal2 grid, and rail current stays far below the Metal1
+limit of 1 mA/um. Over the SRAMs, Metal5 straps of 2 um at a pitch of
+40.32 um cross every VDD!, VDDARRAY! and VSS! pin column. They take 11% of
+the Metal5 tracks over the macros and none elsewhere. Nothing is drawn on
+TopMetal2.
+
+6. Scan and Spares
+==================
+
+After the floorplan every flop is swapped for its scan twin by an odb
+script, with SCE on ``scan_en``. After global placement the flops are
+stitched by location: seven chains of equal length on ``clk``, each running
+east along the upper half of its horizontal band and back west along the
+lower half, and chain 7 on ``pclk``. No chain ends on a synchronizer's first
+stage.
+
+Spare clusters of one scan flop and twelve gates (two each of NAND2, NOR2,
+inverter and buffer, and one each of A21OI, A22OI, XOR2 and MUX2) are
+placed on a square lattice of 176 um, 25 um inside the 150 um spare
+distance, snapped to the nearest free row, with patches over the macros
+and two extra clusters beside each linker. Inputs go to tie cells of at
+most eight loads, gates and ties are dont_touch, and the flop stays free
+with its clock on ``clk``.
+
+7. Placement Density
+====================
+
+The free rows (core less macros and keep-outs) are about 3.6 mm2 and the
+standard cells about 1.45 mm2 at placement, a mean density near 0.4.
+``PLACE_DENSITY = 0.60`` lets the builders and linkers crowd toward their
+macro pins, and still leaves 40% of each bin for the clock tree and the
+hold buffers that follow.
