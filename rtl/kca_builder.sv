@@ -34,6 +34,7 @@ module kca_builder #(
   output logic        build_done,
   output logic [7:0]  cell_count,
   output logic        cell_drop,
+  output logic        cell_overflow,
   output logic        builder_saturated
 );
 
@@ -44,6 +45,8 @@ module kca_builder #(
   localparam int GROUPS      = 2;
   localparam int HIT_BITS    = 28;
   localparam int GROUP_BITS  = LANES * (HIT_BITS + 1) + HIT_BITS + 18;
+  localparam int DROP_BITS   = 16;
+  localparam int SUM_BITS    = DROP_BITS + 1;
   localparam int SCALE       = (PAIR == 0) ? 45 : ((PAIR == 1) ? 29 : 34);
 
   typedef struct packed {
@@ -111,16 +114,20 @@ module kca_builder #(
   // Clock gate
   // ==========================================================================
 
-  state_t state;
-  logic   build_done_q;
-  logic   gated_clk;
-  logic   start;
+  state_t                 state;
+  logic                   build_done_q;
+  logic                   gated_clk;
+  logic                   start;
+  logic [DROP_BITS-1:0]   drop_count;
+  logic                   cell_drop_q;
+  logic                   draining;
 
-  assign start = slice_start && (state == IDLE);
+  assign start    = slice_start && (state == IDLE);
+  assign draining = (drop_count != '0) || cell_drop_q;
 
   kca_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (slice_start || (state != IDLE) || build_done_q),
+    .enable    (slice_start || (state != IDLE) || build_done_q || draining),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -577,10 +584,13 @@ module kca_builder #(
   group_t [GROUPS-1:0] group_entries;
   logic [GROUPS-1:0]   group_filled;
   logic                group_pop;
+  logic                pair_full;
+  logic [LANES-1:0]    surplus_found;
 
   // A full queue holds the compare even when it empties in this cycle or the
   // next step finds no cell, which keeps the writer and the lane results off
-  // the issue path.
+  // the issue path. Once the pair holds 255 cells nothing more is queued and
+  // the writer empties the queue one entry per cycle.
   assign stall = group_filled[GROUPS-1];
 
   assign group_in = {lane_cell,
@@ -598,13 +608,23 @@ module kca_builder #(
     .clk        (gated_clk),
     .core_rst_n (core_rst_n),
     .clear      (start),
-    .push       (issue && (|lane_cell)),
+    .push       (issue && (|lane_cell) && !pair_full),
     .push_data  (group_in),
     .pop        (group_pop),
     .entries    (group_entries),
     .filled     (group_filled),
     .load       ()
   );
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      surplus_found <= '0;
+    end else if (issue && pair_full) begin
+      surplus_found <= lane_cell;
+    end else begin
+      surplus_found <= '0;
+    end
+  end
 
   // ==========================================================================
   // Cell selection and limit
@@ -619,7 +639,7 @@ module kca_builder #(
   logic [7:0]       picked_offset;
   logic [7:0]       taken;
   logic             take;
-  logic             cell_drop_q;
+  logic [LANES-1:0] surplus_queued;
 
   logic               scale_valid;
   logic [7:0]         scale_addr;
@@ -637,7 +657,7 @@ module kca_builder #(
   assign pending    = head.mask & ~written;
   assign pick       = pending & ~(pending - 1'b1);
   assign take       = group_filled[0];
-  assign group_pop  = take && ((pending & ~pick) == '0);
+  assign group_pop  = take && (pair_full || ((pending & ~pick) == '0));
 
   always_comb begin
     picked        = '0;
@@ -650,23 +670,27 @@ module kca_builder #(
     end
   end
 
-  // Cells beyond 255 leave as drop pulses in the order they were found.
+  // With the pair full, the writer drops the rest of the head group in one
+  // cycle.
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      written     <= '0;
-      taken       <= '0;
+      written        <= '0;
+      taken          <= '0;
+      pair_full      <= 1'b0;
       scale_valid    <= 1'b0;
-      cell_drop_q <= 1'b0;
+      surplus_queued <= '0;
     end else if (start) begin
-      written     <= '0;
-      taken       <= '0;
+      written        <= '0;
+      taken          <= '0;
+      pair_full      <= 1'b0;
       scale_valid    <= 1'b0;
-      cell_drop_q <= 1'b0;
+      surplus_queued <= '0;
     end else begin
-      scale_valid    <= take && (taken != 8'd255);
-      cell_drop_q <= take && (taken == 8'd255);
-      if (take && (taken != 8'd255)) begin
-        taken <= taken + 8'd1;
+      scale_valid    <= take && !pair_full;
+      surplus_queued <= (take && pair_full) ? pending : '0;
+      if (take && !pair_full) begin
+        taken     <= taken + 8'd1;
+        pair_full <= (taken == 8'd254);
       end
       if (group_pop) begin
         written <= '0;
@@ -736,6 +760,57 @@ module kca_builder #(
   end
 
   // ==========================================================================
+  // Drop counter
+  // ==========================================================================
+
+  // Surplus cells leave as one cell_drop pulse per cycle, also after
+  // build_done and into later slices, so no slice waits for them. The
+  // trailer flag comes from cell_overflow instead. The counter is as wide as
+  // CELL_DROPS so that the register's final value stays exact when
+  // overflowing slices follow each other.
+  logic [3:0]           drop_added;
+  logic [SUM_BITS-1:0]  drop_sum;
+  logic                 drop_seen;
+  logic                 drop_owed;
+
+  always_comb begin
+    drop_added = '0;
+    for (int l = 0; l < LANES; l++) begin
+      drop_added = drop_added + 4'(surplus_found[l]) + 4'(surplus_queued[l]);
+    end
+  end
+
+  assign drop_seen = (|surplus_found) || (|surplus_queued);
+  assign drop_sum  = {1'b0, drop_count} + SUM_BITS'(drop_added) - SUM_BITS'(drop_count != '0);
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_count  <= '0;
+      cell_drop_q <= 1'b0;
+    end else begin
+      drop_count  <= drop_sum[DROP_BITS] ? '1 : drop_sum[DROP_BITS-1:0];
+      cell_drop_q <= (drop_count != '0);
+    end
+  end
+
+  // build_done waits while surplus cells are still being counted, so the
+  // slice's overflow flag is final when the sequencer samples it.
+  assign drop_owed = drop_seen || ((drop_count != '0) && !cell_drop_q);
+
+  // Slice overflow flag for the trailer
+  logic overflow_q;
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overflow_q <= 1'b0;
+    end else if (start) begin
+      overflow_q <= 1'b0;
+    end else if (drop_seen) begin
+      overflow_q <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Build state
   // ==========================================================================
 
@@ -743,6 +818,7 @@ module kca_builder #(
 
   assign drained = !group_filled[0]
                 && !scale_valid
+                && !drop_owed
                 && !inner_req_q
                 && !outer_req_q
                 && (outer_inflight == 2'd0);
@@ -791,6 +867,7 @@ module kca_builder #(
   assign build_done        = build_done_q;
   assign cell_count        = taken;
   assign cell_drop         = cell_drop_q;
+  assign cell_overflow     = overflow_q;
   assign builder_saturated = builder_saturated_q;
 
 endmodule

@@ -34,8 +34,8 @@ module kca_builder_fifo #(
   // Occupancy
   // ---------------------------------------------------------------------------
 
-  // The producer holds credits for every entry, so a push never meets a full
-  // queue and the thermometer only grows by one bit.
+  // Producers never push into a full queue, so the thermometer only grows by
+  // one bit.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       filled <= '0;

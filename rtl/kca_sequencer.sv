@@ -16,7 +16,7 @@ module kca_sequencer (
   input  logic             reset_trailer_done,
   input  logic             slice_done,
   input  logic [3:0]       build_done,
-  input  logic [3:0]       cell_drop,
+  input  logic [3:0]       cell_overflow,
   input  logic [3:0]       builder_saturated,
   input  logic [2:0]       window_overflow,
   input  logic [2:0]       candidate_overflow,
@@ -214,7 +214,7 @@ module kca_sequencer (
         if ((step == STEP_DECIDE) && !equal_q) begin
           dropped_pending <= 1'b1;
         end
-        flag_cell_overflow      <= flag_cell_overflow | (|cell_drop);
+        flag_cell_overflow      <= flag_cell_overflow | (|(cell_overflow & build_done));
         flag_saturation         <= flag_saturation | (|builder_saturated);
         flag_window_overflow    <= flag_window_overflow | (|window_overflow);
         flag_candidate_overflow <= flag_candidate_overflow | (|candidate_overflow);

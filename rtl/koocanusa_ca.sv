@@ -114,6 +114,7 @@ module koocanusa_ca #(
   logic [3:0]            build_done;
   logic [3:0][7:0]       cell_count;
   logic [3:0]            cell_drop;
+  logic [3:0]            cell_overflow;
   logic [3:0]            builder_saturated;
 
   logic [3:0]            cell_wr_en;
@@ -226,7 +227,7 @@ module koocanusa_ca #(
     .reset_trailer_done (reset_trailer_done),
     .slice_done         (slice_done),
     .build_done         (build_done),
-    .cell_drop          (cell_drop),
+    .cell_overflow      (cell_overflow),
     .builder_saturated  (builder_saturated),
     .window_overflow    (window_overflow),
     .candidate_overflow (candidate_overflow),
@@ -518,6 +519,7 @@ module koocanusa_ca #(
     .build_done        (build_done[0]),
     .cell_count        (cell_count[0]),
     .cell_drop         (cell_drop[0]),
+    .cell_overflow     (cell_overflow[0]),
     .builder_saturated (builder_saturated[0])
   );
 
@@ -553,6 +555,7 @@ module koocanusa_ca #(
     .build_done        (build_done[1]),
     .cell_count        (cell_count[1]),
     .cell_drop         (cell_drop[1]),
+    .cell_overflow     (cell_overflow[1]),
     .builder_saturated (builder_saturated[1])
   );
 
@@ -588,6 +591,7 @@ module koocanusa_ca #(
     .build_done        (build_done[2]),
     .cell_count        (cell_count[2]),
     .cell_drop         (cell_drop[2]),
+    .cell_overflow     (cell_overflow[2]),
     .builder_saturated (builder_saturated[2])
   );
 
@@ -623,6 +627,7 @@ module koocanusa_ca #(
     .build_done        (build_done[3]),
     .cell_count        (cell_count[3]),
     .cell_drop         (cell_drop[3]),
+    .cell_overflow     (cell_overflow[3]),
     .builder_saturated (builder_saturated[3])
   );
 
