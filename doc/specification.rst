@@ -171,7 +171,10 @@ z(inner) computed without overflow, the builder works as follows.
    [z_min, z_max] gives one cell with window start ws.
 
 A pair holds at most 255 cells. Cells beyond 255 are dropped, counted in
-CELL_DROPS, and mark the slice as having a cell overflow.
+CELL_DROPS, and mark the slice as having a cell overflow. Dropped cells cost
+no write cycles, so an overflowing build takes no longer than a full one.
+CELL_DROPS and STATUS bit 1 can be updated up to a few thousand cycles after
+the slice that dropped the cells.
 
 The window start written into the cell lets the linker find every cell of one
 middle hit without scanning the bank (section 5.2).

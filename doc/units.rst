@@ -111,6 +111,9 @@ Signal                     From -> To               Meaning
 ``read_half[4:0]``         sequencer -> builders    hit buffer half per layer
 ``hit_count[5][7:0]``      sequencer -> builders    0 to 128
 ``build_done[3:0]``        builders -> sequencer    pulse, pair finished
+``cell_overflow[3:0]``     builders -> sequencer    the pair dropped cells in
+                                                    this slice, valid at
+                                                    build_done
 ``cell_count[4][7:0]``     builders -> all          0 to 255, valid after
                                                     build_done
 ``link_start``             sequencer -> linkers,    all builders done
@@ -142,7 +145,11 @@ Signal                   Width     One pulse for
 ``link_overflow``        1         reserved, tied low in A
 =======================  ========  ===========================================
 
-LINK_DROPS adds window_overflow and candidate_overflow.
+LINK_DROPS adds window_overflow and candidate_overflow. A builder counts
+the cells it drops and sends their cell_drop pulses one per cycle, which
+can continue after build_done and into later slices. No build waits for
+them, and the trailer flag comes from cell_overflow, so only the timing of
+CELL_DROPS and of STATUS bit 1 follows the pulses.
 
 5. Cut Set
 ==========
