@@ -24,7 +24,8 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) \
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: all synth floorplan place ci-place check-floorplan timing-place clean-flow
+.PHONY: all synth floorplan place ci-place check-floorplan timing-place clean-flow \
+        ci ci-signoff ci-layout picture
 
 all: place
 
@@ -60,9 +61,11 @@ ci-place: | $(BUILD)
 # Own checks on the placed database
 # ---------------------------------------------------------------------------
 
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+
 check-floorplan:
 	mkdir -p $(LOGS)
-	$(CHECK_ENV) ODB_FILE=$(RESULTS)/3_place.odb \
+	$(CHECK_ENV) ODB_FILE=$(CHECK_ODB) \
 	  $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@grep -q "^check_floorplan: PASS" $(LOGS)/check_floorplan.log
 
@@ -73,5 +76,30 @@ timing-place:
 	$(CHECK_ENV) ODB_FILE=$(RESULTS)/3_place.odb \
 	  $(OPENROAD) $(CURDIR)/flow/congestion.tcl 2>&1 | tee $(REPORTS)/congestion_place.log
 
+# Layout picture of the placed design for the run records
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+
+picture:
+	mkdir -p $(REPORTS)
+	ODB_FILE=$(PICTURE_ODB) DUMP_FILE=$(REPORTS)/layout.txt $(OPENROAD) $(CURDIR)/flow/layout_dump.tcl
+	DUMP_FILE=$(REPORTS)/layout.txt PNG_FILE=$(CURDIR)/runs/place.png $(PYTHON_EXE) $(CURDIR)/flow/layout_picture.py
+
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(BUILD)/objects/ihp-sg13g2/koocanusa_ca/$(VARIANT)
+
+# ---------------------------------------------------------------------------
+# Landing checks
+# ---------------------------------------------------------------------------
+
+# The sign-off subset and the layout checks run side by side, 6 and 8 threads.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-layout
+
+ci-signoff:
+	signoff run signoff/koocanusa_ca.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff
+
+ci-layout: ci-place
+	signoff run signoff/koocanusa_ca.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_b_provisions.py $(RESULTS)/1_2_yosys.v --lanes $(LANES)
+	tests/x_check/run.sh

@@ -5,5 +5,5 @@
 # repair_design builds the fanout trees of every net above the Liberty
 # fanout limit of 8 from sg13g2_buf_1 unless told otherwise, and chains of
 # those cost about 0.5 ns a stage at the slow corner. Barring it here, in
-# this stage only, cut placement TNS to a third. Synthesis keeps it.
+# this stage only, cut placement TNS sevenfold. Synthesis keeps it.
 set_dont_use sg13g2_buf_1

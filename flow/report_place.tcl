@@ -14,6 +14,9 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
 proc unit_of {pin_name} {
+  if {[string first / $pin_name] < 0} {
+    return port
+  }
   set inst [lindex [split $pin_name /] 0]
   if {[regexp {^(u_[a-z_]+[0-9]*)[./]} $inst -> unit]} {
     return $unit
@@ -23,12 +26,32 @@ proc unit_of {pin_name} {
 
 # Path ends live only until the next search, so each table is printed as
 # soon as its paths are found.
+# The path's pins run from the endpoint back through the ideal clock to its
+# port, so the launch point is the first register, macro or data port seen
+# from the far end.
+proc launch_point {pins} {
+  foreach pin [lreverse $pins] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      if {$name ni {clk pclk}} {
+        return $name
+      }
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(sg13g2_s?df|RM_)} $cell]} {
+      return $name
+    }
+  }
+  return [get_full_name [lindex $pins end]]
+}
+
 proc path_table {title paths} {
   puts "\n$title"
   puts [format "  %-8s  %-22s  %-22s  %s" slack "start unit" "end unit" endpoint]
   foreach path_end $paths {
     set pins [[$path_end path] pins]
-    set start [get_full_name [lindex $pins 0]]
+    set start [launch_point $pins]
     set end [get_full_name [[$path_end vertex] pin]]
     set slack [sta::time_sta_ui [$path_end slack]]
     puts [format "  %8.3f  %-22s  %-22s  %s" $slack [unit_of $start] [unit_of $end] $end]
