@@ -48,6 +48,7 @@ place: | $(BUILD)
 # CI runs synthesis through global placement and then holds the database to
 # its constraints, macros and supplies.
 ci-place: | $(BUILD)
+	$(ORFS) floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(LOGS)
 	for mode in flow func shift; do \

@@ -71,7 +71,8 @@
       "+test=first_access",
       "+test=backpressure",
       "+test=cut_writes",
-      "+test=registers"
+      "+test=registers",
+      "+test=power_up"
     ]
   },
   "spec": "doc/specification.rst",

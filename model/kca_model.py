@@ -198,6 +198,8 @@ class BuildResult:
     cells: list
     saturated_hits: int
     dropped: int
+    compare_steps: int = 0
+    outer_hits: int = 0
 
 
 def build_pair(pair, inner_hits, outer_hits, cuts, lanes=4):
@@ -211,6 +213,7 @@ def build_pair(pair, inner_hits, outer_hits, cuts, lanes=4):
     cells = []
     saturated_hits = 0
     dropped = 0
+    compare_steps = 0
     start = 0
 
     for inner_index, inner in enumerate(inner_hits):
@@ -233,6 +236,9 @@ def build_pair(pair, inner_hits, outer_hits, cuts, lanes=4):
         if saturated:
             saturated_hits += 1
 
+        # one compare step per started group of lanes, at least one
+        compare_steps += max(1, -(-len(prefix) // lanes))
+
         # z test and cell words
         for k in prefix:
             dz = hit_z(outer_hits[k]) - hit_z(inner)
@@ -250,7 +256,7 @@ def build_pair(pair, inner_hits, outer_hits, cuts, lanes=4):
                               outer_split=hit_split(outer_hits[k]),
                               saturated=int(saturated)))
 
-    return BuildResult(cells, saturated_hits, dropped)
+    return BuildResult(cells, saturated_hits, dropped, compare_steps, n_outer)
 
 
 # ---------------------------------------------------------------------------
@@ -405,6 +411,33 @@ class SliceResult:
     candidate_overflows: int = 0
     links_over_four: int = 0
     link_count: list = field(default_factory=list)
+    budget: int = 0
+
+
+# ---------------------------------------------------------------------------
+# Slice budget
+# ---------------------------------------------------------------------------
+
+HANDOFF_CYCLES = 40
+ALIGNMENT_CYCLES = 8
+
+
+def slice_budget(builds, counts, lanes=4):
+    """Cycles of the worst-case budget, counted from the slice's own sizes.
+
+    A builder needs its compare steps, one cycle per outer hit read and one
+    per cell written. A linker takes each inner cell once and gives each
+    outer cell C/LANES compare rounds, and pair 0 readout shares cell bank 0
+    with linker 0 fills. Pairs 1 to 3 leave at one cell per cycle. The
+    testbench counts from the last closing beat, because the build start is
+    not visible at the ports, so the alignment of the slice is added: the
+    input register, the closing of the half and the sequencer's sample,
+    compare and decide steps.
+    """
+    rounds = (2 * lanes) // lanes
+    build = max(b.compare_steps + b.outer_hits + len(b.cells) for b in builds)
+    link = max([counts[j] + rounds * counts[j + 1] for j in range(JUNCTIONS)] + [2 * counts[0]])
+    return ALIGNMENT_CYCLES + build + link + sum(counts[1:]) + HANDOFF_CYCLES
 
 
 def run_slice(number, layer_hits, hit_overflow, slice_dropped, cuts, lanes=4, stepping="A"):
@@ -439,7 +472,8 @@ def run_slice(number, layer_hits, hit_overflow, slice_dropped, cuts, lanes=4, st
                        candidate_overflow_cells=sum(lk.candidate_overflow_cells for lk in links),
                        candidate_overflows=sum(lk.candidate_overflows for lk in links),
                        links_over_four=sum(lk.links_over_four for lk in links),
-                       link_count=[lk.links for lk in links])
+                       link_count=[lk.links for lk in links],
+                       budget=slice_budget(builds, counts, lanes))
 
 
 # ---------------------------------------------------------------------------
@@ -622,7 +656,7 @@ def summary(block):
         lines.append(f"slice {s.number:5d}  cells {counts:15s} links {links:11s} "
                      f"states {states}  flags {flags}  sat {s.saturated_hits} "
                      f"wov {s.window_overflows} cov {s.candidate_overflows} "
-                     f"over4 {s.links_over_four}")
+                     f"over4 {s.links_over_four}  budget {s.budget}")
     registers = block.registers()
     lines.append("status %08x hit_drops %d cell_drops %d link_drops %d slices %08x"
                  % tuple(registers))
@@ -641,6 +675,10 @@ def check(folder, block):
                         f"({len(expect)} beats on file, {len(block.output)} from the model)")
     if status != block.registers():
         problems.append("status.hex differs from the model")
+    budget_path = os.path.join(folder, "budget.hex")
+    if os.path.exists(budget_path):
+        if read_counted(budget_path) != [s.budget for s in block.slices]:
+            problems.append("budget.hex differs from the model")
     return problems
 
 

@@ -41,6 +41,8 @@ module kca_linker #(
   localparam int W           = 4 * LANES;
   localparam int LEVELS      = $clog2(W);
   localparam int RANK_BITS   = LANES + 1;
+  localparam int TALLY_BITS  = 2 * LANES + 1;
+  localparam int TREE_SIZE   = 1 << LEVELS;
   localparam int INNER_WIDTH = 37;
   localparam int OUTER_WIDTH = 29;
 
@@ -52,11 +54,12 @@ module kca_linker #(
   logic clock_enable;
   logic busy;
   logic finish;
+  logic start;
   logic link_done_q;
   logic window_overflow_q;
   logic candidate_overflow_q;
 
-  assign clock_enable = busy || link_start || slice_start || link_done_q;
+  assign clock_enable = busy || start || link_start || slice_start || link_done_q;
 
   kca_clock_gate u_clock_gate (
     .clk       (clk),
@@ -64,6 +67,17 @@ module kca_linker #(
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
+
+  // link_start crosses the die from the sequencer and would fan out to most
+  // of the state here. It is registered first, so the unit starts one cycle
+  // later. The counts are still taken with link_start itself.
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= link_start;
+    end
+  end
 
   // Cuts
   logic [9:0] slope_limit;
@@ -82,6 +96,17 @@ module kca_linker #(
   // Counts
   logic [7:0] inner_total;
   logic [7:0] outer_total;
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      inner_total <= 8'd0;
+      outer_total <= 8'd0;
+    end else if (link_start) begin
+      inner_total <= inner_count;
+      outer_total <= outer_count;
+    end
+  end
+
   logic [7:0] inner_taken;
   logic [7:0] outer_address;
   logic       outer_all_done;
@@ -95,6 +120,8 @@ module kca_linker #(
   logic                   inner_pop;
   logic                   inner_head_valid;
   logic [INNER_WIDTH-1:0] inner_head;
+  logic                   inner_head_load;
+  logic [INNER_WIDTH-1:0] inner_next;
   logic                   inner_quiet;
   logic                   outer_pop;
   logic                   outer_head_valid;
@@ -108,7 +135,7 @@ module kca_linker #(
     .unit_clk   (gated_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .start      (link_start),
+    .start      (start),
     .count      (inner_total),
     .active     (busy && !outer_all_done),
     .req        (inner_req),
@@ -119,6 +146,8 @@ module kca_linker #(
     .pop        (inner_pop),
     .head_valid (inner_head_valid),
     .head       (inner_head),
+    .head_load  (inner_head_load),
+    .head_next  (inner_next),
     .quiet      (inner_quiet)
   );
 
@@ -129,7 +158,7 @@ module kca_linker #(
     .unit_clk   (gated_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .start      (link_start),
+    .start      (start),
     .count      (outer_total),
     .active     (busy),
     .req        (outer_req),
@@ -140,6 +169,8 @@ module kca_linker #(
     .pop        (outer_pop),
     .head_valid (outer_head_valid),
     .head       (outer_head),
+    .head_load  (),
+    .head_next  (),
     .quiet      (outer_quiet)
   );
 
@@ -173,7 +204,7 @@ module kca_linker #(
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       outer_valid <= 1'b0;
-    end else if (link_start) begin
+    end else if (start) begin
       outer_valid <= 1'b0;
     end else if (outer_load) begin
       outer_valid <= 1'b1;
@@ -189,32 +220,102 @@ module kca_linker #(
     .gated_clk (outer_clk)
   );
 
-  always_ff @(posedge outer_clk) begin
-    outer_middle <= next_middle;
-    outer_slope <= outer_head[17:8];
-    outer_curv <= outer_head[27:18];
-    outer_split <= next_split;
+  always_ff @(posedge outer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      outer_middle <= 8'd0;
+      outer_slope <= 10'd0;
+      outer_curv <= 10'd0;
+      outer_split <= 1'b0;
+    end else begin
+      outer_middle <= next_middle;
+      outer_slope <= outer_head[17:8];
+      outer_curv <= outer_head[27:18];
+      outer_split <= next_split;
+    end
   end
 
   // Next inner cell
   logic       inner_left;
+  logic       inner_left_after;
   logic [7:0] head_middle;
-  logic [7:0] head_start;
   logic       head_split;
   logic       head_in_bound;
   logic       head_stale;
   logic       head_candidate;
   logic       fill_take;
   logic       compare_now;
+  logic       inner_count_clk;
 
-  assign inner_left = (inner_taken != inner_total);
+  assign inner_left_after = ((inner_taken + 8'd1) != inner_total);
+
+  kca_clock_gate u_inner_count_gate (
+    .clk       (clk),
+    .enable    (fill_take || start),
+    .scan_en   (scan_en),
+    .gated_clk (inner_count_clk)
+  );
+
+  always_ff @(posedge inner_count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      inner_taken <= 8'd0;
+      inner_left <= 1'b0;
+    end else if (start) begin
+      inner_taken <= 8'd0;
+      inner_left <= (inner_total != 8'd0);
+    end else begin
+      inner_taken <= inner_taken + 8'd1;
+      inner_left <= inner_left_after;
+    end
+  end
+
+  // Head flags
+  // The tests of the inner head against the outer cell are flops. Their
+  // next values are prepared for a new head, a new outer cell or both, so
+  // the fill decision starts from flops and not from three compares.
+  function automatic logic [2:0] head_tests(
+    input logic [7:0] middle,
+    input logic [7:0] window_start,
+    input logic       split,
+    input logic [7:0] outer,
+    input logic       outer_flag
+  );
+    logic in_bound;
+    logic stale;
+    logic partner;
+    in_bound = (window_start <= (outer | 8'd1));
+    stale = (middle[7:1] < outer[7:1]);
+    partner = (middle[7:1] == outer[7:1]) && ((middle[0] == outer[0]) || (split && outer_flag));
+    head_tests = {partner, stale, in_bound};
+  endfunction
+
+  logic [2:0] tests_new_next;
+  logic [2:0] tests_new_held;
+  logic [2:0] tests_old_next;
+
+  assign tests_new_next = head_tests(inner_next[7:0], inner_next[15:8], inner_next[36], next_middle, next_split);
+  assign tests_new_held = head_tests(inner_next[7:0], inner_next[15:8], inner_next[36], outer_middle,
+                                     outer_split);
+  assign tests_old_next = head_tests(inner_head[7:0], inner_head[15:8], inner_head[36], next_middle,
+                                     next_split);
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_in_bound <= 1'b0;
+      head_stale <= 1'b0;
+      head_candidate <= 1'b0;
+    end else if (inner_head_load) begin
+      if (outer_load) begin
+        {head_candidate, head_stale, head_in_bound} <= tests_new_next;
+      end else begin
+        {head_candidate, head_stale, head_in_bound} <= tests_new_held;
+      end
+    end else if (outer_load) begin
+      {head_candidate, head_stale, head_in_bound} <= tests_old_next;
+    end
+  end
+
   assign head_middle = inner_head[7:0];
-  assign head_start = inner_head[15:8];
   assign head_split = inner_head[36];
-  assign head_in_bound = (head_start <= outer_bound);
-  assign head_stale = (head_middle[7:1] < outer_middle[7:1]);
-  assign head_candidate = (head_middle[7:1] == outer_middle[7:1])
-                       && ((head_middle[0] == outer_middle[0]) || (head_split && outer_split));
   assign fill_take = outer_valid && inner_left && inner_head_valid && head_in_bound;
   assign compare_now = outer_valid && (!inner_left || (inner_head_valid && !head_in_bound));
   assign inner_pop = fill_take;
@@ -247,12 +348,20 @@ module kca_linker #(
       .gated_clk (slot_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      address_q <= inner_taken;
-      middle_q <= head_middle;
-      slope_q <= inner_head[25:16];
-      curv_q <= inner_head[35:26];
-      split_q <= head_split;
+    always_ff @(posedge slot_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        address_q <= 8'd0;
+        middle_q <= 8'd0;
+        slope_q <= 10'd0;
+        curv_q <= 10'd0;
+        split_q <= 1'b0;
+      end else begin
+        address_q <= inner_taken;
+        middle_q <= head_middle;
+        slope_q <= inner_head[25:16];
+        curv_q <= inner_head[35:26];
+        split_q <= head_split;
+      end
     end
 
     assign slot_address[s] = address_q;
@@ -269,58 +378,192 @@ module kca_linker #(
 
   // Fill
   logic [W-1:0] slot_free;
-  logic [W-1:0] free_below;
   logic [W-1:0] slot_kept;
-  logic         lower_free;
+  logic [W-1:0] load_candidate;
+  logic [W-1:0] first_free;
   logic         any_free;
   logic         insert;
   logic         fill_drop;
 
+  function automatic logic [W-1:0] lowest_one(input logic [W-1:0] bits);
+    logic [W-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < W; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest_one = bits & ~below;
+  endfunction
+
   assign slot_free = ~slot_valid | slot_stale;
-  assign any_free = |slot_free;
+  assign any_free = |first_free;
   assign insert = fill_take && !head_stale && any_free;
   assign fill_drop = fill_take && !head_stale && !any_free;
+  assign insert_slot = first_free & {W{insert}};
 
-  always_comb begin
-    lower_free = 1'b0;
-    for (int s = 0; s < W; s++) begin
-      free_below[s] = lower_free;
-      lower_free = lower_free | slot_free[s];
-    end
-  end
+  // A slot flagged stale is free. The flags refer to the last outer cell
+  // loaded, and a slot stale for it is stale for every later one, so stale
+  // slots are dropped from the valid flags at the next load. No fill is
+  // taken in the cycle that loads a new outer cell.
+  assign slot_kept = slot_valid & ~slot_stale;
+  assign load_candidate = slot_kept & next_candidate;
 
-  assign insert_slot = slot_free & ~free_below & {W{insert}};
+  // The window flags change only at start, at an outer load and at an
+  // insert, so they sit on one gate. An outer load and a fill never share a
+  // cycle, so fill_take, which is a few gates from flops, tells the two
+  // apart in place of the later outer_load.
+  logic window_clk;
 
-  // Slots stale for the current outer cell are freed while it is held. No
-  // fill is taken in the cycle that loads a new outer cell.
-  assign slot_kept = outer_valid ? (slot_valid & ~slot_stale) : slot_valid;
+  kca_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (start || outer_load || insert),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
 
-  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_valid <= '0;
-      slot_stale <= '0;
-      candidate <= '0;
-    end else if (link_start) begin
+    end else if (start) begin
       slot_valid <= '0;
-      slot_stale <= '0;
-      candidate <= '0;
-    end else if (outer_load) begin
-      slot_valid <= slot_kept;
-      slot_stale <= next_stale;
-      candidate <= slot_kept & next_candidate;
+    end else if (fill_take) begin
+      slot_valid <= slot_valid | first_free;
     end else begin
-      slot_valid <= slot_kept | insert_slot;
-      slot_stale <= slot_stale & ~insert_slot;
-      candidate <= candidate | (insert_slot & {W{head_candidate}});
+      slot_valid <= slot_kept;
     end
   end
+
+  // Only the valid flags are cleared at start. The stale and candidate
+  // flags, the lowest free slot and the tally are rewritten by the first
+  // outer load, and nothing reads them before it.
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_stale <= '0;
+      candidate <= '0;
+    end else if (fill_take) begin
+      slot_stale <= slot_stale & ~first_free;
+      candidate <= candidate | (first_free & {W{head_candidate}});
+    end else begin
+      slot_stale <= next_stale;
+      candidate <= load_candidate;
+    end
+  end
+
+  // Lowest free slot
+  // The lowest free slot is kept as a one-hot flop vector for the next
+  // cycle, so the priority network only sees flops. A load and an insert
+  // write separate vectors on gates of their own: with a select in front,
+  // synthesis pulled the select into the network and made a ripple of it.
+  logic [W-1:0] free_at_load;
+  logic [W-1:0] free_at_fill;
+  logic         free_loaded;
+  logic         load_clk;
+  logic         insert_clk;
+
+  kca_clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (outer_load),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  kca_clock_gate u_insert_gate (
+    .clk       (clk),
+    .enable    (insert),
+    .scan_en   (scan_en),
+    .gated_clk (insert_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      free_at_load <= W'(1);
+    end else begin
+      free_at_load <= lowest_one(~slot_kept | next_stale);
+    end
+  end
+
+  always_ff @(posedge insert_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      free_at_fill <= W'(1);
+    end else begin
+      free_at_fill <= lowest_one(slot_free & ~first_free);
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      free_loaded <= 1'b1;
+    end else begin
+      free_loaded <= !fill_take;
+    end
+  end
+
+  assign first_free = free_loaded ? free_at_load : free_at_fill;
+
+  // Candidate tally
+  // The tally is a thermometer count (bit i set for at least i+1) that
+  // follows every change of the candidate flags, so the end of an outer cell
+  // is known from flops and not from the rank scan below.
+  function automatic logic [TALLY_BITS-1:0] add_tally(
+    input logic [TALLY_BITS-1:0] low,
+    input logic [TALLY_BITS-1:0] high
+  );
+    logic [TALLY_BITS:0] a;
+    logic [TALLY_BITS:0] b;
+    logic                sum;
+    a = {low, 1'b1};
+    b = {high, 1'b1};
+    for (int i = 1; i <= TALLY_BITS; i++) begin
+      sum = 1'b0;
+      for (int j = 0; j <= i; j++) begin
+        sum = sum | (a[j] & b[i - j]);
+      end
+      add_tally[i - 1] = sum;
+    end
+  endfunction
+
+  logic [TALLY_BITS-1:0] tally_tree [LEVELS + 1][TREE_SIZE];
+  logic [TALLY_BITS-1:0] candidate_tally;
+  logic                  over_lanes;
+  logic                  over_limit;
+
+  for (genvar s = 0; s < TREE_SIZE; s++) begin : g_tally_leaf
+    if (s < W) begin : g_slot_leaf
+      assign tally_tree[0][s] = {{(TALLY_BITS - 1){1'b0}}, load_candidate[s]};
+    end else begin : g_empty_leaf
+      assign tally_tree[0][s] = '0;
+    end
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_tally_level
+    for (genvar node = 0; node < TREE_SIZE; node++) begin : g_tally_node
+      if (node < (TREE_SIZE >> (level + 1))) begin : g_sum
+        assign tally_tree[level + 1][node] = add_tally(tally_tree[level][2 * node],
+                                                       tally_tree[level][2 * node + 1]);
+      end else begin : g_unused
+        assign tally_tree[level + 1][node] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      candidate_tally <= '0;
+    end else if (!fill_take) begin
+      candidate_tally <= tally_tree[LEVELS][0];
+    end else if (head_candidate) begin
+      candidate_tally <= {candidate_tally[TALLY_BITS-2:0], 1'b1};
+    end
+  end
+
+  assign over_lanes = candidate_tally[LANES];
+  assign over_limit = candidate_tally[2 * LANES];
 
   // Candidate ranks: thermometer prefix counts, bit i set for at least i+1
   logic [W-1:0] tested;
   logic [W-1:0] remaining;
   logic         round;
   logic         round_last;
-  logic         over_lanes;
+  logic         lane_clk;
 
   assign remaining = candidate & ~tested;
 
@@ -372,47 +615,41 @@ module kca_linker #(
     assign take_mask[s] = remaining[s] && !rank_before[s][LANES - 1];
   end
 
-  assign over_lanes = rank_scan[LEVELS][W - 1][LANES];
+  // A second round follows only with more than LANES candidates, and it
+  // is always the last, because C = 2 * LANES.
   assign round_last = round || !over_lanes;
   assign outer_finish = compare_now && round_last;
 
-  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+  always_ff @(posedge lane_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tested <= '0;
       round <= 1'b0;
-    end else if (link_start) begin
+    end else if (round_last) begin
       tested <= '0;
       round <= 1'b0;
-    end else if (compare_now) begin
-      if (round_last) begin
-        tested <= '0;
-        round <= 1'b0;
-      end else begin
-        tested <= tested | take_mask;
-        round <= 1'b1;
-      end
+    end else begin
+      tested <= tested | take_mask;
+      round <= 1'b1;
     end
   end
 
-  // Stream positions
-  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+  // Outer position
+  logic outer_count_clk;
+
+  kca_clock_gate u_outer_count_gate (
+    .clk       (clk),
+    .enable    (outer_finish || start),
+    .scan_en   (scan_en),
+    .gated_clk (outer_count_clk)
+  );
+
+  always_ff @(posedge outer_count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      inner_total <= 8'd0;
-      outer_total <= 8'd0;
-      inner_taken <= 8'd0;
       outer_address <= 8'd0;
-    end else if (link_start) begin
-      inner_total <= inner_count;
-      outer_total <= outer_count;
-      inner_taken <= 8'd0;
+    end else if (start) begin
       outer_address <= 8'd0;
     end else begin
-      if (fill_take) begin
-        inner_taken <= inner_taken + 8'd1;
-      end
-      if (outer_finish) begin
-        outer_address <= outer_address + 8'd1;
-      end
+      outer_address <= outer_address + 8'd1;
     end
   end
 
@@ -420,20 +657,28 @@ module kca_linker #(
   // Lanes
   // ==========================================================================
 
-  // The lane registers keep the one-hot slot selection of each lane. The
-  // selected slots cannot be written in the following cycle, because no fill
-  // is taken in a compare cycle, so the crossbar reads the window one stage
-  // later, beside the cut tests.
+  // Three stages follow a compare cycle. The lane stage holds the one-hot
+  // slot selection of each lane, the pick stage holds the selected cells and
+  // the cut bounds, and the result stage holds the link decisions. The
+  // crossbar reads the window in the cycle after the compare, which cannot
+  // write a slot, because no fill is taken in a compare cycle.
   logic        lane_valid;
   logic        lane_last;
   logic [7:0]  lane_outer_address;
   logic        lane_outer_middle0;
   logic        lane_outer_split;
-  logic [11:0] lane_slope_low;
-  logic [11:0] lane_slope_high;
-  logic [11:0] lane_curv_low;
-  logic [11:0] lane_curv_high;
-  logic        lane_clk;
+  logic [9:0]  lane_outer_slope;
+  logic [9:0]  lane_outer_curv;
+  logic        pick_valid;
+  logic        pick_last;
+  logic [7:0]  pick_outer_address;
+  logic        pick_outer_middle0;
+  logic        pick_outer_split;
+  logic [11:0] pick_slope_low;
+  logic [11:0] pick_slope_high;
+  logic [11:0] pick_curv_low;
+  logic [11:0] pick_curv_high;
+  logic        pick_clk;
   logic        result_valid;
   logic        result_last;
   logic [7:0]  result_outer_address;
@@ -442,10 +687,12 @@ module kca_linker #(
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_valid <= 1'b0;
+      pick_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       lane_valid <= compare_now;
-      result_valid <= lane_valid;
+      pick_valid <= lane_valid;
+      result_valid <= pick_valid;
     end
   end
 
@@ -456,27 +703,68 @@ module kca_linker #(
     .gated_clk (lane_clk)
   );
 
-  kca_clock_gate u_result_gate (
+  kca_clock_gate u_pick_gate (
     .clk       (clk),
     .enable    (lane_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  kca_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (pick_valid),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );
 
-  always_ff @(posedge lane_clk) begin
-    lane_last <= round_last;
-    lane_outer_address <= outer_address;
-    lane_outer_middle0 <= outer_middle[0];
-    lane_outer_split <= outer_split;
-    lane_slope_low <= 12'($signed(outer_slope)) - {2'b00, slope_limit};
-    lane_slope_high <= 12'($signed(outer_slope)) + {2'b00, slope_limit};
-    lane_curv_low <= 12'($signed(outer_curv)) - {2'b00, curv_limit};
-    lane_curv_high <= 12'($signed(outer_curv)) + {2'b00, curv_limit};
+  always_ff @(posedge lane_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_last <= 1'b0;
+      lane_outer_address <= 8'd0;
+      lane_outer_middle0 <= 1'b0;
+      lane_outer_split <= 1'b0;
+      lane_outer_slope <= 10'd0;
+      lane_outer_curv <= 10'd0;
+    end else begin
+      lane_last <= round_last;
+      lane_outer_address <= outer_address;
+      lane_outer_middle0 <= outer_middle[0];
+      lane_outer_split <= outer_split;
+      lane_outer_slope <= outer_slope;
+      lane_outer_curv <= outer_curv;
+    end
   end
 
-  always_ff @(posedge result_clk) begin
-    result_last <= lane_last;
-    result_outer_address <= lane_outer_address;
+  always_ff @(posedge pick_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pick_last <= 1'b0;
+      pick_outer_address <= 8'd0;
+      pick_outer_middle0 <= 1'b0;
+      pick_outer_split <= 1'b0;
+      pick_slope_low <= 12'd0;
+      pick_slope_high <= 12'd0;
+      pick_curv_low <= 12'd0;
+      pick_curv_high <= 12'd0;
+    end else begin
+      pick_last <= lane_last;
+      pick_outer_address <= lane_outer_address;
+      pick_outer_middle0 <= lane_outer_middle0;
+      pick_outer_split <= lane_outer_split;
+      pick_slope_low <= 12'($signed(lane_outer_slope)) - {2'b00, slope_limit};
+      pick_slope_high <= 12'($signed(lane_outer_slope)) + {2'b00, slope_limit};
+      pick_curv_low <= 12'($signed(lane_outer_curv)) - {2'b00, curv_limit};
+      pick_curv_high <= 12'($signed(lane_outer_curv)) + {2'b00, curv_limit};
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      result_last <= 1'b0;
+      result_outer_address <= 8'd0;
+    end else begin
+      result_last <= pick_last;
+      result_outer_address <= pick_outer_address;
+    end
   end
 
   // The split term drives nothing in the A stepping and is kept for B.
@@ -490,12 +778,17 @@ module kca_linker #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [W-1:0]       select;
     logic [W-1:0]       select_q;
-    logic               valid;
     logic [7:0]         address;
     logic               middle0;
     logic               split;
     logic [9:0]         slope;
     logic [9:0]         curv;
+    logic               pick_present;
+    logic [7:0]         pick_address;
+    logic               pick_middle0;
+    logic               pick_split;
+    logic [9:0]         pick_slope;
+    logic [9:0]         pick_curv;
     logic signed [11:0] slope_wide;
     logic signed [11:0] curv_wide;
     logic               cuts_ok;
@@ -512,8 +805,12 @@ module kca_linker #(
       end
     end
 
-    always_ff @(posedge lane_clk) begin
-      select_q <= select;
+    always_ff @(posedge lane_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        select_q <= '0;
+      end else begin
+        select_q <= select;
+      end
     end
 
     // Crossbar
@@ -532,17 +829,34 @@ module kca_linker #(
       end
     end
 
-    assign valid = |select_q;
+    always_ff @(posedge pick_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        pick_present <= 1'b0;
+        pick_address <= 8'd0;
+        pick_middle0 <= 1'b0;
+        pick_split <= 1'b0;
+        pick_slope <= 10'd0;
+        pick_curv <= 10'd0;
+      end else begin
+        pick_present <= |select_q;
+        pick_address <= address;
+        pick_middle0 <= middle0;
+        pick_split <= split;
+        pick_slope <= slope;
+        pick_curv <= curv;
+      end
+    end
 
     // Cut tests against the outer cell's bounds
-    assign slope_wide = 12'($signed(slope));
-    assign curv_wide = 12'($signed(curv));
-    assign cuts_ok = (slope_wide >= $signed(lane_slope_low)) && (slope_wide <= $signed(lane_slope_high))
-                  && (curv_wide >= $signed(lane_curv_low)) && (curv_wide <= $signed(lane_curv_high));
+    assign slope_wide = 12'($signed(pick_slope));
+    assign curv_wide = 12'($signed(pick_curv));
+    assign cuts_ok = (slope_wide >= $signed(pick_slope_low)) && (slope_wide <= $signed(pick_slope_high))
+                  && (curv_wide >= $signed(pick_curv_low)) && (curv_wide <= $signed(pick_curv_high));
 
     // Link decision
-    assign equal_link = valid && (middle0 == lane_outer_middle0) && cuts_ok;
-    assign split_term[k] = valid && (middle0 != lane_outer_middle0) && split && lane_outer_split && cuts_ok;
+    assign equal_link = pick_present && (pick_middle0 == pick_outer_middle0) && cuts_ok;
+    assign split_term[k] = pick_present && (pick_middle0 != pick_outer_middle0) && pick_split
+                        && pick_outer_split && cuts_ok;
 
     kca_linker_split_or u_split_link (
       .equal_link (equal_link),
@@ -550,9 +864,14 @@ module kca_linker #(
       .link       (split_link[k])
     );
 
-    always_ff @(posedge result_clk) begin
-      link_q <= split_link[k];
-      address_q <= address;
+    always_ff @(posedge result_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        link_q <= 1'b0;
+        address_q <= 8'd0;
+      end else begin
+        link_q <= split_link[k];
+        address_q <= pick_address;
+      end
     end
 
     assign result_link[k] = link_q;
@@ -623,7 +942,8 @@ module kca_linker #(
   // ==========================================================================
 
   // link_done follows the cycle that presents the last neighbour write.
-  assign finish = busy && outer_all_done && !lane_valid && !result_valid && inner_quiet && outer_quiet;
+  assign finish = busy && outer_all_done && !lane_valid && !pick_valid && !result_valid
+               && inner_quiet && outer_quiet;
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -632,14 +952,14 @@ module kca_linker #(
       window_overflow_q <= 1'b0;
       candidate_overflow_q <= 1'b0;
     end else begin
-      if (link_start) begin
+      if (start) begin
         busy <= 1'b1;
       end else if (finish) begin
         busy <= 1'b0;
       end
       link_done_q <= finish;
       window_overflow_q <= fill_drop;
-      candidate_overflow_q <= compare_now && round && over_lanes;
+      candidate_overflow_q <= compare_now && round && over_limit;
     end
   end
 

@@ -20,6 +20,8 @@ module kca_linker_stream #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
+  output logic             head_load,
+  output logic [WIDTH-1:0] head_next,
   output logic             quiet
 );
 
@@ -28,37 +30,61 @@ module kca_linker_stream #(
   localparam int DEPTH = 3;
 
   logic [7:0] next_addr;
-  logic       req_hold;
+  logic       more;
+  logic       more_after;
+  logic       req_q;
   logic [1:0] in_flight;
   logic [1:0] level;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
-  logic       want;
   logic       granted;
-  logic [2:0] occupancy;
 
+  // ==========================================================================
   // Requests
-  assign occupancy = {1'b0, level} + {1'b0, in_flight};
-  assign want = active && (next_addr != count) && (occupancy < 3'(DEPTH));
-  assign req = want || req_hold;
+  // ==========================================================================
+
+  // The request and address leave from flops, because the grant comes back
+  // through the shared bank port in the same cycle. The decision for the
+  // next cycle is prepared for both grant outcomes and both pop outcomes,
+  // and the late grant and pop only pick one.
+  logic [2:0] held;
+  logic       room_idle;
+  logic       room_granted;
+  logic       room_popped;
+  logic       room;
+  logic       req_next;
+
+  assign held = {2'b00, head_present} + {1'b0, level} + {1'b0, in_flight};
+  assign room_idle = (held <= 3'(DEPTH));
+  assign room_granted = (held <= 3'(DEPTH - 1));
+  assign room_popped = (held <= 3'(DEPTH + 1));
+
+  assign granted = req_q && gnt;
+
+  always_comb begin
+    case ({granted, pop})
+      2'b00:   room = room_idle;
+      2'b01:   room = room_popped;
+      2'b10:   room = room_granted;
+      default: room = room_idle;
+    endcase
+  end
+
+  assign req_next = (req_q && !gnt) || (active && (granted ? more_after : more) && room);
+
+  assign req = req_q;
   assign addr = next_addr;
-  assign granted = req && gnt;
-  assign quiet = !req && (in_flight == 2'd0);
+  assign quiet = !req_q && (in_flight == 2'd0);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_addr <= 8'd0;
-      req_hold <= 1'b0;
+      req_q <= 1'b0;
       in_flight <= 2'd0;
     end else if (start) begin
-      next_addr <= 8'd0;
-      req_hold <= 1'b0;
+      req_q <= 1'b0;
       in_flight <= 2'd0;
     end else begin
-      req_hold <= req && !gnt;
-      if (granted) begin
-        next_addr <= next_addr + 8'd1;
-      end
+      req_q <= req_next;
       if (granted && !rvalid) begin
         in_flight <= in_flight + 2'd1;
       end else if (!granted && rvalid) begin
@@ -67,16 +93,52 @@ module kca_linker_stream #(
     end
   end
 
+  // Address on its own gate
+  // An enable in the logic of the increment was merged into its carry
+  // chain, which put the grant at the start of an eight-stage ripple. The
+  // flags more (address below count) and more_after (address + 1 below
+  // count) move with the address.
+  logic address_clk;
+
+  kca_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (granted || start),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_addr <= 8'd0;
+      more <= 1'b0;
+      more_after <= 1'b0;
+    end else if (start) begin
+      next_addr <= 8'd0;
+      more <= (count != 8'd0);
+      more_after <= (count != 8'd1);
+    end else begin
+      next_addr <= next_addr + 8'd1;
+      more <= more_after;
+      more_after <= ((next_addr + 8'd2) != count);
+    end
+  end
+
+  // ==========================================================================
   // Head and queue control
+  // ==========================================================================
+
+  logic head_present;
   logic need_head;
   logic load_entry;
   logic bypass;
   logic write_entry;
+  logic fill_head;
 
-  assign need_head = !head_valid || pop;
+  assign need_head = !head_present || pop;
   assign load_entry = need_head && (level != 2'd0);
   assign bypass = need_head && (level == 2'd0) && rvalid;
   assign write_entry = rvalid && !bypass;
+  assign fill_head = load_entry || bypass;
 
   function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
     next_pointer = (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
@@ -84,18 +146,18 @@ module kca_linker_stream #(
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      head_present <= 1'b0;
       level <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
     end else if (start) begin
-      head_valid <= 1'b0;
+      head_present <= 1'b0;
       level <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
     end else begin
       if (need_head) begin
-        head_valid <= load_entry || bypass;
+        head_present <= fill_head;
       end
       if (write_entry) begin
         write_pointer <= next_pointer(write_pointer);
@@ -111,7 +173,27 @@ module kca_linker_stream #(
     end
   end
 
-  // Entries, each on its own clock gate
+  // Copy of the head flag for the consumer
+  // The consumer's loop reads head_valid and head_load and returns pop in
+  // the same cycle, and this unit sits next to its bank, far from the loop.
+  // The copy is placed with the loop, so the loop only crosses once, with
+  // pop. Its own feedback keeps synthesis from merging it with head_present.
+  assign head_load = (!head_valid || pop) && ((level != 2'd0) || rvalid);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (start) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid && !pop) || (level != 2'd0) || rvalid;
+    end
+  end
+
+  // ==========================================================================
+  // Entries and head
+  // ==========================================================================
+
   logic [WIDTH-1:0] entry [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -125,28 +207,33 @@ module kca_linker_stream #(
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= rdata;
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= rdata;
+      end
     end
 
     assign entry[i] = data_q;
   end
 
-  // Head register
   logic head_clk;
+
+  assign head_next = (level == 2'd0) ? rdata : entry[read_pointer];
 
   kca_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (load_entry || bypass),
+    .enable    (fill_head),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    if (level == 2'd0) begin
-      head <= rdata;
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
     end else begin
-      head <= entry[read_pointer];
+      head <= head_next;
     end
   end
 

@@ -121,16 +121,23 @@ module koocanusa_ca_tb;
   // -------------------------------------------------------------------------
 
   real period_ns = 7.272;
+  bit  clocks_held = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clocks_held) clk = ~clk;
+    end
   end
 
   // pclk starts 3.7 ns late so its edges drift through the clk cycle.
   initial begin
     #3.7;
-    forever #10.0 pclk = ~pclk;
+    forever begin
+      #10.0;
+      if (!clocks_held) pclk = ~pclk;
+    end
   end
 
   longint cycle = 0;
@@ -197,6 +204,7 @@ module koocanusa_ca_tb;
   logic [31:0] cut_mem    [0:CUT_SETS*CUT_WORDS-1];
   logic [31:0] cutsel_mem [0:255];
   logic [31:0] reset_mem  [0:255];
+  logic [31:0] budget_mem [0:255];
   logic [31:0] status_mem [0:4];
   logic [31:0] mid_mem    [0:4];
 
@@ -314,6 +322,14 @@ module koocanusa_ca_tb;
     $readmemh(case_file("resets.hex"), reset_mem);
     if (reset_mem[0] == 32'hFFFF_FFFF || reset_mem[0] % 9 != 0) begin
       fail("missing or unreadable resets.hex");
+    end
+  endtask
+
+  task automatic load_budgets(input int slices);
+    budget_mem[0] = 32'hFFFF_FFFF;
+    $readmemh(case_file("budget.hex"), budget_mem);
+    if (budget_mem[0] != 32'(slices)) begin
+      fail("missing or unreadable budget.hex, or its count differs from cutsel.hex");
     end
   endtask
 
@@ -1029,20 +1045,27 @@ module koocanusa_ca_tb;
   // ports, so the count starts in the first cycle the slice could start.
   // Slices are counted from the second closing beat of each layer, because
   // the first one is discarded after reset. Trailer 0 is the reset trailer.
-  function automatic longint slice_cycles_max(input int slices);
-    longint worst;
+  function automatic longint slice_cycles(input int number);
     longint start;
     longint closed;
+    closed = 0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (close_count(layer) <= number) return -1;
+      if (close_at(layer, number) > closed) closed = close_at(layer, number);
+    end
+    if (trailer_cycles.size() <= number) return -1;
+    start = (trailer_cycles[number - 1] > closed) ? trailer_cycles[number - 1] : closed;
+    return trailer_cycles[number] - start;
+  endfunction
+
+  function automatic longint slice_cycles_max(input int slices);
+    longint worst;
+    longint cycles;
     worst = 0;
     for (int number = 1; number <= slices; number++) begin
-      closed = 0;
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        if (close_count(layer) <= number) return -1;
-        if (close_at(layer, number) > closed) closed = close_at(layer, number);
-      end
-      if (trailer_cycles.size() <= number) return -1;
-      start = (trailer_cycles[number - 1] > closed) ? trailer_cycles[number - 1] : closed;
-      if (trailer_cycles[number] - start > worst) worst = trailer_cycles[number] - start;
+      cycles = slice_cycles(number);
+      if (cycles < 0) return -1;
+      if (cycles > worst) worst = cycles;
     end
     return worst;
   endfunction
@@ -1149,6 +1172,20 @@ module koocanusa_ca_tb;
   // directed: one slice at a time, each with its own cut set
   // -------------------------------------------------------------------------
 
+  // The slice time must stay within the worst-case budget counted from the
+  // slice's own sizes. A read port that starves one builder, or a builder
+  // that takes more compare steps than its prefix needs, shows only here.
+  task automatic check_slice_budget(input int number);
+    longint cycles;
+    cycles = slice_cycles(number);
+    $display("directed: slice %0d took %0d cycles, budget %0d", number, cycles, budget_mem[number]);
+    if (cycles < 0) begin
+      fail($sformatf("no slice time for slice %0d", number));
+    end else if (cycles > longint'(budget_mem[number])) begin
+      fail($sformatf("slice %0d took %0d cycles, over its budget of %0d", number, cycles, budget_mem[number]));
+    end
+  endtask
+
   task automatic test_directed();
     int slices;
     load_case(1'b1);
@@ -1156,6 +1193,7 @@ module koocanusa_ca_tb;
     push_expected_all();
     start_run();
     slices = int'(cutsel_mem[0]);
+    load_budgets(slices);
     for (int layer = 0; layer < LAYERS; layer++) begin
       push_through(layer, 0);
     end
@@ -1163,6 +1201,7 @@ module koocanusa_ca_tb;
       use_cut_set(int'(cutsel_mem[number]));
       push_slice(number);
       wait_trailer(number, 20000);
+      check_slice_budget(number);
     end
     wait_expected_done(20000);
     wait_clk(100);
@@ -1534,6 +1573,48 @@ module koocanusa_ca_tb;
     wait_committed();
   endtask
 
+  // -------------------------------------------------------------------------
+  // power_up: reset pins in test mode with both clocks stopped
+  // -------------------------------------------------------------------------
+
+  // In test mode the reset pins reach every flop directly, so a pulse with
+  // no clock edge must leave nothing of the power-up state. The block then
+  // runs a few cycles in test mode before it returns to functional mode,
+  // where the counters must read 0 and the first beat is the reset trailer.
+  // A flop that lost its reset keeps its power-up value through the pulse,
+  // which shows from an all-ones or random start.
+  task automatic test_power_up();
+    logic [31:0] zeros [0:4] = '{0, 0, 0, 0, 0};
+    load_case(1'b0);
+
+    // Both resets fall after time 0, so that every reset net has a falling
+    // edge in a two-state simulation.
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #20.0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #5.0;
+    clocks_held = 1'b0;
+    wait_clk(8);
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    expect_queue.push_back(RESET_BEAT);
+    checks_armed = 1'b1;
+    check_status(zeros, "after the test-mode reset");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after the test-mode reset");
+    apb_expect(ADDR_CUT_CONTROL, 32'h0, "CUT_CONTROL after the test-mode reset");
+    check_cut_readback(0, 1'b1);
+    wait_committed();
+    wait_expected_done(1000);
+
+    run_check_slice(1'b1, "after the test-mode reset");
+    apb_expect(ADDR_SLICES, 32'h1, "SLICES after the check slice");
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after the check slice");
+  endtask
+
   task automatic test_first_access();
     logic [31:0] data;
     logic        error;
@@ -1885,6 +1966,12 @@ module koocanusa_ca_tb;
       end
     join_none
 
+    // power_up starts in test mode with the clocks stopped
+    if (test_name == "power_up") begin
+      clocks_held = 1'b1;
+      test_mode = 1'b1;
+    end
+
     case (test_name)
       "workload": begin
         run_stream("slice_cycles", 1'b1, 1'b0);
@@ -1901,6 +1988,7 @@ module koocanusa_ca_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "first_access": test_first_access();
+      "power_up": test_power_up();
       "cut_writes": test_cut_writes();
       "registers": test_registers();
       default: fail({"unknown test ", test_name});
