@@ -15,7 +15,8 @@ REPORTS   := $(BUILD)/reports/ihp-sg13g2/koocanusa_ca/$(VARIANT)
 export TMPDIR := /tmp
 export TERM   ?= xterm
 
-ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
+# The ORFS stages run one at a time: its floorplan rules race under -j.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
        FLOW_VARIANT=$(VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES)
 
