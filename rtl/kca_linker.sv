@@ -121,7 +121,9 @@ module kca_linker #(
   logic                   inner_head_valid;
   logic [INNER_WIDTH-1:0] inner_head;
   logic                   inner_head_load;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [INNER_WIDTH-1:0] inner_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   inner_quiet;
   logic                   outer_pop;
   logic                   outer_head_valid;
@@ -129,7 +131,8 @@ module kca_linker #(
   logic                   outer_quiet;
 
   kca_linker_stream #(
-    .WIDTH (INNER_WIDTH)
+    .WIDTH (INNER_WIDTH),
+    .STAGE (1'b0)
   ) u_inner_stream (
     .clk        (clk),
     .unit_clk   (gated_clk),
@@ -152,7 +155,8 @@ module kca_linker #(
   );
 
   kca_linker_stream #(
-    .WIDTH (OUTER_WIDTH)
+    .WIDTH (OUTER_WIDTH),
+    .STAGE (1'b1)
   ) u_outer_stream (
     .clk        (clk),
     .unit_clk   (gated_clk),
@@ -169,8 +173,10 @@ module kca_linker #(
     .pop        (outer_pop),
     .head_valid (outer_head_valid),
     .head       (outer_head),
+    /* verilator lint_off PINCONNECTEMPTY */
     .head_load  (),
     .head_next  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .quiet      (outer_quiet)
   );
 
@@ -180,12 +186,12 @@ module kca_linker #(
 
   // The stream head is the next outer cell. The current one sits in its own
   // register, and the free and candidate flags of every slot are registered
-  // against it, so the loop starts from flops. The flags for the next outer
-  // cell are prepared from the stream head in the cycle that finishes the
-  // current one.
+  // against it. Every input of the fill and compare decision is a flop, and
+  // what the next cycle needs is prepared from flops beside the decision, so
+  // the decision only picks. The unit spans the distance between two banks,
+  // and the loop has time for little more than the wires.
   logic       outer_valid;
   logic [7:0] outer_middle;
-  logic [7:0] outer_bound;
   logic [9:0] outer_slope;
   logic [9:0] outer_curv;
   logic       outer_split;
@@ -199,7 +205,6 @@ module kca_linker #(
   assign next_split = outer_head[28];
   assign outer_load = outer_head_valid && (!outer_valid || outer_finish);
   assign outer_pop = outer_load;
-  assign outer_bound = outer_middle | 8'd1;
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -269,9 +274,11 @@ module kca_linker #(
   end
 
   // Head flags
-  // The tests of the inner head against the outer cell are flops. Their
-  // next values are prepared for a new head, a new outer cell or both, so
-  // the fill decision starts from flops and not from three compares.
+  // The tests of the inner head against the outer cell come from flops. Two
+  // sets are kept every cycle, against the outer cell held and against the
+  // next one at the outer stream head, and a flop that marks the cycle after
+  // an outer load picks the set. The tests then never wait for outer_load,
+  // which is decided on the far side of the unit.
   function automatic logic [2:0] head_tests(
     input logic [7:0] middle,
     input logic [7:0] window_start,
@@ -288,31 +295,36 @@ module kca_linker #(
     head_tests = {partner, stale, in_bound};
   endfunction
 
-  logic [2:0] tests_new_next;
   logic [2:0] tests_new_held;
+  logic [2:0] tests_old_held;
+  logic [2:0] tests_new_next;
   logic [2:0] tests_old_next;
+  logic [2:0] tests_held;
+  logic [2:0] tests_next;
+  logic       outer_fresh;
 
-  assign tests_new_next = head_tests(inner_next[7:0], inner_next[15:8], inner_next[36], next_middle, next_split);
   assign tests_new_held = head_tests(inner_next[7:0], inner_next[15:8], inner_next[36], outer_middle,
                                      outer_split);
+  assign tests_old_held = head_tests(inner_head[7:0], inner_head[15:8], inner_head[36], outer_middle,
+                                     outer_split);
+  assign tests_new_next = head_tests(inner_next[7:0], inner_next[15:8], inner_next[36], next_middle,
+                                     next_split);
   assign tests_old_next = head_tests(inner_head[7:0], inner_head[15:8], inner_head[36], next_middle,
                                      next_split);
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      head_in_bound <= 1'b0;
-      head_stale <= 1'b0;
-      head_candidate <= 1'b0;
-    end else if (inner_head_load) begin
-      if (outer_load) begin
-        {head_candidate, head_stale, head_in_bound} <= tests_new_next;
-      end else begin
-        {head_candidate, head_stale, head_in_bound} <= tests_new_held;
-      end
-    end else if (outer_load) begin
-      {head_candidate, head_stale, head_in_bound} <= tests_old_next;
+      tests_held <= '0;
+      tests_next <= '0;
+      outer_fresh <= 1'b0;
+    end else begin
+      tests_held <= inner_head_load ? tests_new_held : tests_old_held;
+      tests_next <= inner_head_load ? tests_new_next : tests_old_next;
+      outer_fresh <= outer_load;
     end
   end
+
+  assign {head_candidate, head_stale, head_in_bound} = outer_fresh ? tests_next : tests_held;
 
   assign head_middle = inner_head[7:0];
   assign head_split = inner_head[36];
@@ -381,6 +393,8 @@ module kca_linker #(
   logic [W-1:0] slot_kept;
   logic [W-1:0] load_candidate;
   logic [W-1:0] first_free;
+  logic [W-1:0] free_at_fill;
+  logic         free_loaded;
   logic         any_free;
   logic         insert;
   logic         fill_drop;
@@ -395,7 +409,7 @@ module kca_linker #(
   endfunction
 
   assign slot_free = ~slot_valid | slot_stale;
-  assign any_free = |first_free;
+  assign any_free = free_loaded ? (|slot_free) : (|free_at_fill);
   assign insert = fill_take && !head_stale && any_free;
   assign fill_drop = fill_take && !head_stale && !any_free;
   assign insert_slot = first_free & {W{insert}};
@@ -433,8 +447,8 @@ module kca_linker #(
   end
 
   // Only the valid flags are cleared at start. The stale and candidate
-  // flags, the lowest free slot and the tally are rewritten by the first
-  // outer load, and nothing reads them before it.
+  // flags and the tally take a load value then, which the first outer load
+  // rewrites before anything reads it.
   always_ff @(posedge window_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_stale <= '0;
@@ -449,22 +463,11 @@ module kca_linker #(
   end
 
   // Lowest free slot
-  // The lowest free slot is kept as a one-hot flop vector for the next
-  // cycle, so the priority network only sees flops. A load and an insert
-  // write separate vectors on gates of their own: with a select in front,
-  // synthesis pulled the select into the network and made a ripple of it.
-  logic [W-1:0] free_at_load;
-  logic [W-1:0] free_at_fill;
-  logic         free_loaded;
-  logic         load_clk;
+  // After an outer load the lowest free slot is found from the window
+  // flags. After an insert it is kept in free_at_fill, which is prepared
+  // from flops and written on a gate of its own, so the priority network
+  // never sees the fill decision.
   logic         insert_clk;
-
-  kca_clock_gate u_load_gate (
-    .clk       (clk),
-    .enable    (outer_load),
-    .scan_en   (scan_en),
-    .gated_clk (load_clk)
-  );
 
   kca_clock_gate u_insert_gate (
     .clk       (clk),
@@ -472,14 +475,6 @@ module kca_linker #(
     .scan_en   (scan_en),
     .gated_clk (insert_clk)
   );
-
-  always_ff @(posedge load_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      free_at_load <= W'(1);
-    end else begin
-      free_at_load <= lowest_one(~slot_kept | next_stale);
-    end
-  end
 
   always_ff @(posedge insert_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -497,7 +492,7 @@ module kca_linker #(
     end
   end
 
-  assign first_free = free_loaded ? free_at_load : free_at_fill;
+  assign first_free = free_loaded ? lowest_one(slot_free) : free_at_fill;
 
   // Candidate tally
   // The tally is a thermometer count (bit i set for at least i+1) that
@@ -521,7 +516,7 @@ module kca_linker #(
     end
   endfunction
 
-  logic [TALLY_BITS-1:0] tally_tree [LEVELS + 1][TREE_SIZE];
+  logic [TALLY_BITS-1:0] tally_tree [LEVELS + 1][TREE_SIZE] /* verilator split_var */;
   logic [TALLY_BITS-1:0] candidate_tally;
   logic                  over_lanes;
   logic                  over_limit;

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module kca_linker_stream #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit STAGE = 1'b0
 ) (
   input  logic             clk,
   input  logic             unit_clk,
@@ -29,6 +30,20 @@ module kca_linker_stream #(
   // latency, so one cell per cycle streams without a gap.
   localparam int DEPTH = 3;
 
+  // The unit starts one cycle after start, from a flop of its own, so the
+  // start fan-out is split between the two streams and the consumer. start
+  // is a single-cycle pulse, and the feedback keeps synthesis from merging
+  // this flop with the one of the other stream.
+  logic restart;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= start && !restart;
+    end
+  end
+
   logic [7:0] next_addr;
   logic       more;
   logic       more_after;
@@ -38,6 +53,8 @@ module kca_linker_stream #(
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic       granted;
+  logic       head_present;
+  logic       take;
 
   // ==========================================================================
   // Requests
@@ -45,26 +62,26 @@ module kca_linker_stream #(
 
   // The request and address leave from flops, because the grant comes back
   // through the shared bank port in the same cycle. The decision for the
-  // next cycle is prepared for both grant outcomes and both pop outcomes,
-  // and the late grant and pop only pick one.
+  // next cycle is prepared for both grant outcomes and both take outcomes,
+  // and the late grant and take only pick one.
   logic [2:0] held;
   logic       room_idle;
   logic       room_granted;
-  logic       room_popped;
+  logic       room_taken;
   logic       room;
   logic       req_next;
 
   assign held = {2'b00, head_present} + {1'b0, level} + {1'b0, in_flight};
   assign room_idle = (held <= 3'(DEPTH));
   assign room_granted = (held <= 3'(DEPTH - 1));
-  assign room_popped = (held <= 3'(DEPTH + 1));
+  assign room_taken = (held <= 3'(DEPTH + 1));
 
   assign granted = req_q && gnt;
 
   always_comb begin
-    case ({granted, pop})
+    case ({granted, take})
       2'b00:   room = room_idle;
-      2'b01:   room = room_popped;
+      2'b01:   room = room_taken;
       2'b10:   room = room_granted;
       default: room = room_idle;
     endcase
@@ -80,7 +97,7 @@ module kca_linker_stream #(
     if (!rst_n) begin
       req_q <= 1'b0;
       in_flight <= 2'd0;
-    end else if (start) begin
+    end else if (restart) begin
       req_q <= 1'b0;
       in_flight <= 2'd0;
     end else begin
@@ -102,7 +119,7 @@ module kca_linker_stream #(
 
   kca_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (granted || start),
+    .enable    (granted || restart),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
@@ -112,7 +129,7 @@ module kca_linker_stream #(
       next_addr <= 8'd0;
       more <= 1'b0;
       more_after <= 1'b0;
-    end else if (start) begin
+    end else if (restart) begin
       next_addr <= 8'd0;
       more <= (count != 8'd0);
       more_after <= (count != 8'd1);
@@ -124,17 +141,16 @@ module kca_linker_stream #(
   end
 
   // ==========================================================================
-  // Head and queue control
+  // Queue and head register
   // ==========================================================================
 
-  logic head_present;
   logic need_head;
   logic load_entry;
   logic bypass;
   logic write_entry;
   logic fill_head;
 
-  assign need_head = !head_present || pop;
+  assign need_head = !head_present || take;
   assign load_entry = need_head && (level != 2'd0);
   assign bypass = need_head && (level == 2'd0) && rvalid;
   assign write_entry = rvalid && !bypass;
@@ -150,7 +166,7 @@ module kca_linker_stream #(
       level <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-    end else if (start) begin
+    end else if (restart) begin
       head_present <= 1'b0;
       level <= 2'd0;
       write_pointer <= 2'd0;
@@ -172,27 +188,6 @@ module kca_linker_stream #(
       end
     end
   end
-
-  // Copy of the head flag for the consumer
-  // The consumer's loop reads head_valid and head_load and returns pop in
-  // the same cycle, and this unit sits next to its bank, far from the loop.
-  // The copy is placed with the loop, so the loop only crosses once, with
-  // pop. Its own feedback keeps synthesis from merging it with head_present.
-  assign head_load = (!head_valid || pop) && ((level != 2'd0) || rvalid);
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (start) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= (head_valid && !pop) || (level != 2'd0) || rvalid;
-    end
-  end
-
-  // ==========================================================================
-  // Entries and head
-  // ==========================================================================
 
   logic [WIDTH-1:0] entry [DEPTH];
 
@@ -218,9 +213,11 @@ module kca_linker_stream #(
     assign entry[i] = data_q;
   end
 
-  logic head_clk;
+  logic             head_clk;
+  logic [WIDTH-1:0] head_q;
+  logic [WIDTH-1:0] head_in;
 
-  assign head_next = (level == 2'd0) ? rdata : entry[read_pointer];
+  assign head_in = (level == 2'd0) ? rdata : entry[read_pointer];
 
   kca_clock_gate u_head_gate (
     .clk       (clk),
@@ -231,9 +228,119 @@ module kca_linker_stream #(
 
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
+      head_q <= '0;
     end else begin
-      head <= head_next;
+      head_q <= head_in;
+    end
+  end
+
+  // ==========================================================================
+  // Consumer side
+  // ==========================================================================
+
+  if (!STAGE) begin : g_direct
+    logic valid_copy;
+
+    assign take = pop;
+    assign head = head_q;
+    assign head_next = head_in;
+
+    // Copy of the head flag for the consumer
+    // The consumer's loop reads head_valid and head_load and returns pop in
+    // the same cycle, and this unit sits next to its bank, far from the
+    // loop. The copy is placed with the loop, so the loop only crosses once,
+    // with pop. Its own feedback keeps synthesis from merging it with
+    // head_present.
+    assign head_load = (!valid_copy || pop) && ((level != 2'd0) || rvalid);
+    assign head_valid = valid_copy;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else if (restart) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= (valid_copy && !pop) || (level != 2'd0) || rvalid;
+      end
+    end
+  end else begin : g_stage
+    // Output stage of two entries
+    // The stage is placed with the consumer and takes the head register
+    // over a registered handshake, so pop stays on the consumer's side of
+    // the unit. take_q asks for the head in the next cycle and is set only
+    // when the stage will have room for it then, with or without a pop.
+    logic [WIDTH-1:0] first_q;
+    logic [WIDTH-1:0] second_q;
+    logic             first_valid;
+    logic             second_valid;
+    logic             take_q;
+    logic             arrive;
+    logic [1:0]       stage_count;
+    logic [1:0]       stage_after;
+    logic             first_load;
+    logic             second_load;
+    logic             first_clk;
+    logic             second_clk;
+
+    assign take = take_q && head_present;
+    assign arrive = take;
+    assign stage_count = {1'b0, first_valid} + {1'b0, second_valid};
+    assign stage_after = stage_count + {1'b0, arrive} - {1'b0, pop};
+
+    // The first entry takes the second one after a pop, and the head
+    // register when the second one is empty.
+    assign first_load = (pop && (second_valid || arrive)) || (!first_valid && arrive);
+    assign second_load = arrive && first_valid && (second_valid == pop);
+
+    assign head = first_q;
+    assign head_valid = first_valid;
+    assign head_load = first_load;
+    assign head_next = second_valid ? second_q : head_q;
+
+    kca_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (first_load),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    kca_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (second_load),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_q <= '0;
+      end else begin
+        first_q <= head_next;
+      end
+    end
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_q <= '0;
+      end else begin
+        second_q <= head_q;
+      end
+    end
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+        take_q <= 1'b0;
+      end else if (restart) begin
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+        take_q <= 1'b0;
+      end else begin
+        first_valid <= (stage_after != 2'd0);
+        second_valid <= (stage_after == 2'd2);
+        take_q <= (stage_after <= 2'd1);
+      end
     end
   end
 
