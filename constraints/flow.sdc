@@ -10,6 +10,8 @@ if {[info exists ::env(FUNC_SDC_FILE)]} {
   source [file join [file dirname [info script]] func.sdc]
 }
 
-# Leave scan_en and test_mode free while the layout is built, so that the
-# shift paths and the reset bypass also get slew and hold repair.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Leave scan_en free while the layout is built, so that the shift paths
+# also get slew and hold repair. test_mode stays at 0: with it free, the
+# reset bypass would be timed from rst_n to every reset pin at the
+# functional period, a path that exists only at the 40 ns shift period.
+unset_case_analysis [get_ports scan_en]

@@ -6,6 +6,7 @@ module kca_apb_regs (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        core_rst_pclk_n,
+  input  logic        core_rst_pclk_pin_n,
   input  logic        scan_en,
 
   // APB
@@ -263,7 +264,7 @@ module kca_apb_regs (
 
   // The request level also falls at once with a core reset, so the core
   // never acts on a request that was raised before its own reset.
-  assign handshake_rst_n = apb_rst_n && core_rst_pclk_n;
+  assign handshake_rst_n = apb_rst_n && core_rst_pclk_pin_n;
 
   always_ff @(posedge pclk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin

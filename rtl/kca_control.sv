@@ -48,36 +48,41 @@ module kca_control (
 
   logic apb_rst_n;
   logic core_rst_pclk_n;
+  logic core_rst_pclk_pin_n;
   logic apb_rst_clk_n;
 
   kca_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_sync ()
   );
 
   kca_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .clk        (pclk),
+    .rst_n_in   (presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_rst_n),
+    .rst_n_sync ()
   );
 
   // Core reset as seen by the APB side
   kca_reset_sync u_core_reset_pclk_sync (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_pclk_n)
+    .clk        (pclk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_pclk_pin_n),
+    .rst_n_sync (core_rst_pclk_n)
   );
 
-  // APB reset as seen by the core side
+  // APB reset as seen by the core side, where it only enters logic
   kca_reset_sync u_apb_reset_clk_sync (
-    .clk       (clk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_clk_n)
+    .clk        (clk),
+    .rst_n_in   (presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (),
+    .rst_n_sync (apb_rst_clk_n)
   );
 
   // -------------------------------------------------------------------------
@@ -92,24 +97,25 @@ module kca_control (
   logic [31:0] response;
 
   kca_apb_regs u_apb_regs (
-    .pclk            (pclk),
-    .apb_rst_n       (apb_rst_n),
-    .core_rst_pclk_n (core_rst_pclk_n),
-    .scan_en         (scan_en),
-    .psel            (psel),
-    .penable         (penable),
-    .pwrite          (pwrite),
-    .paddr           (paddr),
-    .pwdata          (pwdata),
-    .prdata          (prdata),
-    .pready          (pready),
-    .pslverr         (pslverr),
-    .request         (request),
-    .request_kind    (request_kind),
-    .request_index   (request_index),
-    .request_data    (request_data),
-    .acknowledge     (acknowledge),
-    .response        (response)
+    .pclk                (pclk),
+    .apb_rst_n           (apb_rst_n),
+    .core_rst_pclk_n     (core_rst_pclk_n),
+    .core_rst_pclk_pin_n (core_rst_pclk_pin_n),
+    .scan_en             (scan_en),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .paddr               (paddr),
+    .pwdata              (pwdata),
+    .prdata              (prdata),
+    .pready              (pready),
+    .pslverr             (pslverr),
+    .request             (request),
+    .request_kind        (request_kind),
+    .request_index       (request_index),
+    .request_data        (request_data),
+    .acknowledge         (acknowledge),
+    .response            (response)
   );
 
   // -------------------------------------------------------------------------

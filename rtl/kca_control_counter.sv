@@ -9,17 +9,26 @@ module kca_control_counter (
   output logic [15:0] count
 );
 
-  logic [16:0] sum;
+  logic [8:0] low_sum;
+  logic [7:0] high_next;
+  logic       high_full;
+  logic       carry;
 
-  assign sum = {1'b0, count} + {14'd0, increment};
+  // Carry select: the high byte is incremented beside the low byte add
+  assign low_sum   = {1'b0, count[7:0]} + {6'd0, increment};
+  assign high_next = count[15:8] + 8'd1;
+  assign high_full = &count[15:8];
+  assign carry     = low_sum[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 16'd0;
-    end else if (sum[16]) begin
+    end else if (carry && high_full) begin
       count <= 16'hFFFF;
+    end else if (carry) begin
+      count <= {high_next, low_sum[7:0]};
     end else begin
-      count <= sum[15:0];
+      count[7:0] <= low_sum[7:0];
     end
   end
 

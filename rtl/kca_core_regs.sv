@@ -160,9 +160,11 @@ module kca_core_regs (
   end
 
   // -------------------------------------------------------------------------
-  // Event registers
+  // Event arrival
   // -------------------------------------------------------------------------
 
+  // The event nets come from units up to the far end of the strip. Each
+  // lands on one flop and nothing else, so the wire has a stage of its own.
   logic [4:0] hit_drop_q;
   logic [4:0] framing_error_q;
   logic [3:0] cell_drop_q;
@@ -198,55 +200,20 @@ module kca_core_regs (
   end
 
   // -------------------------------------------------------------------------
-  // STATUS
+  // Event reduction
   // -------------------------------------------------------------------------
 
-  logic [6:0] status_flags;
-  logic [6:0] status_set;
-  logic [7:0] status_clear;
-  logic [7:0] status;
-
-  // Reserved bit 7 has its set input tied low in the A stepping. Keep the
-  // flop so that the B stepping only has to reconnect its set input.
-  (* keep *) logic link_overflow_flag;
-
-  assign status_set[0] = |hit_drop_q;
-  assign status_set[1] = |cell_drop_q;
-  assign status_set[2] = |builder_saturated_q;
-  assign status_set[3] = |window_overflow_q;
-  assign status_set[4] = |candidate_overflow_q;
-  assign status_set[5] = |slice_dropped_q;
-  assign status_set[6] = |framing_error_q;
-
-  assign status_clear = (execute && (command_kind == KIND_CLEAR)) ? command_data[7:0] : 8'd0;
-
-  // A set in the clear cycle wins
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      status_flags       <= '0;
-      link_overflow_flag <= 1'b0;
-    end else begin
-      status_flags       <= (status_flags & ~status_clear[6:0]) | status_set;
-      link_overflow_flag <= (link_overflow_flag & ~status_clear[7]) | link_overflow_q;
-    end
-  end
-
-  assign status = {link_overflow_flag, status_flags};
-
-  // -------------------------------------------------------------------------
-  // Counters
-  // -------------------------------------------------------------------------
-
-  logic [2:0]  hit_increment;
-  logic [2:0]  cell_increment;
-  logic [2:0]  link_increment;
-  logic [2:0]  built_increment;
-  logic [2:0]  dropped_increment;
-  logic [15:0] hit_drops;
-  logic [15:0] cell_drops;
-  logic [15:0] link_drops;
-  logic [15:0] slices_built;
-  logic [15:0] slices_dropped;
+  logic [2:0] hit_increment;
+  logic [2:0] cell_increment;
+  logic [2:0] link_increment;
+  logic [2:0] dropped_increment;
+  logic [7:0] status_set;
+  logic [2:0] hit_increment_q;
+  logic [2:0] cell_increment_q;
+  logic [2:0] link_increment_q;
+  logic [2:0] built_increment_q;
+  logic [2:0] dropped_increment_q;
+  logic [7:0] status_set_q;
 
   // Several units can report in one cycle
   always_comb begin
@@ -267,40 +234,113 @@ module kca_core_regs (
     end
   end
 
-  assign built_increment = 3'(slice_built_q);
+  assign status_set[0] = |hit_drop_q;
+  assign status_set[1] = |cell_drop_q;
+  assign status_set[2] = |builder_saturated_q;
+  assign status_set[3] = |window_overflow_q;
+  assign status_set[4] = |candidate_overflow_q;
+  assign status_set[5] = |slice_dropped_q;
+  assign status_set[6] = |framing_error_q;
+  assign status_set[7] = link_overflow_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hit_increment_q     <= 3'd0;
+      cell_increment_q    <= 3'd0;
+      link_increment_q    <= 3'd0;
+      built_increment_q   <= 3'd0;
+      dropped_increment_q <= 3'd0;
+      status_set_q        <= 8'd0;
+    end else begin
+      hit_increment_q     <= hit_increment;
+      cell_increment_q    <= cell_increment;
+      link_increment_q    <= link_increment;
+      built_increment_q   <= 3'(slice_built_q);
+      dropped_increment_q <= dropped_increment;
+      status_set_q        <= status_set;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // STATUS
+  // -------------------------------------------------------------------------
+
+  logic [6:0] status_flags;
+  logic [7:0] status_clear;
+  logic [7:0] status_clear_q;
+  logic [7:0] status;
+
+  // Reserved bit 7 has its set input tied low in the A stepping. Keep the
+  // flop so that the B stepping only has to reconnect its set input.
+  (* keep *) logic link_overflow_flag;
+
+  assign status_clear = (execute && (command_kind == KIND_CLEAR)) ? command_data[7:0] : 8'd0;
+
+  // The clear waits one cycle, as the sets do in the reduction stage, so a
+  // clear executed in the cycle an event arrives still loses to it.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_clear_q <= 8'd0;
+    end else begin
+      status_clear_q <= status_clear;
+    end
+  end
+
+  // A set in the clear cycle wins
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_flags       <= '0;
+      link_overflow_flag <= 1'b0;
+    end else begin
+      status_flags       <= (status_flags & ~status_clear_q[6:0]) | status_set_q[6:0];
+      link_overflow_flag <= (link_overflow_flag & ~status_clear_q[7]) | status_set_q[7];
+    end
+  end
+
+  assign status = {link_overflow_flag, status_flags};
+
+  // -------------------------------------------------------------------------
+  // Counters
+  // -------------------------------------------------------------------------
+
+  logic [15:0] hit_drops;
+  logic [15:0] cell_drops;
+  logic [15:0] link_drops;
+  logic [15:0] slices_built;
+  logic [15:0] slices_dropped;
 
   kca_control_counter u_hit_drops (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .increment (hit_increment),
+    .increment (hit_increment_q),
     .count     (hit_drops)
   );
 
   kca_control_counter u_cell_drops (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .increment (cell_increment),
+    .increment (cell_increment_q),
     .count     (cell_drops)
   );
 
   kca_control_counter u_link_drops (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .increment (link_increment),
+    .increment (link_increment_q),
     .count     (link_drops)
   );
 
   kca_control_counter u_slices_built (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .increment (built_increment),
+    .increment (built_increment_q),
     .count     (slices_built)
   );
 
   kca_control_counter u_slices_dropped (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .increment (dropped_increment),
+    .increment (dropped_increment_q),
     .count     (slices_dropped)
   );
 

@@ -6,7 +6,8 @@ module kca_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync
 );
 
   logic stage1;
@@ -23,7 +24,11 @@ module kca_reset_sync (
     end
   end
 
-  // Test bypass
+  // Test bypass, for reset pins only
   assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+  // Logic that samples the reset as data takes the flop in every mode. The
+  // bypass would otherwise put a reset port in front of that logic.
+  assign rst_n_sync = stage2;
 
 endmodule
