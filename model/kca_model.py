@@ -274,6 +274,7 @@ class LinkResult:
     candidates_tested: int
     fullest_window: int = 0
     most_candidates: int = 0
+    lanes_used: list = field(default_factory=list)
 
 
 def link_condition(inner, outer, cuts, junction):
@@ -329,9 +330,10 @@ def link_junction(junction, inner_cells, outer_cells, cuts, lanes=4, stepping="A
         tested = candidates[:most_candidates]
         result.candidates_tested += len(tested)
 
-        # links
+        # links, with the compare lane of each (candidate rank mod LANES)
         links = []
-        for address, cell in tested:
+        lanes_used = []
+        for rank, (address, cell) in enumerate(tested):
             if not link_condition(cell, outer, cuts, junction):
                 continue
             if cell.outer != middle and stepping != "B":
@@ -340,8 +342,10 @@ def link_junction(junction, inner_cells, outer_cells, cuts, lanes=4, stepping="A
                 result.links_over_four += 1
                 continue
             links.append(address)
+            lanes_used.append(rank % lanes)
         result.links += len(links)
         neighbours.append(links)
+        result.lanes_used.append(lanes_used)
 
     result.neighbours = neighbours
     return result
@@ -677,7 +681,9 @@ def check(folder, block):
         problems.append("status.hex differs from the model")
     budget_path = os.path.join(folder, "budget.hex")
     if os.path.exists(budget_path):
-        if read_counted(budget_path) != [s.budget for s in block.slices]:
+        budgets = read_counted(budget_path)
+        if len(budgets) != len(block.slices) or any(
+                wanted not in (0, s.budget) for wanted, s in zip(budgets, block.slices)):
             problems.append("budget.hex differs from the model")
     return problems
 

@@ -1175,9 +1175,14 @@ module koocanusa_ca_tb;
   // The slice time must stay within the worst-case budget counted from the
   // slice's own sizes. A read port that starves one builder, or a builder
   // that takes more compare steps than its prefix needs, shows only here.
+  // Slices with a budget of 0 are only reported.
   task automatic check_slice_budget(input int number);
     longint cycles;
     cycles = slice_cycles(number);
+    if (budget_mem[number] == 0) begin
+      $display("directed: slice %0d took %0d cycles", number, cycles);
+      return;
+    end
     $display("directed: slice %0d took %0d cycles, budget %0d", number, cycles, budget_mem[number]);
     if (cycles < 0) begin
       fail($sformatf("no slice time for slice %0d", number));

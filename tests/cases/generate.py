@@ -31,7 +31,7 @@ import kca_model as kca  # noqa: E402
 #   status.hex      STATUS, HIT_DROPS, CELL_DROPS, LINK_DROPS, SLICES at the end
 #   status_mid.hex  registers case only, the same five words after slice 7
 #   budget.hex      directed case only, count, then the most cycles each
-#                   slice may take (kca_model.slice_budget)
+#                   slice may take (kca_model.slice_budget), 0 if unchecked
 #   resets.hex      count, then 9 words per core reset: beats accepted on
 #                   layers 0 to 4 before it, readout beats accepted before it
 #                   (an index into expect.hex), expected hitN_tready, a mask
@@ -310,6 +310,115 @@ def lane_layers(junction):
     return rows
 
 
+ONE_ZERO_ADDRESSES = [255 - (1 << bit) for bit in range(8)]
+
+
+def address_groups():
+    """Pack (address, lane) targets into as few slices as a short search finds.
+
+    A group of k+1 inner-pair cells at addresses A-k to A is the candidate
+    set of one outer-pair cell, so the cell at A has rank k and goes to lane
+    k. Groups of one slice must not overlap, and each gap before a group
+    costs sixteen middle-layer hits. Addresses 251, 253 and 254 crowd each
+    other, so no packing has fewer than seven slices (the search finds
+    eight).
+    """
+    rng = random.Random(1212)
+    best = None
+    for _ in range(300):
+        left = [(address, lane) for address in ONE_ZERO_ADDRESSES for lane in range(4)]
+        slices = []
+        while left:
+            chosen = []
+            end = 0
+            layer1 = 0
+            for address in sorted({a for a, _ in left}):
+                lanes = [lane for a, lane in left if a == address]
+                rng.shuffle(lanes)
+                for lane in lanes:
+                    start = address - lane
+                    cost = (16 if start > end else 0) + 3
+                    if start >= end and layer1 + cost <= 128:
+                        chosen.append((address, lane))
+                        left.remove((address, lane))
+                        end = address + 1
+                        layer1 += cost
+                        break
+            slices.append(chosen)
+        if best is None or len(slices) < len(best):
+            best = slices
+    return best
+
+
+def address_layers(groups, junction, base):
+    """Layers for one slice of link address targets of one junction.
+
+    Inner-pair cells before each group are pad cells from one inner hit per
+    16 (or fewer) on a cluster of sixteen middle-layer hits whose z values
+    step by 100, so the z window picks exactly as many as needed. Each group
+    hit on the middle layer has an even index and an unused neighbour on
+    each side, so the slots of older groups are free when its outer-pair
+    cell is linked.
+    """
+    inner, middle, outer = [], [], []
+    cells = 0
+    for number, (address, lane) in enumerate(groups):
+        phi = base + 600 * number
+        pad = address - lane - cells
+        if pad > 0:
+            middle += [(phi, 100 * t) for t in range(16)]
+            while pad > 0:
+                take = min(pad, 16)
+                inner.append((phi, 100 * (16 - take)))
+                pad -= take
+                cells += take
+
+        # group hit at an even index, between two unused hits
+        group_phi = phi + 300
+        if len(middle) % 2 == 0:
+            middle.append((group_phi - 5, 0))
+        middle.append((group_phi - 5, 0))
+        middle.append((group_phi, 0))
+        middle.append((group_phi + 5, 0))
+
+        # ranks 0 to lane in address order, only the last one meets the cut
+        for rank in range(lane + 1):
+            inner.append((group_phi, -(100 + 60 * rank)))
+        target = slope_of(junction, 100 + 60 * lane)
+        outer.append((group_phi, nearest_z(junction + 1, target, 0)))
+        cells += lane + 1
+
+    rows = [[] for _ in range(kca.LAYERS)]
+    rows[junction] = inner
+    rows[junction + 1] = middle
+    rows[junction + 2] = outer
+    return rows
+
+
+def address_slices():
+    """Link address slices: junctions 0 and 2 share a slice, junction 1 has its own."""
+    slices = []
+    wide = (-4000, 4000)
+    pads = (0, 1500)
+    for junctions, z_windows in (((0, 2), [pads, wide, pads, wide]),
+                                 ((1,), [(-20, 20), pads, wide, (-20, 20)])):
+        cuts = kca.cut_words([(0, 0)] * 4, z_windows, [(3, 3)] * 3)
+        for groups in address_groups():
+            rows = [[] for _ in range(kca.LAYERS)]
+            for junction in junctions:
+                part = address_layers(groups, junction, 500 + 8000 * (junction // 2))
+                for layer in range(kca.LAYERS):
+                    rows[layer] += part[layer]
+            result = kca.run_slice(0, layer_words(rows), False, False, kca.Cuts(cuts))
+            for junction in junctions:
+                links = result.links[junction]
+                if (links.neighbours != [[address] for address, _ in groups]
+                        or links.lanes_used != [[lane] for _, lane in groups]):
+                    raise RuntimeError(f"junction {junction} misses its address targets {groups}")
+            name = "link addresses of junction " + " and ".join(str(j) for j in junctions)
+            slices.append((f"{name}, {groups}", rows, cuts))
+    return slices
+
 
 def directed_slices():
     """(name, layer hits, cut words, closing flags) for each directed slice."""
@@ -414,6 +523,19 @@ def directed_slices():
     cuts = kca.cut_words([(-1300, 1300)] * 4, [(-7000, 7000)] * 4, [(4, 4)] * 3)
     slices.append(("clamped slope and curvature", [l0, l1, l2, l3, l4], cuts, None))
 
+    # Cut bounds beyond the hit range: each builder sees one inner hit whose
+    # bound lies outside the phi or z range of the hits and one whose bound
+    # lies inside and finds a cell.
+    l0 = [(0, 0), (500, 0)]
+    l1 = [(100, 0), (16383, 0)]
+    l2 = [(100, -4000), (150, 0)]
+    l3 = [(200, 2000), (250, 0), (300, 4000)]
+    l4 = [(300, -3000)]
+    cuts = kca.cut_words([(16383, 16383), (-16383, -16000), (-16383, 16383), (-16383, 16383)],
+                         [(-20, 20), (-8000, 8000), (5000, 8000), (-8000, -5000)],
+                         [(1023, 1023)] * 3)
+    slices.append(("bounds beyond the hit range", [l0, l1, l2, l3, l4], cuts, None))
+
     # Mixed states: one pair-2 cell links four pair-1 cells, of which only
     # the first three have a link of their own.
     l0 = [(3000, 0)]
@@ -464,6 +586,15 @@ def directed_slices():
     rows = [[], [(16000, 0)], busy, saturating, []]
     slices.append(("read port 2", rows, cuts, None))
 
+    # Link addresses: a link to the empty byte 255 is no link, so an address
+    # with one bit clear that reaches a lane as the only link of an outer
+    # cell leaves that cell at state 0 when the lane's bit is stuck at 1.
+    # Pair-0 states are all 0, so for linker 0 this is the only way its
+    # addresses show at the ports. Every such address reaches every lane of
+    # every linker.
+    for name, rows, cuts in address_slices():
+        slices.append((name, rows, cuts, None))
+
     # 129 hits on layer 4
     l0 = [(1000, 0)]
     l1 = [(1000, 0)]
@@ -501,6 +632,12 @@ def layer_words(rows):
     return [sorted_hits([(p[0], p[1], p[2] if len(p) > 2 else 0) for p in row]) for row in rows]
 
 
+# Slices whose time is checked against their budget. Small slices are left
+# out, because their time is mostly pipeline fill, which the budget only
+# bounds for the whole worst case.
+TIMED_SLICES = ("compare steps", "read port")
+
+
 def case_directed():
     streams = Streams()
     cut_sets = [kca.DEFAULT_CUT_WORDS]
@@ -511,7 +648,8 @@ def case_directed():
         selection.append(cut_sets.index(cuts))
         streams.add(number, layer_words(rows), ends)
     block = write_case("directed", streams, cut_sets, selection)
-    budgets = [result.budget for result in block.slices]
+    timed = [name.startswith(TIMED_SLICES) for name, _, _, _ in directed_slices()]
+    budgets = [result.budget if check else 0 for result, check in zip(block.slices, timed)]
     write_words(os.path.join(HERE, "directed", "budget.hex"), budgets, 8, True)
     return block
 
