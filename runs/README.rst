@@ -20,10 +20,32 @@ floorplan.rst     floorplan    First synthesis, outline, macro rows, pins,
                                power grid, scan and spares
 place.rst         place        Stage times, placement timing, congestion,
                                own checks, open items
+place_timing_fix  place        Placement after the linker and control
+.rst                           timing changes
 place.png         place        Placed design, coloured by unit
 ================  ===========  ===========================================
 
-2. Reproduction
+2. Run Table
+============
+
+Every run that decided something is listed in the following table. Setup
+figures are at the slow corner at placement with ideal clocks. Hold and
+DRC are not measured before the clock tree and routing.
+
+=====  ==========  ========  ========  =========  ========  =====  ===========
+Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
+=====  ==========  ========  ========  =========  ========  =====  ===========
+1      place       -12.75    -23,012   not run    --        --     --
+2      place       -1.857    -2,091    not run    --        --     --
+3      place       -1.427    -177      not run    none      --     --
+4      place       -0.759    -56.2     not run    none      --     2,743,634
+=====  ==========  ========  ========  =========  ========  =====  ===========
+
+Runs 1 to 3 are described in the placement run record and run 4 in the
+record of the timing changes. The area is the placed design area with the
+macros, as the flow reports it.
+
+3. Reproduction
 ===============
 
 The commands below reproduce the records from the project's root. Each
