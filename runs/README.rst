@@ -37,12 +37,14 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
 =====  ==========  ========  ========  =========  ========  =====  ===========
 1      place       -12.75    -23,012   not run    --        --     --
 2      place       -1.857    -2,091    not run    --        --     --
-3      place       -1.427    -177      not run    none      --     --
-4      place       -0.759    -56.2     not run    none      --     2,743,634
+3      place       -1.260    -303      not run    none      --     --
+4      place       -1.427    -177      not run    none      --     --
+5      place       -0.759    -56.2     not run    none      --     2,743,634
 =====  ==========  ========  ========  =========  ========  =====  ===========
 
-Runs 1 to 3 are described in the placement run record and run 4 in the
-record of the timing changes. The area is the placed design area with the
+Runs 1 to 3 are described in the placement run record. Run 4 repeated run
+3 on later RTL (builder queue rework) and run 5 is described in the record
+of the timing changes. The area is the placed design area with the
 macros, as the flow reports it.
 
 3. Reproduction
