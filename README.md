@@ -29,24 +29,26 @@ the commit that gave the figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice time, workload run | at most 2,560 cycles | 479 cycles | bench, commit 1521585 |
-| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,944 and 1,898 cycles | bench, commit 1521585 |
-| Bench runs | all pass | 12 of 12 | bench, commit 1521585 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 / passed | mutants, commit 6641a0d |
+| Slice time, workload run | at most 2,560 cycles | 477 cycles | bench, commit 5bfee64 |
+| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | bench, commit 5bfee64 |
+| Bench runs | all pass | 12 of 12 | bench, commit 5bfee64 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | mutants, commit 5bfee64 |
+| Coverage (lines / branches) | 90% / 90% | 99.5% / 98.8% | coverage, commit 5bfee64 |
 | Cells (planned about 31,000, ceiling 62,000) | about 31,000 | 77,554 after synthesis without ABC buffers | `make synth`, runs/floorplan.rst |
-| Setup at placement, slow corner | WNS no worse than -0.36 ns | -1.427 ns | `make timing-place`, runs/place.rst |
-| Utilization with spares | 52% at sizing | 52.0% at sizing, 56.6% placed | runs/floorplan.rst, runs/place.rst |
-| Spare pool | at least 2% of instances | 2.62% | `make check-floorplan` |
+| Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.759 ns | run 5, commit e0c7cab, runs/place_timing_fix.rst |
+| Utilization with spares | 52% at sizing | 52.0% at sizing, 57.5% placed | runs/floorplan.rst, run 5 |
+| Spare pool | at least 2% of instances | 2.62% | `make check-floorplan`, run 5 |
 | Distance to a spare flop / tenth spare gate | at most 150 um | 140.7 um / 142.4 um | `make check-floorplan` |
-| Pins by edge | hits north, readout south, rest west | all ports on their edge | `make check-floorplan` |
-| TopMetal2 | nothing drawn | 0 shapes | `make check-floorplan` |
-| Global-route overflow at placement | none | none, 31.7% usage | runs/place.rst |
+| Pins by edge | hits north, readout south, rest west | all ports on their edge | `make check-floorplan`, run 5 |
+| Scan | every flop on one of 8 chains | 14,422 of 14,422 | `make check-floorplan`, run 5 |
+| TopMetal2 | nothing drawn | 0 shapes | `make check-floorplan`, run 5 |
+| Global-route overflow at placement | none | none, 31.5% usage | run 5 |
 | Static IR drop | 3% per rail | below 1 mV by estimate, not measured | runs/floorplan.rst |
-| Hold, routed timing, DRC, LVS, antenna, power | sign-off | not run | |
+| Hold, clock tree, routed timing, DRC, LVS, antenna, power | sign-off | not run | |
 
-Open items are listed in signoff/pending. The main ones are placement timing
-(builders, linkers and the control unit's event counters), the cell count,
-which lies far above the planned 31,000, and the mutant bar.
+Open items are listed in signoff/pending. The main ones are placement timing,
+whose misses all lie in the builders, and the cell count, which lies far
+above the planned 31,000.
 
 `LANES` stays at 4. At 3 the count would fall by about 15% and stay far
 above 31,000, and the 16-slot window that a 4 x 4 hit cluster needs (design
