@@ -29,9 +29,9 @@ the commit that gave the figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slice time, workload run | at most 2,560 cycles | 476 cycles | CI bench, commit cbb4eda |
-| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,946 and 1,900 cycles | CI bench, commit cbb4eda |
-| Bench runs | all pass | 12 of 12 | CI bench, commit cbb4eda |
+| Slice time, workload run | at most 2,560 cycles | 477 cycles | CI bench, commit 009d4bd |
+| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | CI bench, commit 009d4bd |
+| Bench runs | all pass | 12 of 12 | CI bench, commit 009d4bd |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | mutants, commit 5bfee64 |
 | Coverage (lines / branches) | 90% / 90% | 99.5% / 98.8% | coverage, commit 5bfee64 |
 | Cells (planned about 31,000, ceiling 62,000) | about 31,000 | 77,554 after synthesis without ABC buffers | `make synth`, runs/floorplan.rst |
