@@ -40,11 +40,13 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
 3      place       -1.260    -303      not run    none      --     --
 4      place       -1.427    -177      not run    none      --     --
 5      place       -0.759    -56.2     not run    none      --     2,743,634
+6      place       -1.459    -35.4     not run    --        --     2,742,249
 =====  ==========  ========  ========  =========  ========  =====  ===========
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
-3 on later RTL (builder queue rework) and run 5 is described in the record
-of the timing changes. The area is the placed design area with the
+3 on later RTL (builder queue rework) and runs 5 and 6 are described in
+the record of the timing changes. Run 6 did not repeat the congestion
+step. The area is the placed design area with the
 macros, as the flow reports it.
 
 3. Reproduction

@@ -35,7 +35,7 @@ the commit that gave the figure.
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | mutants, commit 5bfee64 |
 | Coverage (lines / branches) | 90% / 90% | 99.5% / 98.8% | coverage, commit 5bfee64 |
 | Cells (planned about 31,000, ceiling 62,000) | about 31,000 | 77,554 after synthesis without ABC buffers | `make synth`, runs/floorplan.rst |
-| Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.759 ns | run 5, commit e0c7cab, runs/place_timing_fix.rst |
+| Setup at placement, slow corner | WNS no worse than -0.36 ns | -1.459 ns (one builder counter), -0.332 ns elsewhere | run 6, commit 009d4bd, runs/place_timing_fix.rst |
 | Utilization with spares | 52% at sizing | 52.0% at sizing, 57.5% placed | runs/floorplan.rst, run 5 |
 | Spare pool | at least 2% of instances | 2.62% | `make check-floorplan`, run 5 |
 | Distance to a spare flop / tenth spare gate | at most 150 um | 140.7 um / 142.4 um | `make check-floorplan` |
@@ -47,7 +47,7 @@ the commit that gave the figure.
 | Hold, clock tree, routed timing, DRC, LVS, antenna, power | sign-off | not run | |
 
 Open items are listed in signoff/pending. The main ones are placement timing,
-whose misses all lie in the builders, and the cell count, which lies far
+whose worst misses lie in one builder counter, and the cell count, which lies far
 above the planned 31,000.
 
 `LANES` stays at 4. At 3 the count would fall by about 15% and stay far
