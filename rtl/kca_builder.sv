@@ -46,7 +46,6 @@ module kca_builder #(
   localparam int HIT_BITS    = 28;
   localparam int GROUP_BITS  = LANES * (HIT_BITS + 1) + HIT_BITS + 18;
   localparam int DROP_BITS   = 16;
-  localparam int SUM_BITS    = DROP_BITS + 1;
   localparam int SCALE       = (PAIR == 0) ? 45 : ((PAIR == 1) ? 29 : 34);
 
   typedef struct packed {
@@ -193,6 +192,7 @@ module kca_builder #(
   logic                 gated_clk;
   logic                 copy_clk;
   logic [DROP_BITS-1:0] drop_count;
+  logic                 drop_nonzero;
   logic                 cell_drop_q;
   logic                 draining;
   logic                 running;
@@ -202,7 +202,7 @@ module kca_builder #(
   // slice_start arrives late from across the strip. It only opens the
   // gates and sets start, and the build begins one cycle later.
   assign start_request = slice_start && (state == IDLE) && !start;
-  assign draining      = (drop_count != '0) || cell_drop_q;
+  assign draining      = drop_nonzero || cell_drop_q;
 
   kca_clock_gate u_clock_gate (
     .clk       (clk),
@@ -739,8 +739,10 @@ module kca_builder #(
   logic             idle_step;
   logic [3:1]       lane_select [LANES];
   logic [3:1]       lane_select_next [LANES];
+  logic [3:1]       lane_select_z [LANES];
   logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_idle_z;
   logic [W-1:0]     prefix_q;
   logic [1:0]       last_step_q;
   logic             saturated_q;
@@ -762,11 +764,8 @@ module kca_builder #(
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      step        <= '0;
-      idle_step   <= 1'b0;
-      prefix_q    <= '0;
-      last_step_q <= '0;
-      saturated_q <= 1'b0;
+      step      <= '0;
+      idle_step <= 1'b0;
     end else if (start) begin
       step      <= '0;
       idle_step <= 1'b0;
@@ -778,12 +777,21 @@ module kca_builder #(
         end else begin
           step <= step + 2'd1;
         end
-        if (step == 2'd0) begin
-          prefix_q    <= in_prefix;
-          last_step_q <= last_step_now;
-          saturated_q <= in_prefix[W-1];
-        end
       end
+    end
+  end
+
+  // Step 0 is left only through an issue, so the values taken in the last
+  // cycle at step 0 are those of the issue, and issue need not drive them.
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      prefix_q    <= '0;
+      last_step_q <= '0;
+      saturated_q <= 1'b0;
+    end else if (step == 2'd0) begin
+      prefix_q    <= in_prefix;
+      last_step_q <= last_step_now;
+      saturated_q <= in_prefix[W-1];
     end
   end
 
@@ -793,6 +801,9 @@ module kca_builder #(
   // and they differ, so synthesis keeps them apart. The prefix is
   // contiguous, so a finishing hit finds the selects of the next step low.
   // lane_idle resets low, because start sets it before the first compare.
+  // The z bits on their way to the compares have copies of their own. A
+  // copy also tests current_valid, which is always set at an issue, so its
+  // value is the same but synthesis keeps it apart.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int s = 1; s < 4; s++) begin
@@ -806,18 +817,26 @@ module kca_builder #(
       for (int l = 0; l < LANES; l++) begin
         lane_select[l] <= '0;
       end
-      lane_busy <= '0;
-      lane_idle <= '0;
+      lane_busy   <= '0;
+      lane_idle   <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_select_z[l] <= '0;
+      end
+      lane_idle_z <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (start) begin
-          lane_select[l] <= '0;
-          lane_busy[l]   <= 1'b0;
-          lane_idle[l]   <= 1'b1;
+          lane_select[l]   <= '0;
+          lane_busy[l]     <= 1'b0;
+          lane_idle[l]     <= 1'b1;
+          lane_select_z[l] <= '0;
+          lane_idle_z[l]   <= 1'b1;
         end else if (issue) begin
-          lane_select[l] <= lane_select_next[l];
-          lane_busy[l]   <= |lane_select_next[l];
-          lane_idle[l]   <= !(|lane_select_next[l]);
+          lane_select[l]   <= lane_select_next[l];
+          lane_busy[l]     <= |lane_select_next[l];
+          lane_idle[l]     <= !(|lane_select_next[l]);
+          lane_select_z[l] <= lane_select_next[l] & {3{current_valid}};
+          lane_idle_z[l]   <= !((|lane_select_next[l]) && current_valid);
         end
       end
     end
@@ -854,7 +873,10 @@ module kca_builder #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_z[l]    = {lane_hit[l].z[12], lane_hit[l].z};
+      lane_z[l] = {14{lane_idle_z[l]}} & 14'(signed'(window_entries[l].z));
+      for (int s = 1; s < 4; s++) begin
+        lane_z[l] = lane_z[l] | ({14{lane_select_z[l][s]}} & 14'(signed'(window_entries[s*LANES + l].z)));
+      end
       lane_cell[l] = lane_valid[l] && at_least(lane_z[l], current_z_low) && at_least(current_z_high, lane_z[l]);
     end
   end
@@ -1069,10 +1091,18 @@ module kca_builder #(
   // trailer flag comes from cell_overflow instead. The counter is as wide as
   // CELL_DROPS so that the register's final value stays exact when
   // overflowing slices follow each other.
+  //
+  // drop_nonzero is drop_count != 0 held in a flop, so the counter loop
+  // holds only the add and the pulse output hangs on one flop. The count
+  // stops taking drops at 0xFFE0 (drop_full, one cycle late) and so never
+  // overflows. More than 65,535 pulses are certain by then, so CELL_DROPS
+  // still ends at 0xFFFF.
   logic [3:0]           drop_added;
-  logic [SUM_BITS-1:0]  drop_sum;
+  logic [3:0]           drop_taken;
+  logic [DROP_BITS-1:0] drop_sum;
   logic                 drop_seen;
   logic                 drop_owed;
+  logic                 drop_full;
 
   always_comb begin
     drop_added = '0;
@@ -1082,21 +1112,26 @@ module kca_builder #(
   end
 
   assign drop_seen = (|surplus_found) || (|surplus_queued);
-  assign drop_sum  = {1'b0, drop_count} + SUM_BITS'(drop_added) - SUM_BITS'(drop_count != '0);
+  assign drop_taken = drop_full ? 4'd0 : drop_added;
+  assign drop_sum   = drop_count + DROP_BITS'(drop_taken) - DROP_BITS'(drop_nonzero);
 
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      drop_count  <= '0;
-      cell_drop_q <= 1'b0;
+      drop_count   <= '0;
+      drop_nonzero <= 1'b0;
+      drop_full    <= 1'b0;
+      cell_drop_q  <= 1'b0;
     end else begin
-      drop_count  <= drop_sum[DROP_BITS] ? '1 : drop_sum[DROP_BITS-1:0];
-      cell_drop_q <= (drop_count != '0);
+      drop_count   <= drop_sum;
+      drop_nonzero <= (drop_taken != '0) || (|drop_count[DROP_BITS-1:1]);
+      drop_full    <= &drop_count[DROP_BITS-1:5];
+      cell_drop_q  <= drop_nonzero;
     end
   end
 
   // build_done waits while surplus cells are still being counted, so the
   // slice's overflow flag is final when the sequencer samples it.
-  assign drop_owed = drop_seen || ((drop_count != '0) && !cell_drop_q);
+  assign drop_owed = drop_seen || (drop_nonzero && !cell_drop_q);
 
   // Slice overflow flag for the trailer
   logic overflow_q;
