@@ -16,39 +16,66 @@ export TMPDIR := /tmp
 export TERM   ?= xterm
 
 # The ORFS stages run one at a time: its floorplan rules race under -j.
+# The platform holds repair to each cell's footprint, which left weak
+# drivers on long nets (flops and gates at 1 ns of slew). Its setting
+# overrides the design's, so it is given here.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
-       FLOW_VARIANT=$(VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+       FLOW_VARIANT=$(VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+       MATCH_CELL_FOOTPRINT=0
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+# The flow reruns a stage by file dates only. Stages whose inputs changed
+# in content since the last build are cleaned first, with every later one.
+STAMPS         := $(BUILD)/stage_stamps_$(VARIANT).json
+STAMP_SETTINGS := LANES=$(LANES) VARIANT=$(VARIANT) MATCH_CELL_FOOTPRINT=0
 
 CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) \
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: all synth floorplan place ci-place check-floorplan timing-place clean-flow \
-        ci ci-signoff ci-layout picture
+.PHONY: all stale synth floorplan place cts route final ci-place check-floorplan timing-place \
+        clean-flow ci ci-signoff ci-layout picture own-checks signoff
 
 all: place
 
 $(BUILD):
 	mkdir -p $@
 
+stale: | $(BUILD)
+	@stale=$$(python3 flow/stage_stamps.py $(STAMPS) --settings "$(STAMP_SETTINGS)") || exit 1; \
+	if [ -n "$$stale" ]; then \
+	  echo "stale stages: $$stale"; \
+	  $(ORFS) $$(for stage in $$stale; do echo clean_$$stage; done) > /dev/null || exit 1; \
+	fi; \
+	python3 flow/stage_stamps.py $(STAMPS) --settings "$(STAMP_SETTINGS)" --commit
+
 # ---------------------------------------------------------------------------
 # Flow stages
 # ---------------------------------------------------------------------------
 
-synth: | $(BUILD)
+synth: stale | $(BUILD)
 	$(ORFS) synth
 
-floorplan: | $(BUILD)
+floorplan: stale | $(BUILD)
 	$(ORFS) floorplan
 
-place: | $(BUILD)
+place: stale | $(BUILD)
 	$(ORFS) place
+
+cts: stale | $(BUILD)
+	$(ORFS) cts
+
+route: stale | $(BUILD)
+	$(ORFS) route
+
+# Final database, fill and GDS
+final: stale | $(BUILD)
+	$(ORFS) finish
 
 # CI runs synthesis through global placement and then holds the database to
 # its constraints, macros and supplies.
-ci-place: | $(BUILD)
+ci-place: stale | $(BUILD)
 	$(ORFS) floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(LOGS)
@@ -80,11 +107,38 @@ timing-place:
 
 # Layout picture of the placed design for the run records
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_PNG ?= $(CURDIR)/runs/place.png
 
 picture:
 	mkdir -p $(REPORTS)
 	ODB_FILE=$(PICTURE_ODB) DUMP_FILE=$(REPORTS)/layout.txt $(OPENROAD) $(CURDIR)/flow/layout_dump.tcl
-	DUMP_FILE=$(REPORTS)/layout.txt PNG_FILE=$(CURDIR)/runs/place.png $(PYTHON_EXE) $(CURDIR)/flow/layout_picture.py
+	DUMP_FILE=$(REPORTS)/layout.txt PNG_FILE=$(PICTURE_PNG) $(PYTHON_EXE) $(CURDIR)/flow/layout_picture.py
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_GDS := $(RESULTS)/6_final.gds
+
+# Targets that the sign-off command does not measure
+own-checks:
+	mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
+	ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESULTS)/6_final.v \
+	  $(OPENROAD) $(CURDIR)/flow/write_netlist.tcl > $(LOGS)/write_netlist_final.log 2>&1
+	python3 scripts/check_b_provisions.py $(RESULTS)/6_final.v --lanes $(LANES)
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) koocanusa_ca
+	tests/x_check/run.sh
+	tests/scan_shift/run.sh $(FINAL_ODB)
+
+# From a clean checkout: the flow to GDS, the sign-off command with its
+# record, then the own checks. The verdict is the command's last line.
+signoff: final
+	status=0; \
+	signoff run signoff/koocanusa_ca.toml -j 8 --record || status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(BUILD)/objects/ihp-sg13g2/koocanusa_ca/$(VARIANT)
@@ -104,4 +158,7 @@ ci-layout: ci-place
 	signoff run signoff/koocanusa_ca.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_b_provisions.py $(RESULTS)/1_2_yosys.v --lanes $(LANES)
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(RESULTS)/3_3_place_gp.v \
+	  $(OPENROAD) $(CURDIR)/flow/write_netlist.tcl > $(LOGS)/write_netlist_place.log 2>&1
+	python3 scripts/check_b_provisions.py $(RESULTS)/3_3_place_gp.v --lanes $(LANES)
 	tests/x_check/run.sh

@@ -119,8 +119,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # ---------------------------------------------------------------------------
 
 # rst_n is budgeted against clk but also asserts the pclk copy of the core
-# reset, asynchronously. Bound that arc to one clk period.
-set_max_delay -ignore_clock_latency $core_period -from $core_resets -to [get_clocks pclk]
+# reset, asynchronously. Bound that arc to one period of pclk, which
+# receives it. Its input delay counts from the mean clk arrival at the
+# registers (about 5 ns after the tree), which the latency option does not
+# remove, so a clk period would leave the arc under 3 ns of wire.
+set_max_delay -ignore_clock_latency $apb_period -from $core_resets -to [get_clocks pclk]
 # Reset release there is synchronized, so no hold check applies.
 set_false_path -hold -from $core_resets -to [get_clocks pclk]
 

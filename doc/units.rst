@@ -47,6 +47,11 @@ its own gate. The linkers and the readout also gate their data registers
 gates of their own, which replaces the hold multiplexers of those
 registers. The read-data flops of the SRAM wrappers run on the free clock.
 
+A builder registers ``slice_start`` in a start flop of its own, because
+the pulse arrives from across the strip, so its build begins one cycle
+after the pulse. Its drop counter keeps a separate nonzero flag and stops
+taking drops at 0xFFE0, so the counter loop holds only the add.
+
 2. Memory Ports
 ===============
 

@@ -71,6 +71,7 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/keep_provisions.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 
 # ABC's buffers are stripped and the cell count is taken without them.
@@ -108,14 +109,29 @@ export KCA_SPARE_SHARE        = 0.025
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
+# The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 100
-export HOLD_SLACK_MARGIN  = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
+
+# Repair waits for the SDC to be read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export KCA_FLOW_SDC           = $(PROJECT_DIR)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_antenna.tcl
+
+# Decap cells next to routed Metal1 break the rules, so only fillers go in,
+# and they go in before detailed routing.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_fill.tcl

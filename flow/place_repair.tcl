@@ -7,4 +7,4 @@
 # the design sees. One setup pass here sizes them up before legalization.
 # The full repair, hold included, follows the clock tree.
 repair_timing -setup -skip_last_gasp -repair_tns 100 \
-  -max_utilization 70 -match_cell_footprint -verbose
+  -max_utilization 70 -verbose

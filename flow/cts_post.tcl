@@ -1,0 +1,129 @@
+# ===========================================================================
+# cts_post.tcl -- SRAM clock pins, constraints and repair after the tree
+# ===========================================================================
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ---------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the nearest leaf net of the tree that its old
+# net grew into. A leaf net drives registers, not tree buffers, and is
+# taken only below the fanout limit of 8.
+proc kca_tree_leaves {root_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set pending [list [$block findNet $root_name]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] \
+          || [string match sg13g2_inv_* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc kca_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc kca_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+
+set leaves_by_root [dict create]
+set fanout_limit 8
+foreach entry $::kca_sram_clock_pins {
+  lassign $entry inst_name pin root_name
+  if {![dict exists $leaves_by_root $root_name]} {
+    dict set leaves_by_root $root_name [kca_tree_leaves $root_name]
+  }
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set best ""
+  set best_distance 1e12
+  foreach net [dict get $leaves_by_root $root_name] {
+    if {[kca_net_loads $net] >= $fanout_limit} {
+      continue
+    }
+    set xy [kca_driver_xy $net]
+    if {$xy eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts_post: no leaf net of $root_name below $fanout_limit loads for $inst_name/$pin"
+  }
+  $iterm connect $best
+  puts [format "cts_post: %s/%s on %s, %.1f um from its driver" $inst_name $pin \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ---------------------------------------------------------------------------
+# Constraints against the built tree
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which the SDC
+# reads off the tree once it exists.
+set ::clock_tree_built 1
+source $::env(KCA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
