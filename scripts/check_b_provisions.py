@@ -14,10 +14,11 @@ import sys
 LINKERS = 3
 SLOTS_PER_LANE = 4
 
-CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
-PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
-END = re.compile(r"^\s*\);\s*$")
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 WIRE = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;")
+ATTRIBUTE = re.compile(r"\(\*.*?\*\)")
+KEYWORDS = {"module", "wire", "input", "output", "inout", "assign", "endmodule", "reg"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
@@ -28,27 +29,29 @@ def strip(name):
     return name.strip()
 
 
+# Both Yosys and OpenROAD netlists are read: a statement runs to its
+# semicolon, whatever its line breaks.
 def read_netlist(path):
     cells = {}
     wires = set()
-    current = None
+    statement = ""
     with open(path) as handle:
         for line in handle:
-            if current is None:
+            line = ATTRIBUTE.sub("", line.split("//")[0])
+            if not statement:
                 wire = WIRE.match(line)
                 if wire:
                     wires.add(strip(wire.group(1)))
                     continue
-                cell = CELL.match(line)
-                if cell and cell.group(1) not in ("module", "wire", "input", "output"):
-                    current = (cell.group(1), strip(cell.group(2)), {})
+            statement += line
+            if not line.rstrip().endswith(";"):
                 continue
-            pin = PIN.match(line)
-            if pin:
-                current[2][pin.group(1)] = strip(pin.group(2))
-            elif END.match(line):
-                cells[current[1]] = (current[0], current[2])
-                current = None
+            cell = STATEMENT.match(statement)
+            statement = ""
+            if not cell or cell.group(1) in KEYWORDS:
+                continue
+            pins = {pin: strip(net) for pin, net in PIN.findall(cell.group(3))}
+            cells[strip(cell.group(2))] = (cell.group(1), pins)
     return cells, wires
 
 

@@ -33,3 +33,36 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Address bits that the register file ignores
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so bits [1:0] are not decoded (Interface Specification, section 4.1)."
+
+# Reset crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "Both resets are asserted asynchronously and released through a two-flop kca_reset_sync in every clock domain that sees them."
+
+# Reset bypass in scan shift
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "With test_mode high the reset synchronizers are bypassed and the reset pins drive every flop directly (Specification, section 7.4). In shift they are tester inputs with the port budget of shift.sdc."
+
+# Handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_apb_regs.request", "u_control.u_core_regs.acknowledge"]
+reason = "Four-phase level handshake between pclk and clk. Each level passes a two-flop kca_sync."
+
+# Held request and response words
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_apb_regs.request_kind", "u_control.u_apb_regs.request_index",
+          "u_control.u_apb_regs.request_data", "u_control.u_core_regs.response"]
+reason = "Each word is held from before its request or acknowledge rises until the other side has seen it, and is captured only on the synchronized level."
