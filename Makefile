@@ -34,7 +34,7 @@ STAMP_SETTINGS := LANES=$(LANES) VARIANT=$(VARIANT) MATCH_CELL_FOOTPRINT=0
 CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) \
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: all stale synth floorplan place cts route final ci-place check-floorplan timing-place \
+.PHONY: all stale synth floorplan place cts route final eco ci-place check-floorplan timing-place \
         clean-flow ci ci-signoff ci-layout picture own-checks signoff
 
 all: place
@@ -113,6 +113,27 @@ picture:
 	mkdir -p $(REPORTS)
 	ODB_FILE=$(PICTURE_ODB) DUMP_FILE=$(REPORTS)/layout.txt $(OPENROAD) $(CURDIR)/flow/layout_dump.tcl
 	DUMP_FILE=$(REPORTS)/layout.txt PNG_FILE=$(PICTURE_PNG) $(PYTHON_EXE) $(CURDIR)/flow/layout_picture.py
+
+# ---------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ---------------------------------------------------------------------------
+
+# The repair after routing reads the final database of VARIANT and writes
+# its own variant, which then gets the flow's final report and GDS.
+ECO_VARIANT ?= $(VARIANT)_eco
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(ECO_VARIANT)
+ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+               FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+               MATCH_CELL_FOOTPRINT=0
+
+eco: final
+	rm -rf $(ECO_RESULTS)
+	KCA_ECO_SOURCE=$(RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
 
 # ---------------------------------------------------------------------------
 # Sign-off

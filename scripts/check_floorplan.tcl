@@ -83,9 +83,16 @@ set macros {}
 set spare_flops {}
 set spare_gates {}
 set instances 0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+  # Filler cells of the routed design are neither logic nor instances here
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+    continue
+  }
   incr instances
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -104,6 +111,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 
+puts [format "%-28s %12d (left out)" "filler cells" $fillers]
 puts [format "%-28s %12.0f um2" "standard cells" $cell_area]
 puts [format "%-28s %12.0f um2" "spare clusters" $spare_area]
 puts [format "%-28s %12.0f um2" "macros" $macro_area]
@@ -379,7 +387,8 @@ proc clock_port {net} {
   return ""
 }
 
-# Scan data loads of a net, looking through buffers, and the output ports
+# Scan data loads of a net, looking through buffers and hold delay cells,
+# and the output ports
 # that the same net reaches.
 proc scan_loads {net} {
   set found {}
@@ -394,7 +403,7 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {_buf_} $master] && ![string match spare_* [$inst getName]]} {
+      if {[regexp {_(buf|dlygate)} $master] && ![string match spare_* [$inst getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
@@ -448,7 +457,7 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^sg13g2_sdf} $master]} {
     incr scan_flops
-  } elseif {[regexp {^sg13g2_(df|dl)} $master]} {
+  } elseif {[regexp {^sg13g2_(df|dl[lh])} $master]} {
     incr plain_flops
   }
 }

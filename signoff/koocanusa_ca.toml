@@ -6,10 +6,14 @@ include = "signoff/koocanusa_ca.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout comes from the flow variant, base or the ECO that follows it
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/koocanusa_ca/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/koocanusa_ca/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/koocanusa_ca/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/koocanusa_ca/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/koocanusa_ca/$variant/6_final.gds"
 
 # Modes
 [[mode]]
