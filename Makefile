@@ -173,7 +173,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-signoff ci-layout
 
 ci-signoff:
-	signoff run signoff/koocanusa_ca.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff
+	signoff run signoff/koocanusa_ca.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff
 
 ci-layout: ci-place
 	signoff run signoff/koocanusa_ca.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early

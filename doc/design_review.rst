@@ -45,7 +45,10 @@ to S4 from a second one. Test names are runs of the top-level testbench.
      - high
      - Both flags reach every lane, each lane keeps a split-term net and a
        two-input OR tied low in A (specification, section 5.3).
-     - CI netlist check of the kept nets and flag flops; B ECO cell report
+     - Netlist check of the kept nets and flag flops on the synthesised
+       netlist and the placed netlist in CI, and on the final netlist in
+       ``make signoff``. The floorplan marks them don't-touch, because its
+       removal of dead logic had deleted them. B ECO cell report
    * - R4
      - Five pair-1 cells link to one pair-2 cell, and A records the links
        beyond four, which is B's change.

@@ -11,6 +11,20 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(KCA_ECO_SOURCE)/6_final.odb
 
+# Cells kept don't-touch through the floorplan by an earlier flow missed
+# the grid's global connection, so the marks go and the supplies are joined.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 0
+  }
+}
+global_connect
+
 set ::clock_tree_built 1
 source $::env(KCA_FLOW_SDC)
 set_propagated_clock [all_clocks]

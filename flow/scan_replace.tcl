@@ -9,6 +9,27 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# ---------------------------------------------------------------------------
+# Provisions released
+# ---------------------------------------------------------------------------
+
+# The don't-touch marks of keep_provisions.tcl have served once dead logic
+# is gone. They are cleared here because the grid's global connection
+# skips don't-touch cells, which left their supply pins open.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+puts "scan_replace: $released kept cells released"
+
 set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
