@@ -46,7 +46,13 @@ stale: | $(BUILD)
 	@stale=$$(python3 flow/stage_stamps.py $(STAMPS) --settings "$(STAMP_SETTINGS)") || exit 1; \
 	if [ -n "$$stale" ]; then \
 	  echo "stale stages: $$stale"; \
-	  $(ORFS) $$(for stage in $$stale; do echo clean_$$stage; done) > /dev/null || exit 1; \
+	  for stage in $$stale; do \
+	    case $$stage in \
+	      grt)   $(ORFS) clean_route > /dev/null || exit 1 ;; \
+	      route) rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc ;; \
+	      *)     $(ORFS) clean_$$stage > /dev/null || exit 1 ;; \
+	    esac; \
+	  done; \
 	fi; \
 	python3 flow/stage_stamps.py $(STAMPS) --settings "$(STAMP_SETTINGS)" --commit
 

@@ -66,6 +66,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272
 export DIE_AREA  = 0 0 4391.04 1115.10
 export CORE_AREA = 10.08 11.34 4380.96 1103.76
 
+# Signals stay on Metal2 to Metal5 from the first track and route estimate.
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -124,14 +128,16 @@ export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------------------
-# Routing
+# Global routing
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_antenna.tcl
 
-# Decap cells next to routed Metal1 break the rules, so only fillers go in,
-# and they go in before detailed routing.
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_fill.tcl
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+# Decap cells next to routed Metal1 break the rules, so only fillers go in.
+# They go in after routing, because the antenna repair that follows the
+# router needs free sites for its diodes (filled rows stopped it, DPL-0036).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

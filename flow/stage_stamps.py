@@ -14,23 +14,47 @@ import json
 import os
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "finish"]
 
 INPUTS = {
-    "synth": ["design.json", "rtl/*.sv", "constraints/*.sdc", "flow/config.mk"],
+    "synth": ["design.json", "rtl/*.sv", "constraints/*.sdc"],
     "floorplan": ["flow/keep_provisions.tcl", "flow/make_tracks.tcl", "flow/fastroute.tcl",
                   "flow/macro_place.tcl", "flow/tapcell.tcl", "flow/pdn.tcl",
                   "flow/scan_replace.tcl"],
     "place": ["flow/io_pins.tcl", "flow/place_buffers.tcl", "flow/place_repair.tcl",
               "flow/scan_stitch.tcl", "flow/spares.tcl"],
     "cts": ["flow/cts_sram_detach.tcl", "flow/cts_post.tcl"],
-    "route": ["flow/grt_antenna.tcl", "flow/drt_fill.tcl"],
+    "grt": ["flow/grt_antenna.tcl"],
+    "route": [],
     "finish": [],
 }
 
 
+# The configuration is read by its ruled sections, each of which belongs to
+# one stage. Anything outside them counts for synthesis.
+SECTIONS = {"Floorplan": "floorplan", "Placement": "place",
+            "Clock tree and repair": "cts", "Global routing": "grt",
+            "Detailed routing": "route", "Finish": "finish"}
+
+
+def config_sections(root):
+    sections = {stage: "" for stage in STAGES}
+    stage = "synth"
+    lines = open(os.path.join(root, "flow", "config.mk")).read().split("\n")
+    for index, line in enumerate(lines):
+        if line.startswith("# ---") and index + 1 < len(lines):
+            title = lines[index + 1][2:].strip()
+            if lines[index + 1].startswith("# ") and title in SECTIONS:
+                stage = SECTIONS[title]
+            elif lines[index + 1].startswith("# "):
+                stage = "synth"
+        sections[stage] += line + "\n"
+    return sections
+
+
 def stage_hash(root, stage, settings):
     digest = hashlib.sha1(settings.encode())
+    digest.update(config_sections(root)[stage].encode())
     for pattern in INPUTS[stage]:
         paths = sorted(glob.glob(os.path.join(root, pattern)))
         if not paths:
