@@ -35,7 +35,7 @@ CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) 
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 .PHONY: all stale synth floorplan place cts route final eco ci-place check-floorplan timing-place \
-        clean-flow ci ci-signoff ci-layout picture own-checks signoff
+        clean-flow ci ci-signoff ci-layout picture own-checks signoff $(OWN_CHECKS)
 
 all: place
 
@@ -148,15 +148,28 @@ eco: final
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-# Targets that the sign-off command does not measure
-own-checks:
-	mkdir -p $(LOGS)
+# Targets that the sign-off command does not measure. Each is a target of
+# its own, so that 'make -k own-checks' runs them all.
+OWN_CHECKS = own-floorplan own-provisions own-topmetal2 own-x-check own-scan-shift
+
+own-checks: $(OWN_CHECKS)
+
+own-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
-	ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESULTS)/6_final.v \
+
+own-provisions:
+	mkdir -p $(LOGS)
+	ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESULTS)/6_final_check.v \
 	  $(OPENROAD) $(CURDIR)/flow/write_netlist.tcl > $(LOGS)/write_netlist_final.log 2>&1
-	python3 scripts/check_b_provisions.py $(RESULTS)/6_final.v --lanes $(LANES)
+	python3 scripts/check_b_provisions.py $(RESULTS)/6_final_check.v --lanes $(LANES)
+
+own-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) koocanusa_ca
+
+own-x-check:
 	tests/x_check/run.sh
+
+own-scan-shift:
 	tests/scan_shift/run.sh $(FINAL_ODB)
 
 # From a clean checkout: the flow to GDS, the sign-off command with its

@@ -35,8 +35,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Extracted timing before the repair
 # ---------------------------------------------------------------------------
 
+# The extracted values reach the timer of every corner only through a
+# SPEF file. Without it the corners time bare pins and see no wire.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 
 puts "eco: before repair"
 report_worst_slack -max -digits 3
@@ -53,10 +57,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Unchanged nets keep their extracted values, and a changed net is timed
+# on a global route. The router needs routes for every net first: with
+# none, the resizer stopped (RSZ-0074) or crashed in the router's
+# bookkeeping of changed nets.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route
 global_route -start_incremental
-
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
@@ -99,6 +108,8 @@ global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
 puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -15,6 +15,9 @@ puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 # Instances by unit
 set units {builder linker ingress evolution readout control sequencer hit_port cell_port}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [$inst getBBox]
   set name [$inst getName]
   set kind other
