@@ -23,6 +23,13 @@ place.rst         place        Stage times, placement timing, congestion,
 place_timing_fix  place        Placement after the linker and control
 .rst                           timing changes
 place.png         place        Placed design, coloured by unit
+clock_tree.rst    cts          Placement with the builder change, the
+                               first trees and their repair (runs 7-10)
+route.rst         route        Global and detailed routing, antenna
+                               repair, the repair after routing
+signoff.rst       sign-off     Full sign-off run of the routed design
+final.png         finish       Routed design, coloured by unit
+congestion.png    finish       Routed track usage by 20 um tile
 ================  ===========  ===========================================
 
 2. Run Table
@@ -41,7 +48,20 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
 4      place       -1.427    -177      not run    none      --     --
 5      place       -0.759    -56.2     not run    none      --     2,743,634
 6      place       -1.459    -35.4     not run    --        --     2,742,249
+7      place       -0.723    -53.4     not run    --        --     2,752,974
+8      cts         -1.351    -331      +0.017     --        --     --
+9      cts         -0.714    -13.6     +0.034     --        --     --
+10     grt         -1.333    -47.8     +0.050     none      --     --
+11     route       -4.879    -554      -0.083     none      0      --
 =====  ==========  ========  ========  =========  ========  =====  ===========
+
+From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
+9 are read with func.sdc on the database after the tree's repair, run 10
+is the flow's own figure after the repair at global route, and run 11 is
+the sign-off run on the routed design (extracted, slow RC at the slow
+corner). Hold is the worst over the corners. DRC counts the router's
+markers. Runs 7 to 10 are in the clock tree record, run 11 in the routing
+and sign-off records.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in
@@ -62,6 +82,9 @@ Command                     Result
 ``make place``              Databases of every stage through detailed place
 ``make timing-place``       Setup and named paths, then the congestion map
 ``make check-floorplan``    Floorplan, pin, scan and spare figures
+``make cts``, ``make route``  Clock tree, global and detailed routing
+``make final``              Fill, final database and GDS
+``make signoff``            The flow to GDS, ``signoff`` and the own checks
 ``make ci-place``           Global placement, then constraint, macro and
                             supply checks in all three modes
 ==========================  ================================================
