@@ -71,6 +71,8 @@ export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
+# Wire parasitics fitted to the extraction of a routed run (see the file)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
@@ -96,15 +98,30 @@ export PRE_RESIZE_TCL                 = $(FLOW_DIR)/place_buffers.tcl
 export POST_RESIZE_TCL                = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/place_detail_repair.tcl
 export IO_PLACER_H                    = Metal3
 export IO_PLACER_V                    = Metal2
 export PLACE_PINS_ARGS                = -min_distance 4 -min_distance_in_tracks
 
-# Local density of the free rows is about 0.4. At 0.60 cells stay near their
-# macro pins and room is left for the tree and repair buffers.
+# The standard cells fill about 0.46 of the rows between the macros, so at
+# 0.60 they spread nearly evenly, and the evolution engine's 2,103 registers
+# lie on both sides of the middle macro row (780 above it, run 12), where its
+# lookup nets detour round a cell bank (1.3 mm routed for 0.5 mm apart, run
+# 11). At 0.70 (run 13) and 0.65 (run 14) all of them sat below the row and
+# the placement's route estimate was 3.7% shorter, but global routing after
+# the tree and its hold buffers still had overflow after 30 rounds and began
+# dropping the clock nets' non-default rules; both were stopped. 0.60 routes without
+# overflow; the detours are left to the repair at global routing, which now
+# reads them with the fitted wire capacitance.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair buffers long nets a fifth before their slew or load reaches the
+# Liberty limit: run 11's routed misses (212 pins, up to 5.1 ns) were on
+# nets whose estimate had stayed just under it.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 export KCA_SPARE_DISTANCE     = 150
 export KCA_SPARE_SHARE        = 0.025
@@ -122,7 +139,9 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export KCA_FLOW_SDC           = $(PROJECT_DIR)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN      = 0.05
+# The estimate carries slow-corner capacitance; the fast corner's is about
+# a fifth lower, so hold gets 0.1 ns (run 11 missed by up to 0.083 at 0.05).
+export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.0
 
 export SKIP_REPORT_METRICS = 1

@@ -127,3 +127,22 @@ estimate_parasitics -placement
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# ---------------------------------------------------------------------------
+# Setup again on the legal placement
+# ---------------------------------------------------------------------------
+
+# Legalizing the hold buffers moves cells round them: in run 14 by up to
+# 169 um, which took setup from 0.000 at the end of the repair to -2.41 ns
+# (u_builder2's window start, a chain of drive-1 gates pulled apart). One
+# setup pass on the legal placement, then legalization of what it changed:
+# on the same placement (run 15) the pass reached +0.006 ns and the design
+# read -0.613 ns after legalization.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

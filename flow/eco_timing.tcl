@@ -28,7 +28,7 @@ global_connect
 set ::clock_tree_built 1
 source $::env(KCA_FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(ODB_FILE)
 read_sdc [file join $project_dir constraints func.sdc]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join $project_dir flow set_rc.tcl]
 estimate_parasitics -placement
 
 proc unit_of {pin_name} {

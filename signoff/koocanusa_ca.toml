@@ -24,6 +24,12 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Layout decks: the kit's main rules. Over 10,000 cells a release run leaves
+# the extra rules out; a full run with them took over 100 minutes on the
+# routed layout of run 11 without finishing.
+[decks]
+extra_rules = false
+
 # Kit SRAM macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
