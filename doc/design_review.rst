@@ -2,9 +2,9 @@
 .. design_review.rst -- review findings and their coverage
 .. ==========================================================================
 
-===============================
+================================
 koocanusa-ca Design Review Table
-===============================
+================================
 
 1. Findings
 ===========

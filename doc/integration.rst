@@ -27,17 +27,17 @@ chip joins from TopMetal2.
 The clocks and resets the chip must supply are listed in the following
 table.
 
-==========  ==========  ==================================================
-Pin         Value       Requirement
-==========  ==========  ==================================================
-``clk``     137.5 MHz   Core clock, driven by a buffer of at most
-                        sg13g2_buf_8 strength
-``pclk``    50 MHz      APB clock, asynchronous to ``clk``
-``rst_n``   low active  Asserted asynchronously, held at least 3 ``clk``
-                        cycles
-``presetn`` low active  Asserted asynchronously, held at least 3 ``pclk``
-                        cycles
-==========  ==========  ==================================================
+===========  ==========  ==================================================
+Pin          Value       Requirement
+===========  ==========  ==================================================
+``clk``      137.5 MHz   Core clock, driven by a buffer of at most
+                         sg13g2_buf_8 strength
+``pclk``     50 MHz      APB clock, asynchronous to ``clk``
+``rst_n``    low active  Asserted asynchronously, held at least 3 ``clk``
+                         cycles
+``presetn``  low active  Asserted asynchronously, held at least 3 ``pclk``
+                         cycles
+===========  ==========  ==================================================
 
 Each reset clears only its own domain. The two may be applied in any order
 and at any time. After either reset the APB side sends the cut set again,

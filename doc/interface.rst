@@ -2,9 +2,9 @@
 .. interface.rst -- ports, registers and stream formats
 .. ==========================================================================
 
-===================================
+====================================
 koocanusa-ca Interface Specification
-===================================
+====================================
 
 1. Ports
 ========
@@ -13,36 +13,36 @@ The block's ports are listed in the following table. N is the layer, 0 to 4.
 Every input enters a flop and every output leaves a flop, except the clocks,
 the resets and the scan ports.
 
-=====================  =====  ======  ====  ===================================
-Port                   Dir    Width   Clock Function
-=====================  =====  ======  ====  ===================================
-``clk``                in     1       --    Core clock, 137.5 MHz
-``rst_n``              in     1       --    Core reset, active low, async
-``pclk``               in     1       --    APB clock, 50 MHz
-``presetn``            in     1       --    APB reset, active low, async
-``hitN_tdata``         in     32      clk   Hit word or slice number
-``hitN_tuser``         in     1       clk   Closing beat marker
-``hitN_tlast``         in     1       clk   Closing beat marker
-``hitN_tvalid``        in     1       clk   AXI4-Stream valid
-``hitN_tready``        out    1       clk   AXI4-Stream ready
-``readout_tdata``      out    64      clk   Cell record or trailer
-``readout_tlast``      out    1       clk   High on the trailer beat
-``readout_tvalid``     out    1       clk   AXI4-Stream valid
-``readout_tready``     in     1       clk   AXI4-Stream ready
-``psel``               in     1       pclk  APB select
-``penable``            in     1       pclk  APB enable
-``pwrite``             in     1       pclk  APB write
-``paddr``              in     12      pclk  APB byte address
-``pwdata``             in     32      pclk  APB write data
-``prdata``             out    32      pclk  APB read data
-``pready``             out    1       pclk  APB ready
-``pslverr``            out    1       pclk  APB error
-``scan_en``            in     1       --    Scan shift enable
-``test_mode``          in     1       --    Test mode, bypasses reset
-                                            synchronizers
-``scan_in``            in     8       --    Scan chain inputs
-``scan_out``           out    8       --    Scan chain outputs
-=====================  =====  ======  ====  ===================================
+=====================  =====  ======  =====  ==================================
+Port                   Dir    Width   Clock  Function
+=====================  =====  ======  =====  ==================================
+``clk``                in     1       --     Core clock, 137.5 MHz
+``rst_n``              in     1       --     Core reset, active low, async
+``pclk``               in     1       --     APB clock, 50 MHz
+``presetn``            in     1       --     APB reset, active low, async
+``hitN_tdata``         in     32      clk    Hit word or slice number
+``hitN_tuser``         in     1       clk    Closing beat marker
+``hitN_tlast``         in     1       clk    Closing beat marker
+``hitN_tvalid``        in     1       clk    AXI4-Stream valid
+``hitN_tready``        out    1       clk    AXI4-Stream ready
+``readout_tdata``      out    64      clk    Cell record or trailer
+``readout_tlast``      out    1       clk    High on the trailer beat
+``readout_tvalid``     out    1       clk    AXI4-Stream valid
+``readout_tready``     in     1       clk    AXI4-Stream ready
+``psel``               in     1       pclk   APB select
+``penable``            in     1       pclk   APB enable
+``pwrite``             in     1       pclk   APB write
+``paddr``              in     12      pclk   APB byte address
+``pwdata``             in     32      pclk   APB write data
+``prdata``             out    32      pclk   APB read data
+``pready``             out    1       pclk   APB ready
+``pslverr``            out    1       pclk   APB error
+``scan_en``            in     1       --     Scan shift enable
+``test_mode``          in     1       --     Test mode, bypasses reset
+                                             synchronizers
+``scan_in``            in     8       --     Scan chain inputs
+``scan_out``           out    8       --     Scan chain outputs
+=====================  =====  ======  =====  ==================================
 
 In functional mode ``scan_en`` and ``test_mode`` must be low. Chains 0 to 6
 are clocked by ``clk`` and chain 7 by ``pclk``.

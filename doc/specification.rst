@@ -2,9 +2,9 @@
 .. specification.rst -- koocanusa-ca block specification
 .. ==========================================================================
 
-========================================
+=========================================
 koocanusa-ca Segment Linker Specification
-========================================
+=========================================
 
 1. Design
 =========
@@ -209,8 +209,8 @@ Pair p    Radial gap     M(p)
 ------------------
 
 Linker j links inner-pair cell X (pair j) to outer-pair cell Y (pair j+1)
-when X's outer index equals Y's inner index, |slope(Y) - slope(X)| is at most
-slope_cut and |curvature(Y) - curvature(X)| is at most curv_cut.
+when X's outer index equals Y's inner index, \|slope(Y) - slope(X)\| is at
+most slope_cut and \|curvature(Y) - curvature(X)\| is at most curv_cut.
 
 The B stepping adds a second condition, the split term: X's outer index and
 Y's inner index differ only in bit 0, X's outer split and Y's inner split are
@@ -351,20 +351,20 @@ two-flop reset synchronizer in each clock domain that must see them. Each
 reset clears only its own domain. The other domain sees it through its own
 synchronized copy and returns its side of the handshake to idle.
 
-===============  =========================================================
-Event            Result
-===============  =========================================================
-``rst_n`` only   Core state, staging cuts and cut-valid are cleared. Hit
-                 input stops (tready low) and readout stops (tvalid low).
-                 The APB side aborts a pending core access with pslverr,
-                 marks the cut set pending and resends it after release.
-                 The first readout beat after release is a reset trailer.
-``presetn`` only APB registers return to defaults and pready is low. The
-                 core clears cut-valid, so no new slice starts until the
-                 default set has been sent and committed. A slice already
-                 running completes with the cuts it copied.
-both             Both of the above.
-===============  =========================================================
+================  =========================================================
+Event             Result
+================  =========================================================
+``rst_n`` only    Core state, staging cuts and cut-valid are cleared. Hit
+                  input stops (tready low) and readout stops (tvalid low).
+                  The APB side aborts a pending core access with pslverr,
+                  marks the cut set pending and resends it after release.
+                  The first readout beat after release is a reset trailer.
+``presetn`` only  APB registers return to defaults and pready is low. The
+                  core clears cut-valid, so no new slice starts until the
+                  default set has been sent and committed. A slice already
+                  running completes with the cuts it copied.
+both              Both of the above.
+================  =========================================================
 
 Each reset must be held low for at least 3 cycles of its own clock. Because
 the copy of each reset in the other domain is asserted asynchronously and

@@ -2,9 +2,9 @@
 .. units.rst -- unit partition and internal interfaces
 .. ==========================================================================
 
-=============================
+==============================
 koocanusa-ca Units and Signals
-=============================
+==============================
 
 1. Units
 ========

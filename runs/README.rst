@@ -27,6 +27,9 @@ clock_tree.rst    cts          Placement with the builder change, the
                                first trees and their repair (runs 7-10)
 route.rst         route        Global and detailed routing, antenna
                                repair, the repair after routing
+parasitics.rst    place, cts   Wire capacitance fitted to the routed
+                               extraction, placement density, setup
+                               repair after legalization (runs 12-15)
 signoff.rst       sign-off     Full sign-off run of the routed design
 final.png         finish       Routed design, coloured by unit
 congestion.png    finish       Routed track usage by 20 um tile
@@ -53,6 +56,10 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
 9      cts         -0.714    -13.6     +0.034     --        --     --
 10     grt         -1.333    -47.8     +0.050     none      --     --
 11     route       -4.879    -554      -0.083     none      0      --
+12     place       -0.108    -0.92     not run    none      --     2,767,894
+13     place       -0.047    -0.09     not run    none      --     2,761,228
+14     cts         -2.411    -35.2     +0.089     stopped   --     --
+15     cts         -0.613    --        +0.084     --        --     --
 =====  ==========  ========  ========  =========  ========  =====  ===========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -61,7 +68,10 @@ is the flow's own figure after the repair at global route, and run 11 is
 the sign-off run on the routed design (extracted, slow RC at the slow
 corner). Hold is the worst over the corners. DRC counts the router's
 markers. Runs 7 to 10 are in the clock tree record, run 11 in the routing
-and sign-off records.
+and sign-off records, runs 12 to 15 (fitted wire capacitance, density
+trials, setup repair after legalization) in the parasitics record. Run 13
+reached the tree too (-1.498 ns) and, like run 14, was stopped in global
+routing with overflow left.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in
@@ -75,19 +85,19 @@ macros, as the flow reports it.
 The commands below reproduce the records from the project's root. Each
 writes under ``build/flow``.
 
-==========================  ================================================
-Command                     Result
-==========================  ================================================
-``make synth``              Netlist and cell statistics
-``make place``              Databases of every stage through detailed place
-``make timing-place``       Setup and named paths, then the congestion map
-``make check-floorplan``    Floorplan, pin, scan and spare figures
-``make cts``, ``make route``  Clock tree, global and detailed routing
-``make final``              Fill, final database and GDS
-``make signoff``            The flow to GDS, ``signoff`` and the own checks
-``make ci-place``           Global placement, then constraint, macro and
-                            supply checks in all three modes
-==========================  ================================================
+==============================  ================================================
+Command                         Result
+==============================  ================================================
+``make synth``                  Netlist and cell statistics
+``make place``                  Databases of every stage through detailed place
+``make timing-place``           Setup and named paths, then the congestion map
+``make check-floorplan``        Floorplan, pin, scan and spare figures
+``make cts``, ``make route``    Clock tree, global and detailed routing
+``make final``                  Fill, final database and GDS
+``make signoff``                The flow to GDS, ``signoff`` and the own checks
+``make ci-place``               Global placement, then constraint, macro and
+                                supply checks in all three modes
+==============================  ================================================
 
 ``LANES`` may be given on any of them, with its own ``VARIANT`` so that
 the results of ``LANES = 4`` stay in place, for example
