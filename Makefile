@@ -126,7 +126,9 @@ picture:
 
 # The repair after routing reads the final database of VARIANT and writes
 # its own variant, which then gets the flow's final report and GDS.
+# Unchanged nets keep the extraction of the last sign-off run.
 ECO_VARIANT ?= $(VARIANT)_eco
+ECO_SPEF    ?= $(CURDIR)/build/signoff/koocanusa_ca/parasitics
 ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(ECO_VARIANT)
 ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
@@ -135,7 +137,7 @@ ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Make
 
 eco: final
 	rm -rf $(ECO_RESULTS)
-	KCA_ECO_SOURCE=$(RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
+	KCA_ECO_SOURCE=$(RESULTS) KCA_ECO_SPEF=$(ECO_SPEF) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

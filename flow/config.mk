@@ -150,7 +150,7 @@ export SKIP_REPORT_METRICS = 1
 # Global routing
 # ---------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 
 # ---------------------------------------------------------------------------
 # Detailed routing

@@ -35,12 +35,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Extracted timing before the repair
 # ---------------------------------------------------------------------------
 
-# The extracted values reach the timer of every corner only through a
-# SPEF file. Without it the corners time bare pins and see no wire.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+# Unchanged nets keep the sign-off extraction of each corner; the flow's
+# own extraction wrote a SPEF that it could not read back (a coupling entry
+# with a pin name).
+read_spef -corner slow $::env(KCA_ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(KCA_ECO_SPEF)/fast_1p32V_m40C.spef
 
 puts "eco: before repair"
 report_worst_slack -max -digits 3
@@ -57,16 +56,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Unchanged nets keep their extracted values, and a changed net is timed
-# on a global route. The router needs routes for every net first: with
-# none, the resizer stopped (RSZ-0074) or crashed in the router's
-# bookkeeping of changed nets.
+# The repair only sizes cells, so that no net changes its pins and every
+# net keeps its extracted values. With placement estimates set before the
+# SPEF files were read, the repair stopped at once (EST-0104, ECO attempts 5
+# and 7). Without them it sized 9 cells (-5.046 to -3.790 ns) and then
+# stopped at its first buffer, asking the global router for a route it did
+# not have (RSZ-0074, attempt 6). Hold buffers need the same routes, so
+# hold is left.
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence size_up -verbose
 detailed_placement
 check_placement -verbose
 
@@ -94,23 +92,32 @@ foreach {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-global_route -end_incremental
+# Guides for every net; the router keeps the wires that are left.
+source $::env(FASTROUTE_TCL)
+global_route
 
 # ---------------------------------------------------------------------------
 # Detailed routing, fill and the result
 # ---------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
-puts "eco: after repair"
+puts "eco: after repair (changed nets estimated, the rest extracted)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

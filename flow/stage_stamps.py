@@ -24,7 +24,7 @@ INPUTS = {
     "place": ["flow/io_pins.tcl", "flow/place_buffers.tcl", "flow/place_repair.tcl",
               "flow/scan_stitch.tcl", "flow/spares.tcl", "flow/place_detail_repair.tcl"],
     "cts": ["flow/cts_sram_detach.tcl", "flow/cts_post.tcl"],
-    "grt": ["flow/grt_antenna.tcl"],
+    "grt": ["flow/grt_setup.tcl", "flow/grt_antenna.tcl"],
     "route": [],
     "finish": [],
 }
