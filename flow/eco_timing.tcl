@@ -59,12 +59,18 @@ foreach inst [$block getInsts] {
 # The repair only sizes cells, so that no net changes its pins and every
 # net keeps its extracted values. With placement estimates set before the
 # SPEF files were read, the repair stopped at once (EST-0104, ECO attempts 5
-# and 7). Without them it sized 9 cells (-5.046 to -3.790 ns) and then
-# stopped at its first buffer, asking the global router for a route it did
-# not have (RSZ-0074, attempt 6). Hold buffers need the same routes, so
-# hold is left.
+# and 7). With the global router's incremental mode it sized 9 cells (-5.046
+# to -3.790 ns) and then stopped at its first buffer, asking the router for
+# a route it did not have (RSZ-0074, attempt 6). Without that mode the first
+# resize crashed in the router's changed-net callback (attempt 9). Hold
+# buffers would need the missing routes too, so hold is left. In this order
+# (attempt 10) sizing reached -3.431 ns, and the incremental route of the
+# 3,094 touched nets then ended with overflow (GRT-0116), so the stage
+# writes no database yet.
 remove_fillers
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence size_up -verbose
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup -verbose
 detailed_placement
 check_placement -verbose
 
@@ -92,9 +98,7 @@ foreach {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# Guides for every net; the router keeps the wires that are left.
-source $::env(FASTROUTE_TCL)
-global_route
+global_route -end_incremental
 
 # ---------------------------------------------------------------------------
 # Detailed routing, fill and the result

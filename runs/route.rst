@@ -84,14 +84,47 @@ Run     Setting                                         Outcome
 
 The SPEF that OpenRCX writes is also read with one syntax error (line
 1,488,104, a coupling entry with a pin name), so part of the nets may have
-kept no extracted values in runs 3 and 4. The setup misses of run 11
-therefore remain, and are listed in the open items.
+kept no extracted values in runs 3 and 4.
+
+Six more attempts on the same database read the sign-off extraction of the
+slow and fast corners (``read_spef -corner``) instead of the flow's own.
+All start from -5.046 ns setup and -0.162 ns hold (flow constraints). Their
+outcomes are given in the following table.
+
+=======  ==============================================  ======================
+Attempt  Setting                                         Outcome
+=======  ==============================================  ======================
+5        placement estimate, then SPEF, incremental      EST-0104 (inconsistent
+         route, full repair                              parasitics state) at
+                                                         the first move
+6        SPEF, incremental route, repair without pin     9 cells sized (-3.790
+         swap, cloning or buffer removal                 ns), then RSZ-0074 at
+                                                         the first buffer
+7        as 5, without the incremental route             EST-0104 again
+8        SPEF, sizing only                               wrong move name, no
+                                                         repair
+9        SPEF, sizing only, no incremental route         crash in the router's
+                                                         changed-net callback
+                                                         at the first resize
+10       SPEF, incremental route, sizing only            -3.431 ns after 299
+                                                         resized cells; the
+                                                         incremental route of
+                                                         the 3,094 touched nets
+                                                         ended with overflow
+                                                         (GRT-0116)
+=======  ==============================================  ======================
+
+Sizing alone cannot mend the detoured nets (attempt 10 stopped at -3.431
+ns), and every move that adds a cell needs global routes that the routed
+database does not have in this flow. The ECO stage therefore stays as
+written for attempt 10 and does not produce a database. The setup misses
+of run 11 were addressed upstream instead (parasitics record).
 
 4. Not Done
 ===========
 
 The global route in run 4 printed nothing, which suggests that it took the
 routed wires instead of routing afresh; that was not examined further. A
-next attempt is repair on the routed database with the resizer's moves
-limited to sizing (no buffering, no pin swap), which needs no new global
-routes.
+full global route of the routed database ahead of the incremental mode, so
+that buffering finds routes for every net, was tried only in runs 2 and 4,
+with the flow's own SPEF.
