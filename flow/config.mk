@@ -152,6 +152,12 @@ export SKIP_REPORT_METRICS = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 
+# The repair at global routing stopped run 16 after 20 minutes inside the
+# router's incremental maze routing (GRT-0183, heap underflow on an ordinary
+# signal net, net13115), with setup at -1.568 ns. It is skipped for now, so
+# timing repair ends with the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
