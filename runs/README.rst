@@ -30,7 +30,8 @@ route.rst         route        Global and detailed routing, antenna
 parasitics.rst    place, cts   Wire capacitance fitted to the routed
                                extraction, placement density, setup
                                repair after legalization (runs 12-15)
-signoff.rst       sign-off     Full sign-off run of the routed design
+signoff.rst       sign-off     Sign-off runs of the routed design
+                               (run 16, clean checkout)
 final.png         finish       Routed design, coloured by unit
 congestion.png    finish       Routed track usage by 20 um tile
 ================  ===========  ===========================================
@@ -60,6 +61,7 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
 13     place       -0.047    -0.09     not run    none      --     2,761,228
 14     cts         -2.411    -35.2     +0.089     stopped   --     --
 15     cts         -0.613    --        +0.084     --        --     --
+16     route       -4.587    -650      -0.229     none      0      2,093,150
 =====  ==========  ========  ========  =========  ========  =====  ===========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -71,7 +73,9 @@ markers. Runs 7 to 10 are in the clock tree record, run 11 in the routing
 and sign-off records, runs 12 to 15 (fitted wire capacitance, density
 trials, setup repair after legalization) in the parasitics record. Run 13
 reached the tree too (-1.498 ns) and, like run 14, was stopped in global
-routing with overflow left.
+routing with overflow left. Run 16 is the clean ``make signoff`` build, in
+the sign-off record; its placement read -0.108 ns (TNS -0.92 ns), the same
+as run 12, and its area is the cell area that ``signoff`` reports.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in

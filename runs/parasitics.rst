@@ -110,8 +110,11 @@ Run    Density  Placed WNS / TNS    After the tree          Global routing
 4. Not done
 ===========
 
-- No run with the fitted capacitance was routed in this record; the
-  sign-off build that follows these changes is recorded in the sign-off
-  record.
+- The repair at global routing with the fitted capacitance reached
+  -1.643 ns in run 12, against -1.333 ns on the platform's values in
+  runs 10 and 11 (run 11 read -4.879 ns routed). No routed run has had that repair
+  yet: in run 16 it stopped inside the router (GRT-0183) and was skipped,
+  so whether its figure now matches the routed one is not known
+  (sign-off record).
 - The fence or region that would keep the evolution engine on one side of
   the middle row was not tried.

@@ -1,70 +1,103 @@
 .. ==========================================================================
-.. signoff.rst -- first full sign-off run of the routed design
+.. signoff.rst -- sign-off runs of the routed design
 .. ==========================================================================
 
 =================================
-koocanusa-ca First Sign-off Run
+koocanusa-ca Sign-off Runs
 =================================
 
-1. Run
-======
+1. Runs
+=======
 
-``make signoff`` was run on the build of run 11: the floorplan to the tree
-from commit 8bf60f3, routing and the final database from commit 7737bb2
-(the RTL of commit 416697c). The flow stages were already built, so the
-target went straight to the sign-off command with ``--record`` and then to
-the own checks. The command judged both modes (``func``, ``shift``) at the
-slow, typical and fast corners. The run was still in its DRC when the
-results were recorded here: two of the kit's rule decks had run for 100
-minutes on the 4.4 mm by 1.1 mm layout, and the IR check had not started.
-So the run has no verdict yet, and runs/signoff.csv was not written.
+Run 16 is ``make signoff`` from a clean checkout (an empty build folder) of
+commit 388c446. Synthesis, floorplan, placement and the clock tree were
+built from that commit. Global routing stopped twice, and each fix was
+committed and picked up by the stage stamps, which restarted the build at
+global routing with every earlier stage unchanged:
 
-2. Results
-==========
+- 388c446: global routing ended with 3 overflowing tiles, all at
+  x = 2,686 um in the strips between the top and bottom macro rows and the
+  core edge (Metal3 1, Metal5 2). Commit 5c04d81 lowered the Metal5
+  reserve from 0.15 to 0.10 for global routing only.
+- 5c04d81: global routing converged without overflow, and its repair then
+  stopped after 20 minutes inside the router's incremental maze routing,
+  with setup at -1.568 ns:
+
+  .. code-block:: text
+
+     [ERROR GRT-0183] Net net13115: heap underflow during 3D maze routing.
+
+  net13115 is an ordinary signal net of seven pins without a non-default
+  rule. Commit 985f888 skips the repair at global routing.
+- 985f888: global routing without overflow, detailed routing with 0
+  violations after two antenna rounds, fill, final database and GDS. The
+  routing stages ran with 14 threads.
+
+The flow stages of the final path took 1 h 42 min in all (the clock tree
+24 minutes, most of it hold repair; detailed routing 53 minutes).
+The sign-off command then ran on the result, both modes (``func``,
+``shift``) at the slow, typical and fast corners, followed by the own
+checks. The command took 18 minutes, the kit's DRC decks 18 of them. Its
+verdict was ``SIGNOFF FAIL``: the only failed check was grid, because the
+open item for the 54 unconnected supply pins of run 11 no longer failed
+and its row had to go. With the row removed (commit 4501826), the target
+was run again on the same build; that run is given in section 3.
+
+The checkout sat outside the project's folder, so the lock check read
+N/A there. In the working copy ``signoff run --only lock`` passes (2 of 2).
+
+2. Results of Run 16
+====================
 
 The results of the sign-off command are given in the following table.
 
-===========  ======  ==================================================
+===========  ======  ====================================================
 Check        Result  Figure or cause
-===========  ======  ==================================================
-lock         pass    the locked limits match
+===========  ======  ====================================================
+lock         N/A     no locked copy beside the clean checkout
 design       pass    14 of 14
 size         pass    75,900 logic cells against the ceiling of 93,000
 bench        pass    16 of 16 (slice cycles 477, 1,950, 1,902)
 coverage     pass    99.5% lines, 98.8% branches
 mutants      pass    2 of 2
-gatesim      pass    24 of 24, synthesised and final netlists
-equiv, rtl   pass    final netlist equal to the synthesised one and to
-                     the RTL (scan_en and test_mode at 0)
+gatesim      pass    24 of 24
+equiv, rtl   pass    6 of 6 each (scan_en and test_mode at 0)
 structure    pass    7 of 7
 crossings    pass    6 of 6
 placement    pass    3 of 3
 macros       pass    11 of 11
-grid         miss    54 supply pins on no net
+grid         fail    every supply pin on its net; the stale open item
+                     for run 11's 54 pins failed the check
 antenna      pass    1 of 1
-routing      pass    6 of 6, no router marker, opens or shorts
+routing      pass    6 of 6
 parasitics   pass    3 of 3
 corners      pass    12 of 12
-slack        miss    setup -4.879 ns (542 endpoints), hold -0.083 ns
-electrical   miss    slew 212 pins, capacitance 73 pins, fanout 1 pin
-clocks       miss    port skew 0.93 ns, clock-pin slew 270 ps
+slack        open    setup -4.587 ns at slow (391 endpoints, TNS -650.3
+                     ns); hold -0.229 / -0.179 / -0.184 ns at slow,
+                     typical, fast (14, 40, 145 endpoints)
+electrical   open    slew 202 pins at slow (worst 5.925 ns against
+                     2.507), capacitance 38 pins, fanout 16 at one
+                     gated-clock root
+clocks       open    port-register skew 0.708 ns against 0.5 ns (36 of
+                     305), clock-pin slew 341 ps at typical on 13 pins
 sdc          pass    21 of 21
 constrained  pass    19 of 19
 exceptions   pass    3 of 3
-power        pass    4 of 4
+power        pass    97.49 mW at typical on the workload run
 lvs          pass    11 of 11 (SRAMs as the kit's black boxes)
-drc          open    two decks still running at 100 minutes
-ir           open    not started (after DRC)
-===========  ======  ==================================================
+drc          pass    3 of 3, the kit's main rules
+ir           pass    0.125% (VDD) and 0.102% (VSS), static
+goals        pass    slice cycles 477 against 2,560
+===========  ======  ====================================================
 
 The own checks on the same database are given in the following table.
 
 =====================  ========  ==============================================
 Check                  Result    Figure
 =====================  ========  ==============================================
-Utilization            miss      65.4% (target 52%, band 50% to 58%)
-Spares                 pass      2.35% of 112,228 instances, 140.8 um to a flop,
-                                 145.6 um to the tenth gate
+Utilization            miss      65.9% (target 52%, band 50% to 58%)
+Spares                 pass      2.32% of 113,562 instances, 146.5 um to a
+                                 flop, 148.8 um to the tenth gate
 Pins, macros, layers   pass      north 180, south 67, west 103, TopMetal2 empty
 Scan chains            pass      15,367 scan flops on 8 chains by clock
 B provisions           pass      79 of 79 in the final netlist
@@ -73,55 +106,71 @@ Four-state reset       pass      no control output unknown after reset
 Scan shift at 40 ns    pass      every chain returns its pattern at its length
 =====================  ========  ==============================================
 
-3. Causes
-=========
+3. Repeat With the Open Items Updated
+=====================================
 
-Setup. The worst paths (-4.879 ns, func, slow corner) run from the
-neighbour queue head through the evolution engine's state lookup into
-``write_state_q`` and ``readout_tdata[49:48]``. Three drive-1 gates each
-drive about 0.28 pF, 2.1 to 2.8 ns a stage:
+``make signoff`` was run again in the same checkout at commit 4501826,
+which only changes the open items. No flow stage was stale, so the target
+went straight to the command (GDS streamed again from the same DEF) and
+the own checks. Every figure equals run 16's, and the verdict is:
 
 .. code-block:: text
 
-     8  130.25  0.418  0.408   5.335 ^ fanout10666/X (sg13g2_buf_2)
-     3  279.66  2.603  2.127   7.962 v _149399_/Y (sg13g2_nand2_1)
-     7  277.93  2.172  2.825  10.787 ^ _149401_/Y (sg13g2_inv_1)
-     1  222.92  2.341  2.827  13.614 v _152502_/Y (sg13g2_a22oi_1)
-                                     -4.879   slack (VIOLATED)
+   SIGNOFF OPEN koocanusa_ca (not signed off): 25 passed; open: slack,
+   clocks, electrical; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
 
-At placement the same loop had +1.45 ns. The state groups of the engine are
-spread along the readout area, so the lookup's select nets grow to about a
-millimetre once routed. The repair at global route stopped at -1.333 ns on
-these endpoints, and nothing repaired them after routing (routing record,
-section 3). The next other misses are the sequencer's clock gate enable
-(-2.92 ns), whose gate sits about 2 ns ahead of the registers that launch
-its enable in the tree.
+runs/signoff.csv holds the figures that this run wrote with ``--record``
+(setup -4.587 ns, hold -0.229 ns, cell area 2,093,150 um2, wire length
+7,525,800 um, power 97.49 mW).
 
-Hold. The misses (-0.072 to -0.083 ns) are at u_cell_bank3's data inputs
-and at the scan inputs of its read-data flops, where the estimate that the
-hold repair used after the tree and at global route differs from the
-extracted values.
+4. Causes
+=========
 
-Electrical. The slew and capacitance misses are the same long nets as the
-setup misses, plus the SRAM data outputs (B_DOUT, 237.9 fF against 64 fF),
-which drive their read-data flops across the channel. The fanout miss (16
-against 8) is the root buffer that the tree builder put on u_linker2's
-window gate.
+Setup. The worst path (-4.587 ns, func, slow corner) runs from the
+neighbour queue head through the evolution engine's state lookup into
+``readout_tdata[48]``, as in run 11. Three drive-1 gates drive the nets
+that detour round the middle macro row:
 
-Clocks. The port registers of ``clk`` arrive up to 0.93 ns from their mean
-at the slow corner, against 0.5 ns, because the ingress and readout
-registers sit on branches of different depth. Thirteen clock pins see up to
-270 ps of slew at the typical corner, against 150 ps.
+.. code-block:: text
 
-Grid. 54 supply pins of the 27 cells kept for the B stepping are on no net.
-Their don't-touch marks kept them out of the grid's global connection. The
-floorplan hook now clears them, and the run was floorplanned before that.
+     4  222.39  1.409  1.154   7.068 ^ _147593_/Y (sg13g2_nand2_1)
+     6  305.24  1.761  2.029   9.097 v _148054_/Y (sg13g2_inv_1)
+     1  197.24  3.863  3.778  12.875 ^ _148932_/Y (sg13g2_a221oi_1)
+                                     -4.587   slack (VIOLATED)
 
-4. Not Done
+The fitted wire capacitance shows these nets to the repair at global
+routing, which in run 12 took the design to -1.643 ns there; in run 16
+that repair was skipped after the router stopped inside it, so the nets
+kept the drivers that placement gave them (parasitics record).
+
+Hold. The misses are at u_cell_bank2's data inputs (slow and typical) and
+at scan inputs of the evolution engine's state registers (fast). Hold was
+last repaired after the tree on placement estimates, with a margin of
+0.1 ns; the repair at global routing would have seen the routes.
+
+Electrical. The slew and capacitance misses are the same detoured nets, a
+few long register outputs (u_sequencer.hit_count[31], 465 fF) and SRAM
+data pins. The fanout miss (16 against 8) is the root buffer that the tree
+builder put on u_linker2's window gate.
+
+Clocks. 36 of the 305 port registers arrive more than 0.5 ns from their
+mean (4.43 ns) at the slow corner, the worst u_ingress1.wr_data[21] by
+0.708 ns. The ingress registers sit behind their own clock gates, on
+branches of another depth than the readout's. Thirteen clock pins see up
+to 341 ps of slew at the typical corner, the worst behind the neighbour
+queue's entry gate 2.
+
+Utilization. The tree, about 6,150 hold buffers from the repair after the
+tree, the antenna diodes and the setup repair take the sized 52% to 65.9%.
+
+5. Not Done
 ===========
 
-The repair after routing did not run (routing record, section 3), so the
-figures above are those of the routed database as the flow left it. The
-run was made on the existing build, not on a clean checkout. DRC and the
-IR drop were not judged, and the own checks were run by hand with
-``make -k own-checks`` while the command was still in its DRC.
+The repair at global routing (GRT-0183) and the ECO stage on the routed
+database (routing record) do not run yet, so setup, hold and the
+electrical limits are as the tree's repair left them. The kit's extra DRC
+rules and the density rules were not run. Run 11, the first sign-off run,
+was made on an existing build and never reached a verdict (its DRC decks
+with the extra rules ran for over 100 minutes); its figures are in the
+run table.
