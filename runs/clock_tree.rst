@@ -2,9 +2,9 @@
 .. clock_tree.rst -- placement and clock tree runs 7 to 10
 .. ==========================================================================
 
-====================================
+=====================================
 koocanusa-ca Placement and Clock Tree
-====================================
+=====================================
 
 1. Placement With the Builder Change
 ====================================

@@ -2,9 +2,9 @@
 .. place_timing_fix.rst -- placement after the linker and control changes
 .. ==========================================================================
 
-=====================================================
+=======================================================
 koocanusa-ca Placement After Linker and Control Changes
-=====================================================
+=======================================================
 
 1. Cause
 ========
