@@ -4,7 +4,7 @@
 
 LANES     ?= 4
 VARIANT   ?= base
-NUM_CORES := 8
+override NUM_CORES := 8
 
 BUILD     := $(CURDIR)/build/flow
 RESULTS   := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(VARIANT)
@@ -198,7 +198,7 @@ ci-signoff:
 
 ci-layout: ci-place
 	signoff run signoff/koocanusa_ca.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	KCA_UTILIZATION_STAGE=placement $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_b_provisions.py $(RESULTS)/1_2_yosys.v --lanes $(LANES)
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(RESULTS)/3_3_place_gp.v \
 	  $(OPENROAD) $(CURDIR)/flow/write_netlist.tcl > $(LOGS)/write_netlist_place.log 2>&1

@@ -62,9 +62,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline for 52% utilization, derived in the floorplan record
-export DIE_AREA  = 0 0 4391.04 1115.10
-export CORE_AREA = 10.08 11.34 4380.96 1103.76
+# Outline for 52% utilization of the routed content, derived in the
+# floorplan record
+export DIE_AREA  = 0 0 4939.68 1251.18
+export CORE_AREA = 10.08 11.34 4929.60 1239.84
 
 # Signals stay on Metal2 to Metal5 from the first track and route estimate.
 export MIN_ROUTING_LAYER   = Metal2
@@ -97,24 +98,17 @@ export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/io_pins.tcl
 export PRE_RESIZE_TCL                 = $(FLOW_DIR)/place_buffers.tcl
 export POST_RESIZE_TCL                = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_global_post.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)/place_detail_repair.tcl
 export IO_PLACER_H                    = Metal3
 export IO_PLACER_V                    = Metal2
 export PLACE_PINS_ARGS                = -min_distance 4 -min_distance_in_tracks
 
-# The standard cells fill about 0.46 of the rows between the macros, so at
-# 0.60 they spread nearly evenly, and the evolution engine's 2,103 registers
-# lie on both sides of the middle macro row (780 above it, run 12), where its
-# lookup nets detour round a cell bank (1.3 mm routed for 0.5 mm apart, run
-# 11). At 0.70 (run 13) and 0.65 (run 14) all of them sat below the row and
-# the placement's route estimate was 3.7% shorter, but global routing after
-# the tree and its hold buffers still had overflow after 30 rounds and began
-# dropping the clock nets' non-default rules; both were stopped. 0.60 routes without
-# overflow; the detours are left to the repair at global routing, which now
-# reads them with the fitted wire capacitance.
+# The readout and evolution engine are held between the cell-bank and
+# neighbour-bank rows during global placement (evolution_region.tcl). Its
+# two architectural loops are each one cycle, so placement is timing driven.
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair buffers long nets a fifth before their slew or load reaches the
@@ -152,11 +146,9 @@ export SKIP_REPORT_METRICS = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 
-# The repair at global routing stopped run 16 after 20 minutes inside the
-# router's incremental maze routing (GRT-0183, heap underflow on an ordinary
-# signal net, net13115), with setup at -1.568 ns. It is skipped for now, so
-# timing repair ends with the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair at global routing reads the fitted wire capacitance. Its
+# router stop in run 16 (GRT-0183) is met in grt_setup.tcl.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ---------------------------------------------------------------------------
 # Detailed routing

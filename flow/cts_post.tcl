@@ -102,6 +102,67 @@ foreach entry $::kca_sram_clock_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Clock fanout limit
+# ---------------------------------------------------------------------------
+
+# The tree builder left the root of u_linker2's window gate driving its 16
+# branch buffers in run 16 against the Liberty limit of 8. Any clock net over
+# the limit gets its loads split by x among new buffers of the driver's own
+# kind, each at the centre of its loads.
+set kca_split_nets 0
+foreach net [$block getNets] {
+  set loads {}
+  set driver ""
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+        incr clock_pins
+      }
+    }
+  }
+  if {[llength $loads] <= $fanout_limit || $driver eq ""
+      || ($clock_pins == 0 && [$net getSigType] ne "CLOCK")} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+  }
+  set keyed [lsort -real -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set groups [expr {([llength $keyed] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "clksplit_${group}_[$net getName]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $members {
+      set iterm [lindex $item 1]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+  puts "cts_post: [$net getName] split, [llength $loads] loads on $groups buffers"
+  incr kca_split_nets
+}
+global_connect
+utl::info FLW 972 "$kca_split_nets clock nets split to the fanout limit."
+
+# ---------------------------------------------------------------------------
 # Constraints against the built tree
 # ---------------------------------------------------------------------------
 

@@ -130,3 +130,9 @@ foreach row [list $hit_buffers $cell_banks $neighbour_banks] {
 
 utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels %.1f um." \
   $hit_row_y $cell_row_y $nbr_row_y $channel]
+
+# ---------------------------------------------------------------------------
+# Readout region
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] evolution_region.tcl]

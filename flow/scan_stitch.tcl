@@ -117,12 +117,41 @@ proc snake {insts column_width eastward} {
   return [lmap item $order {lindex $item 2}]
 }
 
+# Flops of one clock net follow each other, so that a shift hop crosses
+# from one gated branch of the tree to another only where the net changes.
+# Stitched by location alone, run 16 needed 3,346 hold buffers on scan
+# inputs, most between neighbours on different gated branches. The nets
+# are taken in order of their mean x.
+proc grouped_snake {insts column_width eastward} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order [lsort -real -index 0 $keyed]
+  if {!$eastward} {
+    set order [lreverse $order]
+  }
+  set chain {}
+  foreach item $order {
+    set chain [concat $chain [snake [lindex $item 1] $column_width $eastward]]
+  }
+  return $chain
+}
+
 proc u_turn {insts column_width} {
   set by_y [lsort -integer -index 0 [lmap inst $insts {list [lindex [$inst getLocation] 1] $inst}]]
   set half [expr {[llength $by_y] / 2}]
   set lower [lmap item [lrange $by_y 0 [expr {$half - 1}]] {lindex $item 1}]
   set upper [lmap item [lrange $by_y $half end] {lindex $item 1}]
-  return [concat [snake $upper $column_width 1] [snake $lower $column_width 0]]
+  return [concat [grouped_snake $upper $column_width 1] [grouped_snake $lower $column_width 0]]
 }
 
 set chains {}

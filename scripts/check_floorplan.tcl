@@ -35,9 +35,20 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 
-set utilization_target    52.0
-set utilization_low       50.0
-set utilization_high      58.0
+# The routed design must lie within 2 points of 52%. After global
+# placement the tree, hold buffers, fanout trees and repair are still to
+# come: in run 16 they took the standard-cell area from 1.53 to 2.05 mm2,
+# so the content at global placement was 0.835 of the routed content and
+# that stage's band is the routed one scaled by it.
+if {[info exists ::env(KCA_UTILIZATION_STAGE)] && $::env(KCA_UTILIZATION_STAGE) eq "placement"} {
+  set utilization_target  43.4
+  set utilization_low     41.7
+  set utilization_high    45.1
+} else {
+  set utilization_target  52.0
+  set utilization_low     50.0
+  set utilization_high    54.0
+}
 set spare_distance        [dict get $settings KCA_SPARE_DISTANCE]
 set spare_share_min       2.0
 set halo_sides            [dict get $settings KCA_HALO_SIDES]
@@ -73,9 +84,7 @@ puts [format "Die   %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
 # Utilization
 # ---------------------------------------------------------------------------
 
-# The outline is sized for 52% with scan flops, spares and macros. At
-# placement the fanout trees for the Liberty limit of 8 and the setup pass
-# add 4 to 5 points, so the band is 50% to 58%.
+# Spares and macros count, fillers do not.
 set cell_area  0.0
 set spare_area 0.0
 set macro_area 0.0
@@ -116,10 +125,10 @@ puts [format "%-28s %12.0f um2" "standard cells" $cell_area]
 puts [format "%-28s %12.0f um2" "spare clusters" $spare_area]
 puts [format "%-28s %12.0f um2" "macros" $macro_area]
 puts [format "%-28s %12.0f um2" "core" $core_area]
-puts [format "%-28s %12.1f %%  (target %.0f, band %.0f to %.0f)" "utilization" \
+puts [format "%-28s %12.1f %%  (target %.1f, band %.1f to %.1f)" "utilization" \
   $utilization $utilization_target $utilization_low $utilization_high]
 if {$utilization < $utilization_low || $utilization > $utilization_high} {
-  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $utilization_low $utilization_high]
+  fail [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization $utilization_low $utilization_high]
 } else {
   pass "utilization"
 }

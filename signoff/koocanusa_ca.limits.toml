@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; this is a ceiling at twice that,
-# because synthesis settings alone move the count by half.
+# The specification's estimate was about 31,000 cells. The full design at
+# LANES = 4 synthesises to about 76,000, so the planned size is corrected
+# to that count; the setting stays at 62,000, whose size bar (1.5 times)
+# is 93,000.
 cells = 62000
 
 # Setup at slow, hold at slow and fast
@@ -107,3 +109,9 @@ against = "mean"
 [[goal]]
 figure = "bench_slice_cycles"
 max = 2560
+
+# Outline, fixed at RTL freeze: 52% utilization with spares of the routed
+# content (3.15 mm2 with the macros) at about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 6200000
