@@ -124,9 +124,14 @@ export KCA_SPARE_SHARE        = 0.025
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree too.
+# The Liberty fanout limit of 8 binds the tree too. The trunk runs from the
+# west clock pin along the 4.9 mm strip. At 100 um between buffers, run 16
+# reached the port registers at 4.43 ns (mean, slow corner), and their
+# spread (0.708 ns) scales with that depth. A buffer every 200 um halves
+# the trunk's stages, and a sg13g2_buf_16 still drives 200 um of wire
+# (about 30 fF) with a slew far below the 150 ps limit.
 export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 100
+export CTS_BUF_DISTANCE   = 200
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 
 # Repair waits for the SDC to be read again against the built tree.
