@@ -105,10 +105,13 @@ export IO_PLACER_V                    = Metal2
 export PLACE_PINS_ARGS                = -min_distance 4 -min_distance_in_tracks
 
 # The readout and evolution engine are held between the cell-bank and
-# neighbour-bank rows during global placement (evolution_region.tcl). Its
-# two architectural loops are each one cycle, so placement is timing driven.
+# neighbour-bank rows during global placement (evolution_region.tcl).
+# Timing-driven placement stopped run 17 in its first kept resizing pass
+# (RSZ-2008, "wire step options empty" while rebuffering a net), so
+# placement stays wirelength driven and the one-cycle loops are left to the
+# region and to the repairs.
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 1
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair buffers long nets a fifth before their slew or load reaches the
