@@ -125,30 +125,40 @@ picture:
 # ---------------------------------------------------------------------------
 
 # The repair after routing reads the final database of VARIANT and writes
-# its own variant, which then gets the flow's final report and GDS.
-# Unchanged nets keep the extraction of the last sign-off run.
+# its own variant, which then gets the flow's final report and GDS. It is
+# run again only when its source database, its script or the flow settings
+# change in content.
 ECO_VARIANT ?= $(VARIANT)_eco
-ECO_SPEF    ?= $(CURDIR)/build/signoff/koocanusa_ca/parasitics
 ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(ECO_VARIANT)
+ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.sha1
 ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
                FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
                MATCH_CELL_FOOTPRINT=0
 
 eco: final
-	rm -rf $(ECO_RESULTS)
-	KCA_ECO_SOURCE=$(RESULTS) KCA_ECO_SPEF=$(ECO_SPEF) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
+	@inputs=$$(cat $(RESULTS)/6_final.odb flow/eco_timing.tcl flow/config.mk | sha1sum | cut -c1-40); \
+	if [ -f $(ECO_RESULTS)/6_final.odb ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "eco: $(ECO_VARIANT) is up to date"; exit 0; \
+	fi; \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	cp $(RESULTS)/1_synth.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
+	KCA_ECO_SOURCE=$(RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco && \
+	test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	$(ORFS_ECO) do-6_report do-gds && \
+	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.gds && \
+	echo $$inputs > $(ECO_STAMP)
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_GDS := $(RESULTS)/6_final.gds
+# Sign-off judges the database after the ECO stage.
+SIGNOFF_VARIANT ?= $(ECO_VARIANT)
+SIGNOFF_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(SIGNOFF_VARIANT)
+FINAL_ODB := $(SIGNOFF_RESULTS)/6_final.odb
+FINAL_GDS := $(SIGNOFF_RESULTS)/6_final.gds
 
 # Targets that the sign-off command does not measure. Each is a target of
 # its own, so that 'make -k own-checks' runs them all.
@@ -161,9 +171,9 @@ own-floorplan:
 
 own-provisions:
 	mkdir -p $(LOGS)
-	ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(RESULTS)/6_final_check.v \
+	ODB_FILE=$(FINAL_ODB) NETLIST_FILE=$(SIGNOFF_RESULTS)/6_final_check.v \
 	  $(OPENROAD) $(CURDIR)/flow/write_netlist.tcl > $(LOGS)/write_netlist_final.log 2>&1
-	python3 scripts/check_b_provisions.py $(RESULTS)/6_final_check.v --lanes $(LANES)
+	python3 scripts/check_b_provisions.py $(SIGNOFF_RESULTS)/6_final_check.v --lanes $(LANES)
 
 own-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) koocanusa_ca
@@ -174,11 +184,12 @@ own-x-check:
 own-scan-shift:
 	tests/scan_shift/run.sh $(FINAL_ODB)
 
-# From a clean checkout: the flow to GDS, the sign-off command with its
-# record, then the own checks. The verdict is the command's last line.
-signoff: final
+# From a clean checkout: the flow to GDS, the ECO stage, the sign-off
+# command with its record on the ECO's database, then the own checks. The
+# verdict is the command's last line.
+signoff: eco
 	status=0; \
-	signoff run signoff/koocanusa_ca.toml -j 8 --record || status=$$?; \
+	signoff run signoff/koocanusa_ca.toml -D variant=$(SIGNOFF_VARIANT) -j 8 --record || status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

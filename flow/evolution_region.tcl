@@ -106,8 +106,9 @@ dict for {name inst} $own {
 # Region
 # ---------------------------------------------------------------------------
 
-# Between the centres of neighbour banks 1 and 2 in x, and between the
-# neighbour-bank row and the cell-bank row in y, less the macro halos.
+# Between the neighbour-bank row and the cell-bank row in y, less the macro
+# halos, centred between neighbour banks 1 and 2 in x, and wide enough to
+# hold its cells at a density of 0.55, a little below the placement target.
 foreach inst [$block getInsts] {
   if {[regexp {^u_(cell_bank2|neighbour_bank1|neighbour_bank2)[./]u_macro$} [$inst getName] -> unit]} {
     set macro_box($unit) [$inst getBBox]
@@ -117,21 +118,27 @@ set bank_box  $macro_box(cell_bank2)
 set left_box  $macro_box(neighbour_bank1)
 set right_box $macro_box(neighbour_bank2)
 
+set area 0.0
+dict for {name inst} $members {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+set region_density 0.55
+
 set halo [expr {int($::env(KCA_HALO_PINS) * $dbu) + int(3.78 * $dbu)}]
-set x0 [expr {([$left_box xMin] + [$left_box xMax]) / 2}]
-set x1 [expr {([$right_box xMin] + [$right_box xMax]) / 2}]
 set y0 [expr {[$left_box yMax] + $halo}]
 set y1 [expr {[$bank_box yMin] - $halo}]
+set centre [expr {([$left_box xMin] + [$left_box xMax] + [$right_box xMin] + [$right_box xMax]) / 4}]
+set half_width [expr {int($area / $region_density / (($y1 - $y0) / double($dbu)) * $dbu / 2)}]
+set x0 [expr {$centre - $half_width}]
+set x1 [expr {$centre + $half_width}]
 
 set region [odb::dbRegion_create $block evolution]
 odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region evolution]
 
-set area 0.0
 dict for {name inst} $members {
   $group addInst $inst
-  set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 set region_area [expr {($x1 - $x0) * double($y1 - $y0) / ($dbu * $dbu)}]
 

@@ -57,12 +57,19 @@ set bank_h  [expr {[[[lindex $cell_banks 0] getMaster] getHeight] / double($dbu)
 # Row heights
 # ---------------------------------------------------------------------------
 
-# Row 1 hangs below the north band, row 3 sits on the south band, and row 2
-# splits the space between them evenly for the builders and the linkers.
+# Row 1 hangs below the north band and row 3 sits on the south band. Row 2
+# splits the space between them by content. The builders, control,
+# sequencer and ingress above it hold 680,000 um2 of the first synthesis,
+# the linkers and the readout below it 466,000 um2, so the lower band gets
+# 0.41 of the height. Split evenly (run 17), the readout region took the
+# middle of the lower band, linker 1 spilled above the cell banks, and
+# builder 1 was pushed over its hit buffers into the north band, where
+# global routing overflowed on 1,414 edges.
+set lower_share 0.41
 set hit_row_y  [expr {$core_y0 + floor(($core_y1 - $band - $wide_h - $core_y0) / $row_h) * $row_h}]
 set nbr_row_y  [expr {$core_y0 + ceil($band / $row_h) * $row_h}]
 set free_h     [expr {$hit_row_y - ($nbr_row_y + $wide_h) - $bank_h}]
-set cell_row_y [snap [expr {$nbr_row_y + $wide_h + $free_h / 2.0}] $core_y0 $row_h]
+set cell_row_y [snap [expr {$nbr_row_y + $wide_h + $free_h * $lower_share}] $core_y0 $row_h]
 
 # ---------------------------------------------------------------------------
 # Column pitch
@@ -126,6 +133,26 @@ foreach row [list $hit_buffers $cell_banks $neighbour_banks] {
     create_blockage -region [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
       [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]] -max_density $density
   }
+}
+
+# ---------------------------------------------------------------------------
+# Edge bands behind the outer rows
+# ---------------------------------------------------------------------------
+
+# Cells in a band between an outer-row macro and the core edge reach the
+# logic only round the macro, which blocks Metal2 to Metal4 and whose grid
+# straps take much of Metal5 over it. The bands there are held at low density for port registers, spares
+# and the tree.
+set band_density 20
+foreach inst $hit_buffers {
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] $core_y1] -max_density $band_density
+}
+foreach inst $neighbour_banks {
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $core_y0 \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -max_density $band_density
 }
 
 utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels %.1f um." \
