@@ -108,7 +108,9 @@ dict for {name inst} $own {
 
 # Between the neighbour-bank row and the cell-bank row in y, less the macro
 # halos, centred between neighbour banks 1 and 2 in x, and wide enough to
-# hold its cells at a density of 0.55, a little below the placement target.
+# hold its cells at a density of 0.48. Global placement converged at that
+# figure (run 17, first attempt) and diverged at 0.55 (GPL-0305, second
+# attempt).
 foreach inst [$block getInsts] {
   if {[regexp {^u_(cell_bank2|neighbour_bank1|neighbour_bank2)[./]u_macro$} [$inst getName] -> unit]} {
     set macro_box($unit) [$inst getBBox]
@@ -123,7 +125,7 @@ dict for {name inst} $members {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
-set region_density 0.55
+set region_density 0.48
 
 set halo [expr {int($::env(KCA_HALO_PINS) * $dbu) + int(3.78 * $dbu)}]
 set y0 [expr {[$left_box yMax] + $halo}]

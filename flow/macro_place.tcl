@@ -58,14 +58,13 @@ set bank_h  [expr {[[[lindex $cell_banks 0] getMaster] getHeight] / double($dbu)
 # ---------------------------------------------------------------------------
 
 # Row 1 hangs below the north band and row 3 sits on the south band. Row 2
-# splits the space between them by content. The builders, control,
-# sequencer and ingress above it hold 680,000 um2 of the first synthesis,
-# the linkers and the readout below it 466,000 um2, so the lower band gets
-# 0.41 of the height. Split evenly (run 17), the readout region took the
-# middle of the lower band, linker 1 spilled above the cell banks, and
-# builder 1 was pushed over its hit buffers into the north band, where
-# global routing overflowed on 1,414 edges.
-set lower_share 0.41
+# splits the space between them so that both bands are about equally full.
+# Split evenly (run 17), the band above held 931,000 um2 of cells and the
+# band below 720,000 um2 with the readout region in its middle: linker 1
+# spilled above the cell banks, builder 1 was pushed over its hit buffers
+# into the north band, and global routing overflowed on 1,414 edges there.
+# With 0.43 of the height below, both bands come to about 45%.
+set lower_share 0.43
 set hit_row_y  [expr {$core_y0 + floor(($core_y1 - $band - $wide_h - $core_y0) / $row_h) * $row_h}]
 set nbr_row_y  [expr {$core_y0 + ceil($band / $row_h) * $row_h}]
 set free_h     [expr {$hit_row_y - ($nbr_row_y + $wide_h) - $bank_h}]
