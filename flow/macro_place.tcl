@@ -134,26 +134,6 @@ foreach row [list $hit_buffers $cell_banks $neighbour_banks] {
   }
 }
 
-# ---------------------------------------------------------------------------
-# Edge bands behind the outer rows
-# ---------------------------------------------------------------------------
-
-# Cells in a band between an outer-row macro and the core edge reach the
-# logic only round the macro, which blocks Metal2 to Metal4 and whose grid
-# straps take much of Metal5 over it. The bands there are held at low density for port registers, spares
-# and the tree.
-set band_density 20
-foreach inst $hit_buffers {
-  set box [$inst getBBox]
-  create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] $core_y1] -max_density $band_density
-}
-foreach inst $neighbour_banks {
-  set box [$inst getBBox]
-  create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $core_y0 \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -max_density $band_density
-}
-
 utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels %.1f um." \
   $hit_row_y $cell_row_y $nbr_row_y $channel]
 
