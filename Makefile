@@ -124,7 +124,7 @@ picture:
 # Timing ECO on the routed database
 # ---------------------------------------------------------------------------
 
-# The repair after routing reads the final database of VARIANT and writes
+# The repair after routing reads the routed database of VARIANT and writes
 # its own variant, which then gets the flow's final report and GDS. It is
 # run again only when its source database, its script or the flow settings
 # change in content.
@@ -136,8 +136,8 @@ ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Make
                FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
                MATCH_CELL_FOOTPRINT=0
 
-eco: final
-	@inputs=$$(cat $(RESULTS)/6_final.odb flow/eco_timing.tcl flow/config.mk | sha1sum | cut -c1-40); \
+eco: route
+	@inputs=$$(cat $(RESULTS)/5_route.odb flow/eco_timing.tcl flow/config.mk | sha1sum | cut -c1-40); \
 	if [ -f $(ECO_RESULTS)/6_final.odb ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_VARIANT) is up to date"; exit 0; \
 	fi; \

@@ -9,7 +9,7 @@
 # the unchanged cells locked, and routed in detail where nets changed.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(KCA_ECO_SOURCE)/6_final.odb
+read_db $::env(KCA_ECO_SOURCE)/5_route.odb
 
 set block [ord::get_db_block]
 
