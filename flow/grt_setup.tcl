@@ -2,39 +2,18 @@
 # grt_setup.tcl -- global routing capacity, clock rules, antenna diodes
 # ===========================================================================
 
-# Metal5 capacity
-# Run 16 ended global routing with 3 overflowing tiles (Metal3 1, Metal5 2),
-# all at x = 2,686 um in the 40 um strips between the top and bottom macro
-# rows and the core edge, while Metal5 as a whole was 30% used. A smaller
-# Metal5 reserve gives those strips one more horizontal track.
-set_global_routing_layer_adjustment Metal5 0.10
-
-# Edge bands
-# Run 17 ended its first global route with 127 overflowing edges, nearly all
-# horizontal, in the 40 um bands between the outer macro rows and the core
-# edge (Metal3 37, Metal5 67), where the hit pins, the port registers and
-# the spares share a few tracks. Those bands keep less in reserve than the
-# rest of the core.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set north_edge [$core yMax]
-set south_edge [$core yMin]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set north_edge [expr {min($north_edge, ([$box yMax] > ([$core yMin] + [$core yMax]) * 0.75) ? [$box yMax] : [$core yMax])}]
-  set south_edge [expr {max($south_edge, ([$box yMin] < ([$core yMin] + [$core yMax]) * 0.25) ? [$box yMin] : [$core yMin])}]
-}
-foreach band [list [list [$core xMin] $north_edge [$core xMax] [$core yMax]] \
-                   [list [$core xMin] [$core yMin] [$core xMax] $south_edge]] {
-  set region [lmap value $band {expr {$value / double($dbu)}}]
-  set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.20
-  set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.0
-  utl::info FLW 973 "Edge band [format {%.1f %.1f %.1f %.1f} {*}$region]: Metal3 0.20, Metal5 0.0 reserve."
-}
+# Metal3 and Metal5 capacity
+# Run 16 ended global routing with 3 overflowing tiles at the macro-edge
+# strips, which a Metal5 reserve of 0.10 cleared. Run 17's taller core
+# ended with 127 overflowing edges, nearly all horizontal, in the 40 um
+# bands between the outer macro rows and the core edge (Metal3 37, Metal5
+# 67), where the hit pins, port registers and spares share a few tracks.
+# Metal3 is 43% and Metal5 24% used over the core, so both give up less.
+# A smaller reserve set for the bands alone (region adjustment) raised
+# Metal5's resources eightfold in the router's report and overflowed on
+# 1,392 edges, so the layer-wide setting is used.
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Clock nets on default rules
 # The repair at global routing stopped run 16 inside the router's
