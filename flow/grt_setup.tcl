@@ -11,9 +11,10 @@
 # Metal3 is 43% and Metal5 24% used over the core, so both give up less.
 # A smaller reserve set for the bands alone (region adjustment) raised
 # Metal5's resources eightfold in the router's report and overflowed on
-# 1,392 edges, so the layer-wide setting is used.
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal5 0.05
+# 1,392 edges, so the layer-wide setting is used. At 0.40 and 0.05, two
+# edges still overflowed at the north-west corner of hit buffer 1.
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal5 0.0
 
 # Clock nets on default rules
 # The repair at global routing stopped run 16 inside the router's
