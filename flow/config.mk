@@ -154,9 +154,15 @@ export SKIP_REPORT_METRICS = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 
-# The repair at global routing reads the fitted wire capacitance. Its
-# router stop in run 16 (GRT-0183) is met in grt_setup.tcl.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Run 17's global route ended with one overflowing edge at the north-west
+# corner of hit buffer 1 (Metal3, 27 wires for 26 tracks) after the
+# capacity changes in grt_setup.tcl. That edge is left to the detailed
+# router, which reported it in its own violation count. The repair at
+# global routing would reroute incrementally, which stops on any overflow
+# (GRT-0116), so the repair on global routes runs in the ECO stage after
+# detailed routing instead, where the router is told to accept congestion.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ---------------------------------------------------------------------------
 # Detailed routing
