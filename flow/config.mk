@@ -157,10 +157,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # Run 17's global route ended with one overflowing edge at the north-west
 # corner of hit buffer 1 (Metal3, 27 wires for 26 tracks) after the
 # capacity changes in grt_setup.tcl. That edge is left to the detailed
-# router, which reported it in its own violation count. The repair at
-# global routing would reroute incrementally, which stops on any overflow
-# (GRT-0116), so the repair on global routes runs in the ECO stage after
-# detailed routing instead, where the router is told to accept congestion.
+# router. The repair on global routes runs in the ECO stage after detailed
+# routing, so that this stage keeps to the first route and the power
+# recovery's incremental update.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -31,5 +31,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 971 "Non-default rule taken off $kca_ndr_nets clock nets."
 
+# Incremental routes with congestion
+# The stock stage reroutes incrementally after power recovery without
+# -allow_congestion, which stops on the one edge that the first route left
+# (GRT-0116). Every -end_incremental here accepts it, and the detailed
+# router settles the edge.
+if {[info commands kca_stock_global_route] eq ""} {
+  rename global_route kca_stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list kca_stock_global_route {*}$args]
+  }
+}
+
 # Antenna diodes
 source [file join [file dirname [info script]] grt_antenna.tcl]
