@@ -25,10 +25,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The detailed wires stay. The repair asks the global router for each net
 # that it changes (RSZ-0074 without routes, ECO attempts 6 and 10), so all
-# nets get a global route first, with the flow's layer reserves.
+# nets get a global route first, with the reserves of grt_setup.tcl.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal5 0.0
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
