@@ -160,6 +160,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # router. The repair on global routes runs in the ECO stage after detailed
 # routing, so that this stage keeps to the first route and the power
 # recovery's incremental update.
+# The antenna repair at this stage reroutes inside the router, which
+# stopped on the same edge (GRT-0232) after two rounds of diodes. Antennas
+# are repaired after detailed routing, on the routed wires, as in run 16.
+export SKIP_ANTENNA_REPAIR    = 1
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 

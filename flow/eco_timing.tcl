@@ -29,6 +29,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.0
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt

@@ -12,8 +12,10 @@
 # A smaller reserve set for the bands alone (region adjustment) raised
 # Metal5's resources eightfold in the router's report and overflowed on
 # 1,392 edges, so the layer-wide setting is used. At 0.40 and 0.05, two
-# edges still overflowed at the north-west corner of hit buffer 1.
+# edges still overflowed at the north-west corner of hit buffer 1, and the
+# incremental router asked for less Metal4 reserve (GRT-0704).
 set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.0
 
 # Clock nets on default rules
