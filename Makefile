@@ -35,6 +35,7 @@ CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) 
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 .PHONY: all stale synth floorplan place cts route final eco ci-place check-floorplan timing-place \
+        signoff-a signoff-b \
         clean-flow ci ci-signoff ci-layout picture own-checks signoff $(OWN_CHECKS)
 
 all: place
@@ -184,13 +185,26 @@ own-x-check:
 own-scan-shift:
 	tests/scan_shift/run.sh $(FINAL_ODB)
 
-# From a clean checkout: the flow to GDS, the ECO stage, the sign-off
-# command with its record on the ECO's database, then the own checks. The
-# verdict is the command's last line.
+# From a clean checkout: the flow to GDS and the ECO stage, then A's
+# sign-off with its record, its own checks and views, beside B's synthesis,
+# metal-only ECO on A's database, sign-off and views. Each verdict is the
+# last line of its sign-off run.
 signoff: eco
+	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
+
+signoff-a:
 	status=0; \
 	signoff run signoff/koocanusa_ca.toml -D variant=$(SIGNOFF_VARIANT) -j 8 --record || status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory views VARIANT=$(SIGNOFF_VARIANT) VIEWS_THREADS=4 || status=1; \
+	exit $$status
+
+signoff-b: b-synth
+	$(MAKE) --no-print-directory b-eco B_SOURCE=$(SIGNOFF_RESULTS) B_CORES=4
+	status=0; \
+	signoff run signoff/koocanusa_ca_b.toml -j 4 --record || status=$$?; \
+	tests/scan_shift/run.sh $(BUILD)/results/ihp-sg13g2/koocanusa_ca/b/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views VARIANT=b VIEWS_THREADS=4 || status=1; \
 	exit $$status
 
 clean-flow:
@@ -215,3 +229,10 @@ ci-layout: ci-place
 	  $(OPENROAD) $(CURDIR)/flow/write_netlist.tcl > $(LOGS)/write_netlist_place.log 2>&1
 	python3 scripts/check_b_provisions.py $(RESULTS)/3_3_place_gp.v --lanes $(LANES)
 	tests/x_check/run.sh
+
+# ---------------------------------------------------------------------------
+# B stepping and hand-off views
+# ---------------------------------------------------------------------------
+
+include eco/b.mk
+include flow/views.mk

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. integration.rst -- notes for chip integration
+.. integration.rst -- chip integration datasheet
 .. ==========================================================================
 
 ================================
@@ -16,12 +16,77 @@ near its hit buffer, and the readout pins are on the south edge. Clocks,
 resets, APB and scan pins are on the west short edge, toward the control
 block.
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. TopMetal2 is free over the whole block for the chip's own routing and
-supply. The supply pins are the TopMetal1 straps (VDD and VSS), which the
-chip joins from TopMetal2.
+The outline is the die area of the stepping's final database and is given
+as SIZE in its abstract LEF, with the origin at the lower left corner. It is
+at most 6.2 mm2. Run 16 measured 4,391.04 x 1,115.10 um (4.896 mm2).
 
-2. Clocks and Resets
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
+grid. The abstract obstructs each layer from Metal1 to TopMetal1 over the
+extent of the block's shapes on it. TopMetal2 is free over the whole block
+for the chip's own routing and supply.
+
+2. Pins
+=======
+
+2.1 Edges
+---------
+
+The signal pins are placed by edge as listed in the following table. The
+exact positions are those of the abstract LEF. Pins of one edge are at least
+four routing tracks apart.
+
+=======  ===========================  =====  =======  =========================
+Edge     Ports                        Pins   Layer    Placement
+=======  ===========================  =====  =======  =========================
+North    ``hitN_*``, N = 0 to 4       180    Metal2   Each layer's 36 pins
+                                                      within 160 um above the
+                                                      channel west of its hit
+                                                      buffer
+South    ``readout_*``                67     Metal2   Within 400 um at the
+                                                      middle of the edge
+West     Clocks, resets, APB, scan    103    Metal3   Along the edge
+         and test pins
+=======  ===========================  =====  =======  =========================
+
+2.2 Port budgets
+----------------
+
+The functional port budgets are given in the following table. Each counts
+from the mean clock arrival at the block's port registers (4.43 ns after the
+``clk`` pin at the slow corner in run 16), and every minimum is 0 ns. The
+timing models include the insertion delay and the arrival at each port
+register, so a chip that times the block by its models needs no further
+allowance.
+
+===========================  =========  =====  ===========  ================
+Ports                        Direction  Clock  Budget (ns)  Driver or load
+===========================  =========  =====  ===========  ================
+``hitN_tdata``,              in         clk    3.3          sg13g2_buf_4
+``hitN_tuser``,
+``hitN_tlast``,
+``hitN_tvalid``
+``hitN_tready``              out        clk    3.3          10 fF
+``readout_tready``           in         clk    2.9          sg13g2_buf_4
+``readout_tdata``,           out        clk    2.9          10 fF
+``readout_tlast``,
+``readout_tvalid``
+``psel``, ``penable``,       in         pclk   11.0         sg13g2_buf_4
+``pwrite``, ``paddr``,
+``pwdata``
+``prdata``, ``pready``,      out        pclk   11.0         20 fF
+``pslverr``
+``rst_n``, ``scan_en``,      in         clk    2.9          sg13g2_buf_4
+``test_mode``,
+``scan_in[6:0]``
+``scan_out[6:0]``            out        clk    2.9          10 fF
+``presetn``, ``scan_in[7]``  in         pclk   2.9          sg13g2_buf_4
+``scan_out[7]``              out        pclk   2.9          10 fF
+===========================  =========  =====  ===========  ================
+
+In scan shift every port has a budget of 10 ns against the 40 ns shift
+clock of its side, with the same drivers and a 10 fF load.
+
+3. Clocks and Resets
 ====================
 
 The clocks and resets the chip must supply are listed in the following
@@ -30,9 +95,10 @@ table.
 ===========  ==========  ==================================================
 Pin          Value       Requirement
 ===========  ==========  ==================================================
-``clk``      137.5 MHz   Core clock, driven by a buffer of at most
-                         sg13g2_buf_8 strength
-``pclk``     50 MHz      APB clock, asynchronous to ``clk``
+``clk``      137.5 MHz   Core clock (7.272 ns). Signed off with an
+                         sg13g2_buf_8 driving the pin
+``pclk``     50 MHz      APB clock, asynchronous to ``clk``. Signed off
+                         with an sg13g2_buf_8 driving the pin
 ``rst_n``    low active  Asserted asynchronously, held at least 3 ``clk``
                          cycles
 ``presetn``  low active  Asserted asynchronously, held at least 3 ``pclk``
@@ -44,30 +110,244 @@ and at any time. After either reset the APB side sends the cut set again,
 and no slice is built until the core holds the whole set. Software can read
 CUT_STATE to see when a new set is in use.
 
-In scan shift both clock pins carry the 25 MHz test clock, ``scan_en`` and
-``test_mode`` are high, and the eight chains run from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
-``pclk``.
+The timing models give the insertion delay from each clock pin to the
+registers as a range, and the load of the pin. The figures of the run 16
+views are listed in the following table.
 
-3. Port Timing
-==============
+===============  ==================  ==================  ===================
+Corner           ``clk`` (ns)        ``pclk`` (ns)       Pin load (fF),
+                                                         clk / pclk
+===============  ==================  ==================  ===================
+slow_1p08V_125C  3.84 to 5.37        0.77 to 1.03        114 / 57
+typ_1p20V_25C    2.49 to 3.55        0.50 to 0.67        105 / 57
+fast_1p32V_m40C  1.71 to 2.47        0.34 to 0.46        96 / 58
+===============  ==================  ==================  ===================
 
-The port budgets are given in the following table. They count from the mean
-clock arrival at the block's port registers, so the chip sees them at the
-clock pin with the block's insertion delay already included in the block's
-timing views.
+4. Supply
+=========
 
-===================  ==========  ==============  =====================
-Ports                Clock       Outside delay   Load or driver
-===================  ==========  ==============  =====================
-``hitN_*``           ``clk``     3.3 ns          sg13g2_buf_4, 10 fF
-``readout_*``        ``clk``     2.9 ns          sg13g2_buf_4, 10 fF
-APB                  ``pclk``    11 ns           sg13g2_buf_4, 20 fF
-other inputs         ``clk``     2.9 ns          sg13g2_buf_4, 10 fF
-all, scan shift      both        10 ns           sg13g2_buf_4, 10 fF
-===================  ==========  ==============  =====================
+The supply pins VDD and VSS are the block's TopMetal1 straps. They run
+north to south over the full height, 4 um wide at a pitch of 100.8 um, with
+VDD and VSS straps 50.4 um apart, so their number follows the outline (43
+VDD and 44 VSS straps in run 16). The chip joins them from its TopMetal2
+grid through TopVia2. The block draws nothing on TopVia2 or TopMetal2.
 
-4. Software Sequence
+The drop inside the block, from its TopMetal1 pins to the cells, is given in
+the following table. The chip's own drop to the TopMetal1 pins comes on top
+of it.
+
+=================================  ==============  ==========================
+Figure                             Value           Source
+=================================  ==============  ==========================
+Block's share of the static drop   3% (36 mV at    Specification
+                                   1.2 V)
+Static drop, VDD                   0.125%          Run 16, sign-off
+Static drop, VSS                   0.102%          Run 16, sign-off
+Power at typical, workload run     97.49 mW        Run 16, sign-off
+=================================  ==============  ==========================
+
+5. Test
+=======
+
+5.1 Modes
+---------
+
+The test pins set the mode as given in the following table.
+
+===============  =====================  ======================================
+Pin              Functional             Scan shift
+===============  =====================  ======================================
+``scan_en``      0                      1, every scan flop takes its scan
+                                        input and every clock gate is open
+``test_mode``    0                      1, the reset synchronizers are
+                                        bypassed and the reset pins drive
+                                        every flop directly
+``clk``          137.5 MHz              25 MHz from the tester
+``pclk``         50 MHz                 25 MHz from the tester
+===============  =====================  ======================================
+
+5.2 Scan chains
+---------------
+
+The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. They
+are stitched by location after placement, so their lengths change with each
+layout. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. The
+chains of run 16, 15,367 scan flops in all, are listed in the following
+table. The spare flops are on no chain.
+
+=======  =========  ========
+Chain    Clock      Length
+=======  =========  ========
+0        ``clk``    2,136
+1 to 6   ``clk``    2,137
+7        ``pclk``   409
+=======  =========  ========
+
+The longest chain sets the shift length of a pattern, 2,137 cycles. The
+scan shift simulation of run 16 returned each chain's pattern at its
+length.
+
+6. Spare Pool
+=============
+
+Spare clusters for metal-only changes are spread over the core, including
+over the macros, so that every point lies within 150 um of a spare flop and
+of ten spare gates. A cluster holds one scan flop and twelve gates: two
+each of NAND2, NOR2, inverter and buffer, and one each of A21OI, A22OI, XOR2
+and MUX2. The gate inputs are tied by tie cells of at most eight loads. The
+flop's clock is on ``clk``.
+
+The pool of the A stepping is given in the following table.
+
+==================================  ==================================
+Figure                              A stepping (run 16)
+==================================  ==================================
+Clusters                            203
+Spare cells                         2,639 (203 flops, 2,436 gates)
+Tie cells of the pool               1,015
+Share of all instances              2.32% of 113,562
+Worst distance to a spare flop      146.5 um
+Worst distance to the tenth gate    148.8 um
+==================================  ==================================
+
+The B stepping uses part of this pool. The pool left after B is given in
+the ECO run record of the B stepping.
+
+7. Views
+========
+
+7.1 Files
+---------
+
+``make views VARIANT=base`` (A) or ``VARIANT=b`` (B) writes the hand-off
+views of one stepping to ``build/views/VARIANT`` from its final database and
+the parasitics of its sign-off run. Each view is read back by a tool as part
+of the target, and ``manifest.txt`` (size and hash of every view) is
+written only after every read-back has passed. The views are listed in the
+following table.
+
+==================================  ========================  ======================  ============================
+File                                Content                   Use                     Read back
+==================================  ========================  ======================  ============================
+``koocanusa_ca.gds``                Layout, copy of the       Chip assembly, DRC      KLayout, top cell and
+                                    flow's GDS                and LVS                 bounding box against the
+                                                                                      LEF's SIZE
+``koocanusa_ca.lef``                Abstract with pins,       Chip floorplan and      OpenROAD, pins, supply
+                                    supply pins and           routing                 layers and obstructions,
+                                    obstructions                                      a small top timed with the
+                                                                                      models
+``koocanusa_ca_CORNER.lib``         Timing model, one per     Chip timing with the    OpenROAD, pins against the
+                                    corner                    block as a cell         LEF, one output and one
+                                                                                      input path at each corner
+``koocanusa_ca.v``                  Netlist without supply    Flat timing, gate-      Yosys, cells as black boxes,
+                                    pins, fillers and decaps  level simulation        ``hierarchy -check``
+                                    left out
+``koocanusa_ca_pg.v``               Netlist with supply       LVS, power-aware        Yosys, as above, with the
+                                    pins, every placed cell   simulation              supply ports
+``koocanusa_ca_CORNER.spef``        Routed parasitics, one    Flat timing             OpenROAD on the netlist,
+                                    per corner                                        every loaded net annotated
+``koocanusa_ca_func.sdc``,          Constraints of the two    Flat timing             OpenROAD, read on the
+``koocanusa_ca_shift.sdc``          modes                                             netlist with a SPEF
+==================================  ========================  ======================  ============================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+kit's SRAM views at the fast corner are those at -55 C.
+
+7.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of
+its own, from the routed database with the SPEF of its corner and
+propagated clocks. With several corners loaded in one session, the fast
+model would take the slow clock-to-output and hide hold misses at the chip.
+The models are written from the functional SDC without its
+``set_driving_cell`` and ``set_load`` commands. The tool counts the clock
+driver into every arc, and the model's tables are indexed by load, so the
+chip applies its own drivers and loads.
+
+The models describe functional mode and carry no derate. A fast model
+written without the SDC's derates was identical to the view (run 16), so
+the chip derates the block's arcs like its own cells. The block was signed
+off with 0.95 early and 1.05 late. ``scan_en`` and ``test_mode`` are held
+low by the functional SDC and carry no arcs, while ``scan_in`` keeps the
+setup and hold checks of the first flop of its chain. VDD and VSS appear as
+inputs without arcs. Scan shift is timed flat, with the netlist, the SPEF
+and the shift SDC.
+
+7.3 Parasitics and constraints
+------------------------------
+
+The SPEF files are copies of the sign-off extraction, not a new one, and
+must be newer than the database. Each carries the corner's capacitance
+scaling in its C_UNIT (1.12, 1.0 and 0.88 pF from slow to fast), which a
+reader must apply. The netlist without supply pins keeps the antenna diodes,
+whose pins the SPEF names.
+
+The SDC files are those of sign-off. Their port budgets take the mean
+clock arrival from the sign-off installation's ``sdc.tcl``, so a flat run
+needs that file and ``::clock_tree_built`` set to 1 before ``read_sdc``.
+
+7.4 Views of run 16
+-------------------
+
+The views of run 16's database were built with ``make views`` (4 minutes
+28 seconds on 4 threads) and every read-back passed. The clock-to-output of
+``readout_tvalid`` through the models at the small top is given in the
+following table, and falls from slow to fast as the read-back requires.
+
+=================  ==================
+Corner             Clock to output
+=================  ==================
+slow_1p08V_125C    5.641 ns
+typ_1p20V_25C      3.599 ns
+fast_1p32V_m40C    2.464 ns
+=================  ==================
+
+Not checked by the target are the models against flat timing of the
+netlist and SPEF, and LVS of the netlist with supply pins against the GDS.
+``make views-selftest`` runs each read-back on a damaged copy of a view and
+passes only when every one fails. The B views have not been built yet.
+
+8. Steppings
+============
+
+8.1 Differences
+---------------
+
+The B stepping is made from the A layout by a metal-only change. The
+differences are listed in the following table.
+
+=====================  ===========================  ================================
+Item                   A                            B
+=====================  ===========================  ================================
+Split-half link        Computed in every lane, not  Links (Segment Linker
+                       linked                       Specification, section 5.4,
+                                                    B stepping)
+STATUS bit 7           Reserved, reads 0            Sticky link overflow
+                                                    (Interface Specification,
+                                                    section 4.4, STATUS bit 7 in
+                                                    the B stepping)
+ID register            0x4B43_0A01                  0x4B43_0A01
+Flow variant           ``base``                     ``b``
+Views                  ``build/views/base``         ``build/views/b``
+Spare pool left        Section 6                    ECO run record of the B
+                                                    stepping
+=====================  ===========================  ================================
+
+8.2 Choosing a stepping
+-----------------------
+
+A chip takes the complete view set of one stepping, as listed in one
+manifest. The netlists, SPEF and models of one stepping must not be mixed
+with those of the other, because the SPEF names the nets of its own
+netlist. A metal-only change keeps the outline and the base layers, so the
+chip floorplan can stay when it moves from A to B. The pin and supply
+shapes of the two LEF files should still be compared before the change.
+
+Software cannot tell the steppings apart by the ID register. A probe slice
+does it, as given in the Interface Specification, section 4.4.
+
+9. Software Sequence
 ====================
 
 After power-up both resets are applied. Software then writes the cut

@@ -215,8 +215,53 @@ Bit    Name                 Set when
 4      candidate_overflow   a linker dropped a candidate beyond C
 5      slice_dropped        alignment dropped a slice
 6      framing              a closing beat had only one of tuser and tlast
-7      link_overflow        reserved; reads 0 in the A stepping
+7      link_overflow        reserved; reads 0 in the A stepping. In the B
+                            stepping, a cell had more than four links
+                            (section 4.4)
 =====  ===================  ================================================
+
+4.4 STATUS bit 7 in the B stepping
+----------------------------------
+
+In the B stepping STATUS bit 7 (``link_overflow``) is a sticky bit like bits
+0 to 6. Its behaviour is given in the following table.
+
+=================  ==========================================================
+Property           Value
+=================  ==========================================================
+Register           STATUS, offset 0x040, bit 7, core clock
+Reset value        0
+Set                by a linker whose outer-pair cell has more than four
+                   links (specification, section 5.4), before the trailer of
+                   that slice is sent
+Clear              by writing 1 to bit 7 (write-one-to-clear). Writing 0
+                   leaves the bit as it is.
+Set and clear in   the set wins and the bit stays 1, as for every STATUS bit
+one core cycle     (section 4.1)
+=================  ==========================================================
+
+The effect of each reset on the bit is listed in the following table. The
+design has no soft reset. CUT_CONTROL.hold only holds back cut commits.
+
+==============  ============================================================
+Reset           Effect on STATUS bit 7
+==============  ============================================================
+``rst_n``       Cleared to 0 with the other core registers. A STATUS access
+                that starts in the first pclk cycle after release reads 0,
+                with pslverr while the synchronized copy of ``rst_n`` is
+                still active.
+``presetn``     None. The bit keeps its value, and a slice that runs through
+                the reset still sets it. A STATUS access that starts in the
+                first pclk cycle after release completes without pslverr.
+both            As for ``rst_n``.
+==============  ============================================================
+
+The ID register reads 0x4B43_0A01 in both steppings, because it has no
+version field and a metal-only change carries no logic for a new constant.
+A chip is told apart by one probe slice with the default cuts, in which
+layers 0, 2, 3 and 4 each hold one hit and layer 1 holds five, all at the
+same phi and z. After its trailer STATUS bit 7 reads 1 on a B chip and 0 on
+an A chip. The bit is then cleared by writing 1 to it.
 
 5. Shared Resources
 ===================

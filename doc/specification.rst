@@ -35,6 +35,32 @@ The port list and the register map are in the interface specification. The
 cell counts in this document are those of the first synthesis
 (runs/ records the run).
 
+1.1 Size
+--------
+
+The planned size is that of the first synthesis at ``LANES = 4``, about
+76,000 logic cells (75,900 in the sign-off size count of run 16, ABC's
+buffers left out). An earlier estimate of about 31,000 cells did not hold
+the builder windows and linker slots at four lanes. ``LANES`` stays at 4,
+because at 3 the count stays above 60,000, the link window falls to 12
+slots (the 4 x 4 cluster of review row R1) and the stress slices lose most
+of their margin. The split by unit of the first synthesis is given in the
+following table.
+
+=========================  ========  ========  ==============
+Unit (instances)           Flops     Logic     Area (um2)
+=========================  ========  ========  ==============
+kca_builder (4)            5,552     29,652    541,005
+kca_linker (3)             3,831     15,473    321,851
+kca_readout, evolution     1,531     6,422     130,671
+kca_control                921       3,185     72,130
+kca_ingress (5)            520       1,252     36,330
+kca_sequencer              180       1,651     23,163
+SRAM read registers        428       0         20,967
+Arbiters and cell ports    41        111       2,928
+Top level and unowned      32        2,824     29,493
+=========================  ========  ========  ==============
+
 2. Parameters and Formats
 =========================
 
@@ -264,6 +290,30 @@ The A layout carries what the B changes need.
 * STATUS bit 7 is reserved. Its clear-command bit crosses in full, and its
   read-back input is tied low in A.
 
+5.4 B stepping
+--------------
+
+The B stepping is made from the A layout by a metal-only change. It differs
+from A in the two rules below, and the rest of this document holds for both.
+
+1. Split-half link. The split term of section 5.1 links. The clusterer writes
+   the two halves of a split cluster at an even hit index and the next, both
+   flagged, so an inner-pair cell on one half and an outer-pair cell on the
+   other link when the slope and curvature cuts hold. A split-half link is a
+   candidate and a link like any other (section 5.2). It takes its byte of the
+   neighbour word in slot order and counts toward the four.
+2. Link overflow. A link that arrives with all four bytes full is still
+   dropped, and it sets STATUS bit 7. Every outer-pair cell with more than
+   four links, equal-middle and split-half links together, sets the bit
+   before the trailer of its slice is sent. The register behaviour of the bit
+   is given in the interface specification, section 4.4.
+
+In the B netlist the split term of each lane drives the second input of its
+kept OR. The three ``links_over_four`` nets are joined in one OR into a new
+arrival flop, which sets the kept STATUS bit 7 flop directly. Bit 7 therefore
+has no reduction stage, and a clear executed in the cycle its event arrives
+still meets the set at the flag, where the set wins.
+
 6. Evolve and Readout
 =====================
 
@@ -456,9 +506,13 @@ APB                11 ns        8.8 ns of 20 ns
 10. Floorplan
 =============
 
-The outline, the macro rows and the power grid are derived in the
-implementation records in runs/ from the first synthesis, and the figures
-below are fixed at RTL freeze.
+The outline is derived in the implementation records in runs/ from the
+routed content of run 16 (3.15 mm2 with the macros and spares) for 52%
+utilization at about 4:1. The die is 4,939.68 x 1,251.18 um (6.18 mm2,
+against the goal of at most 6.2 mm2) and the core 4,919.52 x 1,228.50 um.
+The routed design must lie between 50% and 54% utilization, spares and
+macros counted and fillers left out. The macro rows, channels, bands, pins
+and the spare grid follow the outline by query.
 
 The core is a strip of about 4:1 with its long edges north and south. Data
 flows north to south: the hit pins on the north edge, the five hit buffers in

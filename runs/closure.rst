@@ -134,6 +134,43 @@ clock pins are joined to register leaves after it (clock tree record).
 5. Global Routing and Repair
 ============================
 
+The first global route of run 17 needed four settings, recorded in the
+following table. Each was judged at global routing, before any detailed
+routing.
+
+=========  ======================================  ===========================
+Attempt    Setting                                 Overflowing edges
+=========  ======================================  ===========================
+1          flow reserves, Metal5 0.10              127 (edge bands, hit
+                                                   buffer 1 and 3 corners)
+2          Metal3 0.20 and Metal5 0.0 in the edge  1,392 (the router reported
+           bands only (region adjustment)          eight times Metal5's
+                                                   resources)
+3          Metal3 0.40, Metal5 0.05 everywhere     2
+4          Metal3 0.35, Metal4 0.10, Metal5 0.0    1 (Metal3, 27 wires for 26
+                                                   tracks, north-west corner
+                                                   of hit buffer 1)
+=========  ======================================  ===========================
+
+The last edge lies where hit buffer 1's write data comes round the
+macro's corner from the north band, in which the placer left ingress 1's
+registers. The route is accepted with that edge (``-allow_congestion``),
+and the flow's own incremental updates accept it too (``grt_setup.tcl``
+wraps ``global_route``), because the stock stage's power-recovery update
+stopped on it (GRT-0116). The antenna repair at global routing stopped on
+the same edge after two rounds of diodes (GRT-0232), so antennas are
+repaired after detailed routing, as in run 16. The repair on global routes
+moved to the ECO stage (section 6): with the router's incremental mode
+unable to finish on an overflowing edge, the stage could not run it.
+
+The tree builder's non-default rule is taken off the 688 clock nets before
+global routing. GRT-0183 (a heap underflow inside the router's incremental
+maze routing) stopped run 16's repair with the rule in place. In the ECO
+trial on run 16's database, whose clock nets still had the rule, the same
+repair and incremental routing ran to the end, so the rule is not proved to
+be the cause. It is taken off on the evidence that the tool's failure was
+met with it before.
+
 6. ECO Stage
 ============
 

@@ -63,41 +63,43 @@ of which logic                     60,636       526,890
 2. Outline
 ==========
 
-Every flop becomes a scan flop (sg13g2_sdfrbpq_1, 63.50 um2 against
-48.99 um2). The spare clusters are sized by their own coverage rule
-(section 6), 209 clusters of 210.5 um2 with their ties. The core holds
-these at 52% utilization, as derived from both syntheses in the following
-table.
+The first outline was sized from synthesis content: every flop with scan
+(sg13g2_sdfrbpq_1, 63.50 um2 against 48.99 um2), the logic, the spare
+clusters and the macros at 52%, which gave a core of 4,370.88 x 1,092.42 um.
+The routed design of run 16 filled 65.9% of that core, because the clock
+tree, the fanout trees for the Liberty limit of 8, about 6,150 hold buffers,
+the antenna diodes and setup repair took the standard-cell area from 1.53 to
+2.05 mm2. The outline is therefore derived again from the routed content of
+run 16, as given in the following table.
 
 =================================  ==============  ==============
-Item (um2)                         First           Current
+Item (um2)                         Synthesis       Routed (run 16)
 =================================  ==============  ==============
-Flops with scan                    827,803         859,146
-Logic                              524,737         526,890
-Spare clusters                     43,988          43,988
+Standard cells                     1,386,036       2,050,426
+Spare clusters                     43,988          42,725
 SRAM macros                        1,053,533       1,053,533
-Total                              2,450,061       2,483,557
-Core at 52%                        4,711,656       4,776,071
+Total                              2,483,557       3,146,684
+Core at 52%                        4,776,071       6,051,315
 =================================  ==============  ==============
 
-At 4:1 the current core is 4,371 x 1,093 um. It is snapped to 9,106 sites
-of 0.48 um and 289 rows of 3.78 um, and the die adds 10.08 um in x and
-11.34 um in y on each side for the pins. The first synthesis gave
-4,339.20 x 1,084.86 um in the same way, which the earlier runs used. The
-current outline is given in the following table.
+At 4:1 the core is about 4,920 x 1,230 um. It is snapped to 10,249 sites of
+0.48 um and 325 rows of 3.78 um, and the die adds 10.08 um in x and 11.34 um
+in y on each side for the pins. The outline is given in the following table.
 
 =========  ============  ============  ===========================
 Box        Width (um)    Height (um)   Corners (um)
 =========  ============  ============  ===========================
-Die        4,391.04      1,115.10      (0, 0) to (4391.04, 1115.10)
-Core       4,370.88      1,092.42      (10.08, 11.34) to (4380.96, 1103.76)
+Die        4,939.68      1,251.18      (0, 0) to (4939.68, 1251.18)
+Core       4,919.52      1,228.50      (10.08, 11.34) to (4929.60, 1239.84)
 =========  ============  ============  ===========================
 
-The core is 4,774,847 um2, so the total above fills 52.01% of it. At
-placement the fanout trees that ``repair_design`` builds for the Liberty
-limit of 8 (about 12,700 buffers on the 1,940 nets above it, mostly
-``scan_en``, the core reset and the gate enables) and the setup pass add 4
-to 5 points. ``check_floorplan`` accepts 50% to 58% for that reason.
+The die is 6,180,429 um2, below the goal of 6,200,000 um2. The core is
+6,043,630 um2, so the routed content of run 16 would fill 52.07% of it.
+``check_floorplan`` accepts 50% to 54% on the routed design, with spares and
+macros counted and fillers left out. On run 16's routed database it fails
+(65.9%). After global placement the content in run 16 was 0.835 of the
+routed content, so the same check accepts 41.7% to 45.1% at that stage,
+which CI uses.
 
 3. Macro Rows
 =============
@@ -106,7 +108,7 @@ The macro rows are placed by query on the wrapper instance names, never by
 copied coordinates. Row 1 leaves the north band of about 40 um, row 3 sits
 on the south band, and row 2 splits the space between them evenly. Five
 hit buffers and six equal channels fill the width, which gives channels of
-142.8 um in row 1. The rows are listed in the following table.
+234.3 um in row 1. The rows are listed in the following table.
 
 =====  ===========================  ===========  ======  ============
 Row    Macros                       Orient       Pins    Bottom (um)

@@ -1,0 +1,68 @@
+# ===========================================================================
+# b.mk -- B stepping sources, synthesis and metal-only ECO
+# ===========================================================================
+
+B_DIR           ?= build/b
+B_WORK          ?= $(CURDIR)/build/flow
+B_SOURCE        ?= $(B_WORK)/results/ihp-sg13g2/koocanusa_ca/base
+B_VARIANT       ?= b
+B_SYNTH_VARIANT ?= b_synth
+B_CORES         ?= $(NUM_CORES)
+B_SIGNOFF       ?= build/signoff_b
+
+B_RESULTS       := $(B_WORK)/results/ihp-sg13g2/koocanusa_ca/$(B_VARIANT)
+B_SYNTH_RESULTS := $(B_WORK)/results/ihp-sg13g2/koocanusa_ca/$(B_SYNTH_VARIANT)
+B_NETLIST       := $(B_SYNTH_RESULTS)/1_2_yosys.v
+
+ORFS_B = $(MAKE) -j1 --no-print-directory -C $(B_WORK) -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(B_WORK) \
+         LANES=$(LANES) NUM_CORES=$(B_CORES) MATCH_CELL_FOOTPRINT=0
+
+# Read when the recipe runs, after b-rtl has written design.json
+B_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+          $(B_DIR)/design.json)
+
+.PHONY: b-rtl b-bench b-synth b-eco b-signoff b-scan-shift
+
+# ---------------------------------------------------------------------------
+# Sources and bench
+# ---------------------------------------------------------------------------
+
+# A's files with eco/b_stepping.patch, cases from the B model
+b-rtl:
+	python3 eco/apply.py $(B_DIR)
+
+b-bench: b-rtl
+	signoff run signoff/koocanusa_ca_b.toml -D bdir=$(B_DIR) --only lock,design,bench -j 4 \
+	  --out build/ci/signoff_b
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# A's synthesis script and settings on B's RTL, as a variant of its own
+b-synth: b-rtl
+	rm -rf $(B_SYNTH_RESULTS) $(B_WORK)/logs/ihp-sg13g2/koocanusa_ca/$(B_SYNTH_VARIANT) \
+	  $(B_WORK)/objects/ihp-sg13g2/koocanusa_ca/$(B_SYNTH_VARIANT)
+	mkdir -p $(B_WORK)
+	$(ORFS_B) FLOW_VARIANT=$(B_SYNTH_VARIANT) VERILOG_FILES="$(addprefix $(CURDIR)/,$(B_RTL))" \
+	  $(B_NETLIST)
+	test -s $(B_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Metal-only ECO
+# ---------------------------------------------------------------------------
+
+# A's routed database is reconnected through its spare cells and routed
+# again, then written as 6_1_fill of the B variant, which the flow's final
+# report and GDS steps take from there.
+b-eco:
+	rm -rf $(B_RESULTS) $(B_WORK)/logs/ihp-sg13g2/koocanusa_ca/$(B_VARIANT) \
+	  $(B_WORK)/reports/ihp-sg13g2/koocanusa_ca/$(B_VARIANT) \
+	  $(B_WORK)/objects/ihp-sg13g2/koocanusa_ca/$(B_VARIANT)
+	mkdir -p $(B_WORK)
+	KCA_ECO_SOURCE=$(B_SOURCE) KCA_B_NETLIST=$(B_NETLIST) \
+	  $(ORFS_B) FLOW_VARIANT=$(B_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_b.tcl RUN_LOG_NAME_STEM=6_0_eco_b
+	test -f $(B_RESULTS)/6_1_fill.odb
+	cp $(B_RESULTS)/6_1_fill.sdc $(B_RESULTS)/6_final.sdc
+	$(ORFS_B) FLOW_VARIANT=$(B_VARIANT) do-6_report do-gds
