@@ -221,6 +221,7 @@ ci:
 ci-signoff:
 	signoff run signoff/koocanusa_ca.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff
 	$(MAKE) --no-print-directory b-bench
+	MUTANTS_WORK=$(CURDIR)/build/ci/mutant_proofs tests/mutants/run.sh
 
 ci-layout: ci-place
 	signoff run signoff/koocanusa_ca.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early

@@ -32,6 +32,11 @@ parasitics.rst    place, cts   Wire capacitance fitted to the routed
                                repair after legalization (runs 12-15)
 signoff.rst       sign-off     Sign-off runs of the routed design
                                (run 16, clean checkout)
+closure.rst       all          Outline from routed content, readout
+                               region, hold cells, tree plan, global
+                               routing, ECO stage (run 17)
+mutants.rst       function     Proofs for the mutants that the bench
+                               does not catch
 final.png         finish       Routed design, coloured by unit
 congestion.png    finish       Routed track usage by 20 um tile
 ================  ===========  ===========================================
