@@ -171,6 +171,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing
 # ---------------------------------------------------------------------------
 
+# The spare tie nets lose their don't-touch mark while antennas are
+# repaired (route_spares.tcl).
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_spares_open.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_spares_close.tcl
+
 # Decap cells next to routed Metal1 break the rules, so only fillers go in.
 # They go in after routing, because the antenna repair that follows the
 # router needs free sites for its diodes (filled rows stopped it, DPL-0036).

@@ -125,6 +125,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again.
+source [file join [file dirname [info script]] route_spares.tcl]
+kca_spare_marks 0
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
@@ -132,6 +134,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+kca_spare_marks 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,6 @@
+# ===========================================================================
+# route_spares_open.tcl -- spare tie nets open before detailed routing
+# ===========================================================================
+
+source [file join [file dirname [info script]] route_spares.tcl]
+kca_spare_marks 0
