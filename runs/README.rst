@@ -48,26 +48,27 @@ Every run that decided something is listed in the following table. Setup
 figures are at the slow corner at placement with ideal clocks. Hold and
 DRC are not measured before the clock tree and routing.
 
-=====  ==========  ========  ========  =========  ========  =====  ===========
-Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)
-=====  ==========  ========  ========  =========  ========  =====  ===========
-1      place       -12.75    -23,012   not run    --        --     --
-2      place       -1.857    -2,091    not run    --        --     --
-3      place       -1.260    -303      not run    none      --     --
-4      place       -1.427    -177      not run    none      --     --
-5      place       -0.759    -56.2     not run    none      --     2,743,634
-6      place       -1.459    -35.4     not run    --        --     2,742,249
-7      place       -0.723    -53.4     not run    --        --     2,752,974
-8      cts         -1.351    -331      +0.017     --        --     --
-9      cts         -0.714    -13.6     +0.034     --        --     --
-10     grt         -1.333    -47.8     +0.050     none      --     --
-11     route       -4.879    -554      -0.083     none      0      --
-12     place       -0.108    -0.92     not run    none      --     2,767,894
-13     place       -0.047    -0.09     not run    none      --     2,761,228
-14     cts         -2.411    -35.2     +0.089     stopped   --     --
-15     cts         -0.613    --        +0.084     --        --     --
-16     route       -4.587    -650      -0.229     none      0      2,093,150
-=====  ==========  ========  ========  =========  ========  =====  ===========
+=====  ==========  ========  ========  =========  ========  =====  ===========  ==========
+Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   Hold cells
+=====  ==========  ========  ========  =========  ========  =====  ===========  ==========
+1      place       -12.75    -23,012   not run    --        --     --           --
+2      place       -1.857    -2,091    not run    --        --     --           --
+3      place       -1.260    -303      not run    none      --     --           --
+4      place       -1.427    -177      not run    none      --     --           --
+5      place       -0.759    -56.2     not run    none      --     2,743,634    --
+6      place       -1.459    -35.4     not run    --        --     2,742,249    --
+7      place       -0.723    -53.4     not run    --        --     2,752,974    --
+8      cts         -1.351    -331      +0.017     --        --     --           --
+9      cts         -0.714    -13.6     +0.034     --        --     --           --
+10     grt         -1.333    -47.8     +0.050     none      --     --           --
+11     route       -4.879    -554      -0.083     none      0      --           --
+12     place       -0.108    -0.92     not run    none      --     2,767,894    6,148
+13     place       -0.047    -0.09     not run    none      --     2,761,228    5,952
+14     cts         -2.411    -35.2     +0.089     stopped   --     --           5,801
+15     cts         -0.613    --        +0.084     --        --     --           --
+16     route       -4.587    -650      -0.229     none      0      2,093,150    6,147
+17     route       -0.063    -0.19     not run    1 edge    0      --           3,615
+=====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
 9 are read with func.sdc on the database after the tree's repair, run 10
@@ -80,7 +81,12 @@ trials, setup repair after legalization) in the parasitics record. Run 13
 reached the tree too (-1.498 ns) and, like run 14, was stopped in global
 routing with overflow left. Run 16 is the clean ``make signoff`` build, in
 the sign-off record; its placement read -0.108 ns (TNS -0.92 ns), the same
-as run 12, and its area is the cell area that ``signoff`` reports.
+as run 12, and its area is the cell area that ``signoff`` reports. Run 17
+is the new outline from a clean clone (closure record); its setup figure is
+that of placement, and it had reached detailed routing with 0 router
+violations when the record was written. Hold cells are counted as
+``hold*`` instances in the database after the tree, because the repair's
+own message counts only its last pass.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. clock_tree.rst -- placement and clock tree runs 7 to 10
+.. clock_tree.rst -- clock tree runs 7 to 10 and the tree plan
 .. ==========================================================================
 
 =====================================
@@ -94,7 +94,36 @@ and 5.71 ns at the slow corner, and the SRAM clock pins between 4.97 and
 registers between 0.93 and 1.10 ns. The SRAM clock pins were joined to
 leaf nets 9 to 152 um from their drivers.
 
-4. Not Done
+4. Tree Plan From Run 17
+========================
+
+From run 17 the tree follows this plan.
+
+* Trunk. ``clk`` and ``pclk`` enter on the west edge. The tree builder's
+  trunk crosses the 4.9 mm strip with ``sg13g2_buf_16`` every 200 um
+  (``CTS_BUF_DISTANCE``), half as many stages as the 100 um of run 16,
+  whose port registers saw a mean insertion of 4.43 ns at the slow corner
+  and a spread of 0.708 ns about it.
+* Layers and rules. The tree is routed on Metal2 to Metal5 with the
+  signals. Its non-default rule is taken off before global routing
+  (closure record, section 5).
+* Leaves. At most 8 sinks a leaf (``CTS_CLUSTER_SIZE``), the Liberty
+  fanout limit. Any tree net still above 8 loads after the tree is split by
+  x among buffers of its driver's kind (``cts_post.tcl``). In run 17 that
+  was 13 subtree roots with 16 branch buffers each.
+* Gated branches. Each clock gate's output gets a subtree of its own. The
+  tree builder balances the gated subtrees against the ungated leaves with
+  delay buffers, which sets the insertion of the port registers, most of
+  which sit behind the ingress and readout gates.
+* SRAM clock pins are taken off before the tree and joined to the nearest
+  register leaf below 8 loads after it (``cts_sram_detach.tcl``,
+  ``cts_post.tcl``).
+* Spare flops are clocked from ``clk`` in A and sit on the tree as sinks,
+  so the flop that B uses is already on a leaf and adds no load.
+* Scan order follows clock nets (closure record, section 3), so shift hops
+  between gated branches are few.
+
+5. Not Done
 ===========
 
 The depth of the ``clk`` tree (about 5 ns of insertion, 25 to 41 cells)

@@ -111,25 +111,10 @@ Hold cells             6,147       3,615
 4. Clock Tree
 =============
 
-The tree is built by the tree builder with the plan below, and the SRAM
-clock pins are joined to register leaves after it (clock tree record).
-
-* Trunk. ``clk`` and ``pclk`` enter on the west edge. The trunk crosses the
-  4.9 mm strip with ``sg13g2_buf_16`` every 200 um (``CTS_BUF_DISTANCE``),
-  where run 16 had one every 100 um and reached the port registers at a
-  mean of 4.43 ns at the slow corner.
-* Layers and rules. The tree is routed on Metal2 to Metal5 like the
-  signals. The tree builder's double-spacing rule is taken off before
-  global routing (``grt_setup.tcl``), because the repair at global routing
-  stopped inside the router with it (GRT-0183, run 16).
-* Gated branches. Each clock gate gets its own subtree below it, with leaves
-  of at most 8 sinks (``CTS_CLUSTER_SIZE``). The tree builder balances the
-  gated branches against the ungated leaves with delay buffers. Any tree
-  net above the fanout limit of 8 is split after the tree among buffers of
-  its driver's kind (``cts_post.tcl``): 13 nets in run 17, each a subtree
-  root driving 16 branch buffers.
-* Spare flops. Every spare flop is clocked from ``clk`` in A, so a flop
-  that B takes joins an existing leaf without a new tree net.
+The plan of the tree is written down in the clock tree record, section 4:
+a trunk buffer every 200 um in place of 100 um, leaves and subtree roots
+within the fanout limit of 8 (13 roots split after the tree in run 17),
+and every spare flop on a leaf in A.
 
 5. Global Routing and Repair
 ============================
@@ -197,5 +182,34 @@ Router violations     --          0
 Antenna violations    --          0
 ====================  ==========  ==========
 
-7. Not Done
+7. Detailed Routing
+===================
+
+Detailed routing of run 17 (8 threads) came to 0 violations in 33 minutes
+and then stopped in its antenna repair on a spare cluster's tie net:
+
+.. code-block:: text
+
+    [INFO GRT-0012] Found 239 antenna violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net spare_179_low1
+
+The tie nets carry a don't-touch mark against logic repair. They now lose
+it for the routing stage and get it back after (``route_spares.tcl``), and
+the ECO stage does the same round its antenna repair. The stage was run
+again from global routing's result: 0 violations after the first pass, then
+antenna rounds of 17, 3 and fewer net violations, each routed again to 0
+violations. The last rounds were still running when this record was
+written.
+
+8. Not Done
 ===========
+
+Run 17 has not reached its final database, so it has no sign-off verdict,
+no routed utilization, no routed length of the lookup nets (run 16: 4,137
+nets from the neighbour queue head to the registers they feed, 340 mm
+routed, the longest 2.1 mm) and no ECO. The B stepping's metal-only ECO was
+tried on run 16's database only, and its run record is not written yet.
+Timing-driven placement stays off because of a tool failure (RSZ-2008).
+The one overflowing global-route edge at hit buffer 1's north-west corner
+is not removed at its cause (ingress 1's registers in the north band); a
+placement change there was not tried.

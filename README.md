@@ -16,79 +16,79 @@ hooks.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run 16 without its filler cells
-(macros blue, builders green, linkers red, readout brown, control pink,
-ingress cyan, spare clusters black). The routed track usage of the same run
-is in runs/congestion.png.
+The picture shows the routed design of run 16 (the last one signed off, on
+the old outline) without its filler cells (macros blue, builders green, linkers red, readout brown,
+control pink, ingress cyan, spare clusters black). The routed track usage
+of the same run is in runs/congestion.png. Run 17's placement, with the
+readout region below the cell banks, is in runs/place.png.
 
 ## Status
 
-The design is **not signed off**. Run 16 is `make signoff` from a clean
-checkout of commit 388c446: synthesis to the clock tree from that commit,
-and global routing to GDS from commit 985f888, after two global-routing
-stops that the stage stamps restarted from the stage that changed (an
-overflow of 3 tiles at the macro edge strips, then a router error inside
-the repair at global routing, runs/signoff.rst). It reached GDS and was
-judged by `signoff` in both modes (`func`, `shift`) at all three corners.
-Its verdict, with the open items updated after the first pass (the 54
-supply pins of run 11 now all connect), is `SIGNOFF OPEN`: 25 checks
-pass, slack, clocks and electrical are open and listed in signoff/pending,
-and the figures are in runs/signoff.csv. DRC (the kit's main rules), LVS
-and IR drop pass.
+The design is **not signed off**, and release 1.0 is not declared. Run 17
+is the flow on the new outline (die 4,939.68 x 1,251.18 um, 6.18 mm2) from
+a clean clone placed beside the project's folder, so that `lock` compares
+the locked limits. Its placement, global routing and detailed routing
+needed the fixes listed in runs/closure.rst, each committed and picked up
+by the stage stamps, which restarted the clone from the stage that changed.
+At landing, run 17 had reached detailed routing at commit 8671c32: the
+router came to 0 violations after its first pass and after each round of
+antenna diodes, and the last rounds of antenna
+repair were still running. Run 17 has no sign-off verdict yet, so the
+routed figures in the table are still those of run 16 (`SIGNOFF OPEN`, on
+the old outline).
 
-Placement now meets its target: -0.108 ns at the slow corner (run 16,
-identical to run 12), after the wire capacitance of the flow was fitted to
-the routed extraction and a setup pass was added after legalization
-(runs/parasitics.rst). The routed design still misses setup by 4.59 ns in
-the evolution engine's state lookup, whose nets detour round the middle
-macro row with drive-1 gates on them. The repair at global routing that
-was to see those nets with the fitted capacitance stopped inside the
-router, so it is skipped in run 16, and the ECO stage on the routed
-database does not run yet (runs/route.rst). The table gives each target
-against what was measured and the run and commit that gave the figure.
+The ECO stage (`make eco`) now writes a repaired database: on run 16's
+routed database it took setup from -3.881 to -1.761 ns and hold from
+-0.541 to +0.048 ns (global-route estimate), rerouted 3,485 nets to 0
+router and 0 antenna violations, and the flow's final report and GDS were
+made from it. It has not yet run on run 17. The B stepping exists as a
+patch with its bench (passing on B, failing on A), its sign-off
+configuration and a metal-only ECO script (runs/eco_b.rst). The hand-off
+views are built and read back by `make views` (run 16's database).
+
+The table gives each target against what was measured, and the run that
+gave the figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
+| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | flow/config.mk, run 17 |
+| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, run 16 (RTL unchanged since) |
 | Slice time, workload run | at most 2,560 cycles | 477 cycles | `make signoff`, run 16 |
 | Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `make signoff`, run 16 |
-| Bench runs, mutants, coverage | pass | pass; 99.5% lines, 98.8% branches | `make signoff`, run 16 |
-| Gate simulation, equivalence, RTL proof, structure, crossings | pass | pass | `make signoff`, run 16 |
-| Cells (planned about 31,000, ceiling 62,000 with 1.5x) | about 31,000 | 75,900 logic cells | `signoff` size, run 16 |
-| Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.108 ns (TNS -0.92 ns) | `make timing-place`, run 16, commit 388c446 |
-| Setup after the tree, slow corner (flow) | 0 | -0.685 ns | run 16, commit 388c446 |
+| Bench runs, mutants, coverage | pass | pass; 99.5% lines, 98.8% branches; the four surviving mutants proved equivalent | `make signoff`, run 16; `tests/mutants/run.sh` |
+| B bench (lock, design, bench on B) | pass | pass, 16 of 16 | `make b-bench` |
+| Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.063 ns (TNS -0.19 ns) | `make timing-place`, run 17 |
+| Setup after the tree, slow corner (flow) | 0 | -0.657 ns | run 17 |
+| Hold cells after the tree | -- | 3,615 (6,147 in run 16) | run 17, closure record |
+| Global routing overflow | none | 1 edge (Metal3, north-west corner of hit buffer 1), left to the detailed router | run 17 |
+| Router violations | none | 0 after every round | run 17 (antenna rounds running at landing) |
 | Setup, routed, slow corner (func) | 0 | -4.587 ns, 391 endpoints | `make signoff`, run 16 |
-| Hold, routed, all corners | 0 | -0.229 / -0.179 / -0.184 ns (slow, typical, fast), 14 to 145 endpoints | `make signoff`, run 16 |
-| Global routing overflow | none | none | run 16, commit 985f888 |
-| Router violations, antenna, LVS, DRC (main rules) | none | 0, 0, pass, pass | `make signoff`, run 16 |
-| Static IR drop | 3% per rail | 0.125% (VDD), 0.102% (VSS), static | `make signoff`, run 16 |
-| Utilization with spares | 52% at sizing | 52.0% at sizing, 65.9% routed | runs/floorplan.rst, `make signoff` own checks |
-| Spare pool | at least 2% of instances | 2.32% (203 flops, 2,436 gates of 113,562 instances) | own checks, run 16 |
-| Distance to a spare flop / tenth spare gate | at most 150 um | 146.5 um / 148.8 um | own checks, run 16 |
-| Pins by edge | hits north, readout south, rest west | north 180, south 67, west 103, east 0 | own checks, run 16 |
-| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 (2,136 to 2,137 and 409 flops) | own checks, run 16 |
-| TopMetal2 | nothing drawn | 0 shapes on TopMetal2 and TopVia2 in the GDS | own checks, run 16 |
+| Hold, routed, all corners | 0 | -0.229 / -0.179 / -0.184 ns (slow, typical, fast) | `make signoff`, run 16 |
+| Electrical, clocks | met | open (run 16 figures in signoff/pending) | `make signoff`, run 16 |
+| LVS, DRC (main rules), antenna | pass | pass | `make signoff`, run 16 |
+| Static IR drop | 3% per rail | 0.125% (VDD), 0.102% (VSS) | `make signoff`, run 16 |
+| Utilization with spares, routed | 50% to 54% | 43.6% at global placement (band 41.7% to 45.1%); routed not measured | own check, run 17 |
+| Spare pool | at least 2% of instances | 3.86% at placement (252 clusters) | run 17 |
+| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 16 |
+| TopMetal2 | nothing drawn | 0 shapes | own checks, run 16 |
 
-Open items are listed in signoff/pending. In the clean checkout the lock
-check reads N/A, because that checkout sat outside the folder that holds
-the locked copy; `signoff run --only lock` in the working copy compares it
-(runs/signoff.rst). The layout decks run the kit's main rules; the extra
-rules, which a release run over 10,000 cells also leaves out, are off
-(`[decks] extra_rules = false`).
+Open items are listed in signoff/pending. The layout decks run the kit's
+main rules; the extra rules, which a release run over 10,000 cells also
+leaves out, are off (`[decks] extra_rules = false`).
 
-`LANES` stays at 4. At 3 the count would fall by about 15% and stay far
-above 31,000, and the 16-slot window that a 4 x 4 hit cluster needs (design
-review row R1) would shrink to 12 slots.
-
-The SDC sets no slew limit on clock paths, so the own clock-slew check does
-not apply. The `signoff` clocks check holds clock-pin slew at the typical
-corner to 150 ps.
+The planned size is about 76,000 cells at `LANES` = 4 (specification,
+section 1.1). The first estimate of about 31,000 cells did not hold at four
+lanes, and `LANES` stays at 4, because at 3 the count stays above 60,000,
+the link window falls to 12 slots (design review row R1) and the stress
+slices lose most of their margin. The estimate and the measured count are
+side by side in the table.
 
 ## RTL freeze
 
-The RTL is frozen at commit 416697c with the outline that the 52% sizing
-gives: die 4,391.04 x 1,115.10 um, core 4,370.88 x 1,092.42 um. From here
-an RTL change needs a reason from a report, a review finding or a failing
-test. Coverage runs in CI from this commit on.
+The RTL is frozen at commit 416697c. From there an RTL change needs a
+reason from a report, a review finding or a failing test; none was made
+since. The outline was derived again from run 16's routed content after
+the freeze (runs/floorplan.rst, section 2).
 
 ## Tools
 
@@ -104,6 +104,8 @@ make ci
 ```
 
 It runs `signoff run signoff/koocanusa_ca.toml --only lock,design,bench,mutants,coverage`,
+the same subset on B's configuration for lock, design and bench (`make b-bench`),
+the equivalence proofs of the mutants that the bench does not catch (`tests/mutants/run.sh`),
 the flow through global placement with its constraint, macro and supply
 checks, `signoff run --early` on that database, the floorplan and scan check
 (`scripts/check_floorplan.tcl`), the B-stepping provision check on the
@@ -117,19 +119,21 @@ it on a clean checkout.
 make signoff
 ```
 
-It builds the flow to GDS (`make final`), runs `signoff run
-signoff/koocanusa_ca.toml --record`, which writes runs/signoff.csv, and
-then the own checks of targets that `signoff` does not measure
-(`make own-checks`): utilization, spares, pins, layers and scan chains on
-the final database (`scripts/check_floorplan.tcl`), the B-stepping
-provisions in the final netlist, TopMetal2 in the GDS
-(`scripts/check_topmetal2.py`), the four-state reset simulation and the
-scan shift simulation of all eight chains at 40 ns (`tests/scan_shift`).
-Stages are rebuilt when the content of their inputs changes
-(`flow/stage_stamps.py`). `make eco` is meant to repair the routed database
-into the variant `base_eco` (`signoff run -D variant=base_eco`), with the
-extraction of the last sign-off run for the nets it leaves alone. None of
-its ten attempts so far wrote a database (runs/route.rst).
+It builds the flow to the routed database, runs the ECO stage (`make eco`,
+variant `base_eco`), and then, side by side, A's sign-off with its record
+(`signoff run signoff/koocanusa_ca.toml -D variant=base_eco --record`,
+which writes runs/signoff.csv), A's own checks and views, and B's
+synthesis, metal-only ECO on A's database, sign-off
+(`signoff/koocanusa_ca_b.toml`), scan-shift check and views. The own checks
+cover targets that `signoff` does not measure (`make own-checks`):
+utilization, spares, pins, layers and scan chains on the final database
+(`scripts/check_floorplan.tcl`), the B-stepping provisions in the final
+netlist, TopMetal2 in the GDS (`scripts/check_topmetal2.py`), the
+four-state reset simulation and the scan shift simulation of all eight
+chains at 40 ns (`tests/scan_shift`). Stages are rebuilt when the content
+of their inputs changes (`flow/stage_stamps.py`), and the ECO stage when
+its source database, script or settings change. Every stage runs with 8
+threads (`NUM_CORES`, fixed in the Makefile).
 
 ## Layout
 
