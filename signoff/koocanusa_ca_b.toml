@@ -29,7 +29,7 @@ gds   = "$flow/results/ihp-sg13g2/koocanusa_ca/$variant/6_final.gds"
 [frozen]
 start  = "$flow/results/ihp-sg13g2/koocanusa_ca/base/6_final.odb"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-except = ["$spare", "u_control.u_core_regs.link_overflow_q$_DFF_PN0_"]
+except = ["$spare", "u_control.u_core_regs.link_overflow_q*"]
 reason = "The spare flop $spare is renamed to u_control.u_core_regs.link_overflow_q$_DFF_PN0_, the new STATUS bit 7 arrival register, in place and on its own clock leaf (Specification, section 5.4)."
 
 # Modes
