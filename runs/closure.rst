@@ -196,18 +196,33 @@ and then stopped in its antenna repair on a spare cluster's tie net:
 The tie nets carry a don't-touch mark against logic repair. They now lose
 it for the routing stage and get it back after (``route_spares.tcl``), and
 the ECO stage does the same round its antenna repair. The stage was run
-again from global routing's result: 0 violations after the first pass, then
-antenna rounds of 17, 3 and fewer net violations, each routed again to 0
-violations. The last rounds were still running when this record was
-written.
+again from global routing's result and took 1 h 28 min: 0 violations after
+the first pass, then five antenna rounds (17, 3, 1 and fewer net
+violations), each routed again to 0 violations, with one antenna net left
+at the end. On the routed database ``check_floorplan`` passes:
+
+.. code-block:: text
+
+    utilization                          50.9 %  (target 52.0, band 50.0 to 54.0)
+    spares                       252 flops, 3024 gates, 2.94% of 111529 instances
+    check_floorplan: PASS
+
+The readout's lookup nets, from the neighbour queue head through the logic
+to the registers it feeds, are compared in the following table.
+
+==========  ========  ===========  ===========
+Run         Nets      Routed (mm)  Longest (um)
+==========  ========  ===========  ===========
+16          4,137     340.3        2,095
+17          4,045     247.8        1,045
+==========  ========  ===========  ===========
 
 8. Not Done
 ===========
 
-Run 17 has not reached its final database, so it has no sign-off verdict,
-no routed utilization, no routed length of the lookup nets (run 16: 4,137
-nets from the neighbour queue head to the registers they feed, 340 mm
-routed, the longest 2.1 mm) and no ECO. The B stepping's metal-only ECO was
+Run 17's final database, its ECO stage and its sign-off run had not
+finished when this record was written, so it has no sign-off verdict and no
+routed timing. The B stepping's metal-only ECO was
 tried on run 16's database only, and its run record is not written yet.
 Timing-driven placement stays off because of a tool failure (RSZ-2008).
 The one overflowing global-route edge at hit buffer 1's north-west corner

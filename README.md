@@ -30,12 +30,13 @@ a clean clone placed beside the project's folder, so that `lock` compares
 the locked limits. Its placement, global routing and detailed routing
 needed the fixes listed in runs/closure.rst, each committed and picked up
 by the stage stamps, which restarted the clone from the stage that changed.
-At landing, run 17 had reached detailed routing at commit 8671c32: the
-router came to 0 violations after its first pass and after each round of
-antenna diodes, and the last rounds of antenna
-repair were still running. Run 17 has no sign-off verdict yet, so the
-routed figures in the table are still those of run 16 (`SIGNOFF OPEN`, on
-the old outline).
+Run 17 reached its routed database at commit 8671c32: 0 router violations,
+one antenna net left after the flow's five repair rounds, 50.9%
+utilization, and the readout's lookup nets 27% shorter than in run 16. Its
+final database, the ECO stage and the sign-off run had not finished when
+this was written, so run 17 has no sign-off verdict yet, and the routed
+timing, electrical and clock figures in the table are still those of run 16
+(`SIGNOFF OPEN`, on the old outline).
 
 The ECO stage (`make eco`) now writes a repaired database: on run 16's
 routed database it took setup from -3.881 to -1.761 ns and hold from
@@ -60,15 +61,16 @@ gave the figure.
 | Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.063 ns (TNS -0.19 ns) | `make timing-place`, run 17 |
 | Setup after the tree, slow corner (flow) | 0 | -0.657 ns | run 17 |
 | Hold cells after the tree | -- | 3,615 (6,147 in run 16) | run 17, closure record |
+| Routed length of the lookup nets (neighbour queue head to registers) | -- | 4,045 nets, 248 mm, longest 1.05 mm (run 16: 4,137 nets, 340 mm, longest 2.10 mm) | run 17, routed database |
 | Global routing overflow | none | 1 edge (Metal3, north-west corner of hit buffer 1), left to the detailed router | run 17 |
-| Router violations | none | 0 after every round | run 17 (antenna rounds running at landing) |
+| Router violations, antenna | none | 0 router violations; 1 antenna net left after the flow's 5 repair rounds | run 17, detailed routing |
 | Setup, routed, slow corner (func) | 0 | -4.587 ns, 391 endpoints | `make signoff`, run 16 |
 | Hold, routed, all corners | 0 | -0.229 / -0.179 / -0.184 ns (slow, typical, fast) | `make signoff`, run 16 |
 | Electrical, clocks | met | open (run 16 figures in signoff/pending) | `make signoff`, run 16 |
 | LVS, DRC (main rules), antenna | pass | pass | `make signoff`, run 16 |
 | Static IR drop | 3% per rail | 0.125% (VDD), 0.102% (VSS) | `make signoff`, run 16 |
-| Utilization with spares, routed | 50% to 54% | 43.6% at global placement (band 41.7% to 45.1%); routed not measured | own check, run 17 |
-| Spare pool | at least 2% of instances | 3.86% at placement (252 clusters) | run 17 |
+| Utilization with spares, routed | 50% to 54% | 50.9% on the routed database before the ECO stage (43.6% at global placement) | `check_floorplan`, run 17 |
+| Spare pool | at least 2% of instances | 2.94% (252 flops, 3,024 gates of 111,529 instances), routed | `check_floorplan`, run 17 |
 | Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 16 |
 | TopMetal2 | nothing drawn | 0 shapes | own checks, run 16 |
 
