@@ -202,7 +202,8 @@ signoff-a:
 signoff-b: b-synth
 	$(MAKE) --no-print-directory b-eco B_SOURCE=$(SIGNOFF_RESULTS) B_CORES=4
 	status=0; \
-	signoff run signoff/koocanusa_ca_b.toml -j 4 --record || status=$$?; \
+	$(MAKE) --no-print-directory b-signoff B_SOURCE=$(SIGNOFF_RESULTS) B_CORES=4 \
+	  B_SIGNOFF=build/signoff/koocanusa_ca-b || status=$$?; \
 	tests/scan_shift/run.sh $(BUILD)/results/ihp-sg13g2/koocanusa_ca/b/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory views VARIANT=b VIEWS_THREADS=4 || status=1; \
 	exit $$status

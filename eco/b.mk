@@ -76,7 +76,8 @@ B_ECO_LOG := $(B_HOME)/logs/ihp-sg13g2/koocanusa_ca/b/6_0_eco_b.log
 b-signoff:
 	spare=$$(sed -n 's/^eco_b: .* is \(spare_[0-9]*_flop\)$$/\1/p' $(B_ECO_LOG)); \
 	test -n "$$spare" || { echo "b-signoff: no renamed spare flop in $(B_ECO_LOG)"; exit 1; }; \
-	signoff run signoff/koocanusa_ca_b.toml -D bdir=$(B_DIR) -D flow=$(B_WORK) -D spare=$$spare \
+	signoff run signoff/koocanusa_ca_b.toml -D bdir=$(B_DIR) -D flow=$(B_WORK) -D source=$(B_SOURCE) \
+	  -D spare=$$spare \
 	  -j $(B_CORES) --out $(B_SIGNOFF)
 
 b-scan-shift:

@@ -35,6 +35,8 @@ signoff.rst       sign-off     Sign-off runs of the routed design
 closure.rst       all          Outline from routed content, readout
                                region, hold cells, tree plan, global
                                routing, ECO stage (run 17)
+eco_b.rst         eco          B stepping as a metal-only ECO on run
+                               16's routed database
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
 final.png         finish       Routed design, coloured by unit

@@ -9,11 +9,12 @@ patience = 4
 
 # B sources come from eco/apply.py in bdir. B's RTL is synthesised as flow
 # variant b_synth, and the layout is the metal-only ECO of A's routed
-# database, written as variant b (make b-synth b-eco).
+# database in source, written as variant b (make b-synth b-eco).
 [vars]
 variant = "b"
 bdir    = "build/b"
 flow    = "build/flow"
+source  = "build/flow/results/ihp-sg13g2/koocanusa_ca/base"
 spare   = "spare_104_flop"
 
 [files]
@@ -21,16 +22,16 @@ synth = "$flow/results/ihp-sg13g2/koocanusa_ca/b_synth/1_2_yosys.v"
 odb   = "$flow/results/ihp-sg13g2/koocanusa_ca/$variant/6_final.odb"
 gds   = "$flow/results/ihp-sg13g2/koocanusa_ca/$variant/6_final.gds"
 
-# Metal-only change: the cells, their places and the layers through
-# Contact are A's. The spare flop that becomes the new register takes the
-# register's name, so its spare name leaves the placement and the new name
-# joins it and the clock tree as a sink. The ECO log gives the spare's name
-# (spare) for each start database.
+# The layout is a metal-only change of A. The spare flop that becomes the
+# new register takes the register's name, so the spare's name leaves the
+# placement and the clock tree, and the register's name joins them. The
+# ECO log names the spare (make b-signoff passes it as spare), and
+# spare_104_flop is the one taken from run 16.
 [frozen]
-start  = "$flow/results/ihp-sg13g2/koocanusa_ca/base/6_final.odb"
+start  = "$source/6_final.odb"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
 except = ["$spare", "u_control.u_core_regs.link_overflow_q*"]
-reason = "The spare flop $spare is renamed to u_control.u_core_regs.link_overflow_q$_DFF_PN0_, the new STATUS bit 7 arrival register, in place and on its own clock leaf (Specification, section 5.4)."
+reason = "The spare flop $spare is renamed, in place and on its own clock leaf, to the new STATUS bit 7 arrival register u_control.u_core_regs.link_overflow_q (Specification, section 5.4)."
 
 # Modes
 [[mode]]
