@@ -134,6 +134,21 @@ foreach row [list $hit_buffers $cell_banks $neighbour_banks] {
   }
 }
 
+# ---------------------------------------------------------------------------
+# North band over the hit buffers
+# ---------------------------------------------------------------------------
+
+# tapcell.tcl cuts the rows of the north band over each hit buffer (the
+# reason is given there). Global placement does not follow the missing rows:
+# in the first try it put cells there, and detailed placement then moved
+# 32,000 cells by more than 50 um (up to 435 um). A hard placement blockage
+# over the same boxes keeps global placement out.
+foreach inst $hit_buffers {
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] $core_y1]
+}
+
 utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels %.1f um." \
   $hit_row_y $cell_row_y $nbr_row_y $channel]
 
