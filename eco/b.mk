@@ -78,7 +78,7 @@ b-signoff:
 	test -n "$$spare" || { echo "b-signoff: no renamed spare flop in $(B_ECO_LOG)"; exit 1; }; \
 	signoff run signoff/koocanusa_ca_b.toml -D bdir=$(B_DIR) -D flow=$(B_WORK) -D source=$(B_SOURCE) \
 	  -D spare=$$spare \
-	  -j $(B_CORES) --out $(B_SIGNOFF)
+	  -j $(B_CORES) --out $(B_SIGNOFF) --record
 
 b-scan-shift:
 	tests/scan_shift/run.sh $(B_RESULTS)/6_final.odb

@@ -1,0 +1,94 @@
+# ===========================================================================
+# eco_common.tcl -- steps that the ECO rounds share
+# ===========================================================================
+
+# Used by eco_spef.tcl, the round on extracted parasitics. The first round,
+# eco_timing.tcl, still carries its own copy of these steps, so that its
+# results stay those of the script that made them.
+
+# Name -> {master location} of every instance, taken before any repair.
+proc kca_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
+}
+
+# Cells that the repair left alone are locked while new and resized cells
+# are legalized, and placed again afterwards; the global routes follow.
+proc kca_legalize_locked {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+}
+
+# Every signal or clock net on a new, resized or moved cell loses its
+# detailed wires, so that the router lays it again against the changed pins.
+# Returns the number of nets.
+proc kca_destroy_touched {before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
+}
+
+# Detailed routing of the changed nets, antenna repair with the spare tie
+# nets opened to diodes, fill and supplies; the database and its SDC are
+# written as the flow's 6_1_fill.
+proc kca_route_fill_write {rounds} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  kca_spare_marks 0
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $rounds} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  kca_spare_marks 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+proc kca_eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

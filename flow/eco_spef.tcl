@@ -1,0 +1,68 @@
+# ===========================================================================
+# eco_spef.tcl -- repair round on the parasitics of the final layout
+# ===========================================================================
+
+# Second ECO round, after the round on global-route estimates
+# (eco_timing.tcl). It follows the ECO round of the sign-off command's
+# closing notes: the final database of the first round is read with the
+# parasitics that the sign-off command extracted from it (one SPEF for each
+# corner of the flow), fillers are removed, the repair works on those
+# parasitics, the unchanged cells are locked while new and resized cells are
+# legalized, the changed nets are routed again, and antennas, fill and
+# supplies follow.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(KCA_ECO_SOURCE)/6_final.odb
+
+set ::clock_tree_built 1
+source $::env(KCA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set here [file dirname [info script]]
+source [file join $here eco_common.tcl]
+source [file join $here route_spares.tcl]
+
+remove_fillers
+
+# Every net gets a global route, which the repair asks for on each net that
+# it changes (RSZ-0074 without), with the reserves of grt_setup.tcl.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.0
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# The estimate sets the source for the nets that the repair changes; the
+# extracted parasitics then replace it on every net of the layout.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  set files [glob -nocomplain -directory $::env(KCA_ECO_SPEF_DIR) ${corner}_*.spef]
+  if {[llength $files] != 1} {
+    utl::error FLW 960 "Expected one ${corner} SPEF in $::env(KCA_ECO_SPEF_DIR), found [llength $files]."
+  }
+  read_spef -corner $corner [lindex $files 0]
+}
+kca_eco_report "before repair (extracted parasitics)"
+
+set before [kca_snapshot]
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+kca_legalize_locked $before
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+kca_legalize_locked $before
+repair_timing -hold -hold_margin 0.05 -verbose
+kca_legalize_locked $before
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
+kca_legalize_locked $before
+# The first round ended its setup pass at -0.218 ns of hold (estimate), so
+# hold has the last pass here, which leaves setup as it is.
+repair_timing -hold -hold_margin 0.05 -verbose
+kca_legalize_locked $before
+check_placement -verbose
+kca_eco_report "after repair (extracted parasitics on unchanged nets)"
+
+puts "eco: [kca_destroy_touched $before] nets to route again"
+kca_route_fill_write 3
