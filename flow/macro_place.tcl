@@ -57,28 +57,15 @@ set bank_h  [expr {[[[lindex $cell_banks 0] getMaster] getHeight] / double($dbu)
 # Row heights
 # ---------------------------------------------------------------------------
 
-# Row 1 meets the core's north edge and row 3 sits on the south band. Row 2
+# Row 1 hangs below the north band and row 3 sits on the south band. Row 2
 # splits the space between them so that both bands are about equally full.
 # Split evenly (run 17), the band above held 931,000 um2 of cells and the
 # band below 720,000 um2 with the readout region in its middle: linker 1
 # spilled above the cell banks, builder 1 was pushed over its hit buffers
 # into the north band, and global routing overflowed on 1,414 edges there.
 # With 0.43 of the height below, both bands come to about 45%.
-#
-# Row 1 first hung 40 um below the north edge. In run 17 detailed placement
-# pushed builder 1's window logic out of the channel between hit buffers 1
-# and 2 into that band over the hit buffers (134 registers and about 700
-# gates), whose few east-west tracks could not carry it: the routers took
-# 167 nets round the hit buffers (4.4 mm for a span of 0.3 mm at worst, 233
-# mm over the spans in all), and the slew at those gates reached 10 ns. Cut
-# rows there were ignored by global placement (32,000 cells then moved over
-# 50 um in detailed placement), and a hard blockage there stopped global
-# placement of the readout region (GPL-0301, the blockage counted as fixed
-# area inside the region). With row 1 at the north edge the band over the
-# hit buffers is gone; the hit groups' pins stay above the channels, where
-# the port registers sit at the channels' north ends.
 set lower_share 0.43
-set hit_row_y  [expr {$core_y0 + floor(($core_y1 - $wide_h - $core_y0) / $row_h) * $row_h}]
+set hit_row_y  [expr {$core_y0 + floor(($core_y1 - $band - $wide_h - $core_y0) / $row_h) * $row_h}]
 set nbr_row_y  [expr {$core_y0 + ceil($band / $row_h) * $row_h}]
 set free_h     [expr {$hit_row_y - ($nbr_row_y + $wide_h) - $bank_h}]
 set cell_row_y [snap [expr {$nbr_row_y + $wide_h + $free_h * $lower_share}] $core_y0 $row_h]

@@ -225,17 +225,12 @@ foreach j {0 1 2} {
   }
 }
 
-# Row 1 meets the north edge (no band over the hit buffers, whose few
-# east-west tracks overflowed in run 17); the south band holds port
-# registers and spares.
+# Edge bands for the port registers and spares.
 set top_band    [microns [expr {[$core yMax] - [[[dict get $units hit_buffer 0] getBBox] yMax]}]]
 set bottom_band [microns [expr {[[[dict get $units neighbour_bank 0] getBBox] yMin] - [$core yMin]}]]
 puts [format "%-28s %8.2f um north, %8.2f um south" "edge bands" $top_band $bottom_band]
-if {$top_band >= $row_h} {
-  fail "row 1 lies [format %.2f $top_band] um below the north edge, one row or more"
-}
-if {$bottom_band < $edge_band - $row_h} {
-  fail "the south band is narrower than $edge_band um"
+if {$top_band < $edge_band - $row_h || $bottom_band < $edge_band - $row_h} {
+  fail "an edge band is narrower than $edge_band um"
 }
 if {$failures == $section_start} {
   pass "macro rows, orientation, grid and bands"
