@@ -240,8 +240,10 @@ if {$failures == $section_start} {
 # Keep-outs
 # ---------------------------------------------------------------------------
 
-# No row may reach into a macro's halo, and partial blockages must hold the
-# channels between macros of one row.
+# No row may reach into a macro's halo. Partial blockages must hold the
+# channels between macros of one row until global placement, and be gone
+# once cells are placed, since the detailed placer takes them as full
+# (place_global_post.tcl).
 set halo_misses 0
 foreach inst $macros {
   set box [$inst getBBox]
@@ -267,10 +269,21 @@ puts [format "%-28s %d rows inside halos, %d blockages at %.0f%% for %d channels
 if {$halo_misses > 0} {
   fail "$halo_misses rows reach into macro halos"
 }
-if {$partial < $channels} {
+set placed_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    incr placed_cells
+    break
+  }
+}
+if {$placed_cells == 0 && $partial < $channels} {
   fail "only $partial blockages at $channel_density% for $channels channels"
 }
-if {$halo_misses == 0 && $partial >= $channels} {
+if {$placed_cells > 0 && $partial > 0} {
+  fail "$partial channel blockages left on placed cells"
+}
+if {$halo_misses == 0
+    && (($placed_cells == 0 && $partial >= $channels) || ($placed_cells > 0 && $partial == 0))} {
   pass "halos and channel blockages"
 }
 
