@@ -269,13 +269,19 @@ puts [format "%-28s %d rows inside halos, %d blockages at %.0f%% for %d channels
 if {$halo_misses > 0} {
   fail "$halo_misses rows reach into macro halos"
 }
-set placed_cells 0
+# Cells count as placed once most of them have a placed status; a few carry
+# one from the floorplan stage.
+set std_cells 0
+set placed_count 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
-    incr placed_cells
-    break
+  if {![[$inst getMaster] isBlock]} {
+    incr std_cells
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      incr placed_count
+    }
   }
 }
+set placed_cells [expr {$std_cells > 0 && $placed_count * 2 > $std_cells}]
 if {$placed_cells == 0 && $partial < $channels} {
   fail "only $partial blockages at $channel_density% for $channels channels"
 }
