@@ -37,7 +37,7 @@ foreach blockage [$block getBlockages] {
     incr released
   }
 }
-utl::info FLW 962 "Released $released channel blockages after global placement."
+utl::info FLW 964 "Released $released channel blockages after global placement."
 
 # ---------------------------------------------------------------------------
 # SRAM read-data registers at the macro pins
