@@ -137,9 +137,11 @@ foreach net [$block getNets] {
   set size [expr {([llength $keyed] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    # Buffer and branch net get names of their own: a Verilog netlist with
+    # an instance and a net of one name does not read (Yosys, run 17).
     set name "clksplit_${group}_[$net getName]"
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
     $branch setSigType CLOCK
     set sum_x 0.0
     set sum_y 0.0
