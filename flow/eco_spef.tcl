@@ -36,8 +36,11 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # The estimate sets the source for the nets that the repair changes; the
-# extracted parasitics then replace it on every net of the layout.
-estimate_parasitics -global_routing
+# extracted parasitics then replace it on every net of the layout. With
+# global-route estimates the repair stopped on run 17's first round
+# (RSZ-0074, a route that reached 6 of a net's 7 pins), so the changed nets
+# get placement estimates; the global routes still guide detailed routing.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   set files [glob -nocomplain -directory $::env(KCA_ECO_SPEF_DIR) ${corner}_*.spef]
   if {[llength $files] != 1} {
