@@ -147,6 +147,7 @@ eco: route
 	KCA_ECO_SOURCE=$(RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco && \
 	test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS_ECO) do-6_report do-gds && \
 	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.gds && \
 	echo $$inputs > $(ECO_STAMP)
@@ -175,6 +176,7 @@ eco2: eco
 	KCA_ECO_SOURCE=$(ECO_RESULTS) KCA_ECO_SPEF_DIR=$(ECO2_SPEF)/parasitics \
 	  $(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	test -f $(ECO2_RESULTS)/6_1_fill.odb && \
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc && \
 	$(ORFS_ECO2) do-6_report do-gds && \
 	test -f $(ECO2_RESULTS)/6_final.odb && test -f $(ECO2_RESULTS)/6_final.gds && \
 	echo $$inputs > $(ECO2_STAMP)
