@@ -15,6 +15,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Split clock nets of a database from before the naming fix get names of
+# their own, so that B's layout netlist reads (eco_common.tcl).
+source [file join [file dirname [info script]] eco_common.tcl]
+kca_rename_split_nets
+
 # Repeater spacing on the links-over-four paths, and the distance below
 # which a net keeps its own driver (um)
 set ::kca_segment [expr {500 * $dbu}]

@@ -2,9 +2,10 @@
 # eco_common.tcl -- steps that the ECO rounds share
 # ===========================================================================
 
-# Used by eco_spef.tcl, the round on extracted parasitics. The first round,
-# eco_timing.tcl, still carries its own copy of these steps, so that its
-# results stay those of the script that made them.
+# Used by eco_spef.tcl, the round on extracted parasitics, and for the net
+# names by eco_b.tcl. The first round, eco_timing.tcl, still carries its own
+# copy of these steps, so that its results stay those of the script that
+# made them.
 
 # Name -> {master location} of every instance, taken before any repair.
 proc kca_snapshot {} {
@@ -91,4 +92,21 @@ proc kca_eco_report {label} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Run 17's tree split left clock nets named like their buffers
+# (clksplit_*), and a Verilog netlist with an instance and a net of one name
+# does not read (Yosys). cts_post.tcl names them apart now; the nets of an
+# older database are renamed here. Only names change, no wire or pin.
+proc kca_rename_split_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match clksplit_* $name] && [$block findInst $name] ne "NULL"} {
+      $net rename "${name}_net"
+      incr renamed
+    }
+  }
+  utl::info FLW 965 "Renamed $renamed split clock nets apart from their buffers."
 }

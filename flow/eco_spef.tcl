@@ -67,20 +67,9 @@ kca_legalize_locked $before
 check_placement -verbose
 kca_eco_report "after repair (extracted parasitics on unchanged nets)"
 
-# Run 17's tree split left clock nets named like their buffers
-# (clksplit_*), and a Verilog netlist with an instance and a net of one name
-# does not read. cts_post.tcl names them apart now; here the nets of an
-# older database are renamed, after the extracted parasitics have been
-# read by the old names.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[string match clksplit_* $name] && [[ord::get_db_block] findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-utl::info FLW 965 "Renamed $renamed split clock nets apart from their buffers."
+# Split clock nets of older databases get names of their own, after the
+# extracted parasitics have been read by the old names.
+kca_rename_split_nets
 
 puts "eco: [kca_destroy_touched $before] nets to route again"
 kca_route_fill_write 3
