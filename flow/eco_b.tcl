@@ -312,11 +312,19 @@ global_route -start_incremental
 # up to 0.6 mm from the OR. Their output diffusion is too small to protect
 # a long wire from the antenna rule, so a spare buffer next to the driver
 # takes any split term longer than the reach.
+# The OR is symmetric, and A's timing repair may have swapped its inputs
+# (run 17's ECO round did on u_linker2 lane 1), so the tied input is taken,
+# whichever it is.
 foreach entry $kept_ors {
   lassign $entry linker lane inst
-  set pin [$inst findITerm B]
-  if {![kca_is_tie [$pin getNet]]} {
-    error "eco_b: [$inst getName] B is not tied, so the database is not A's"
+  set pin ""
+  foreach name {B A} {
+    if {$pin eq "" && [kca_is_tie [[$inst findITerm $name] getNet]]} {
+      set pin [$inst findITerm $name]
+    }
+  }
+  if {$pin eq ""} {
+    error "eco_b: [$inst getName] has no tied input, so the database is not A's"
   }
   lassign [kca_centre $inst] x y
   kca_connect $pin [kca_buffered [kca_find_net "$linker.split_term\\\[$lane\\\]"] $x $y]

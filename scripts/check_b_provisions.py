@@ -90,12 +90,18 @@ def main():
                 misses.append(f"{gate}: kept link OR missing")
             else:
                 kind, pins = cells[gate]
-                tie = drivers.get(pins.get("B", ""))
-                tied_low = pins.get("B") == "1'h0" or (tie is not None and tie[2] == "L_LO")
-                if kind != "sg13g2_or2_1":
-                    misses.append(f"{gate}: is {kind}, not sg13g2_or2_1")
+                # The OR is symmetric, and timing repair may swap its inputs,
+                # so either input may carry the tie.
+                tied_low = False
+                for pin in ("A", "B"):
+                    tie = drivers.get(pins.get(pin, ""))
+                    if pins.get(pin) == "1'h0" or (tie is not None and tie[2] == "L_LO"):
+                        tied_low = True
+                # Timing repair may size the OR up; any drive strength serves.
+                if not kind.startswith("sg13g2_or2_"):
+                    misses.append(f"{gate}: is {kind}, not a two-input OR")
                 elif not tied_low:
-                    misses.append(f"{gate}: input B is not tied low")
+                    misses.append(f"{gate}: neither input is tied low")
                 else:
                     found += 1
             term = f"u_linker{linker}.split_term[{lane}]"
