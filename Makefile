@@ -34,7 +34,7 @@ STAMP_SETTINGS := LANES=$(LANES) VARIANT=$(VARIANT) MATCH_CELL_FOOTPRINT=0
 CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) \
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: all stale synth floorplan place cts route final eco eco2 ci-place check-floorplan timing-place \
+.PHONY: all stale synth floorplan place cts route final eco ci-place check-floorplan timing-place \
         signoff-a signoff-b \
         clean-flow ci ci-signoff ci-layout picture own-checks signoff $(OWN_CHECKS)
 
@@ -125,68 +125,44 @@ picture:
 # Timing ECO on the routed database
 # ---------------------------------------------------------------------------
 
-# The repair after routing reads the routed database of VARIANT and writes
-# its own variant, which then gets the flow's final report and GDS. It is
-# run again only when its source database, its script or the flow settings
-# change in content.
+# One ECO round on the final database, with the parasitics that the sign-off
+# command extracts from it (one SPEF for each corner). It writes its own
+# variant, which then gets the flow's final report and GDS. It is run again
+# only when its source database, its scripts or the flow settings change in
+# content.
 ECO_VARIANT ?= $(VARIANT)_eco
 ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(ECO_VARIANT)
 ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.sha1
+ECO_SPEF    := $(CURDIR)/build/signoff/eco_spef
 ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
                FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
                MATCH_CELL_FOOTPRINT=0
 
-eco: route
-	@inputs=$$(cat $(RESULTS)/5_route.odb flow/eco_timing.tcl flow/config.mk | sha1sum | cut -c1-40); \
+eco: final
+	@inputs=$$(cat $(RESULTS)/6_final.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
 	if [ -f $(ECO_RESULTS)/6_final.odb ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_VARIANT) is up to date"; exit 0; \
 	fi; \
+	signoff run signoff/koocanusa_ca.toml -D variant=$(VARIANT) --only parasitics \
+	  --out $(ECO_SPEF) -j $(NUM_CORES); \
+	ls $(ECO_SPEF)/parasitics/slow_*.spef $(ECO_SPEF)/parasitics/fast_*.spef || exit 1; \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	cp $(RESULTS)/1_synth.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
-	KCA_ECO_SOURCE=$(RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco && \
+	KCA_ECO_SOURCE=$(RESULTS) KCA_ECO_SPEF_DIR=$(ECO_SPEF)/parasitics \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS_ECO) do-6_report do-gds && \
 	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.gds && \
 	echo $$inputs > $(ECO_STAMP)
 
-# Second round on the first round's final database, with the parasitics that
-# the sign-off command extracts from it (one SPEF for each corner).
-ECO2_VARIANT ?= $(VARIANT)_eco2
-ECO2_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(ECO2_VARIANT)
-ECO2_STAMP   := $(ECO2_RESULTS)/eco_inputs.sha1
-ECO2_SPEF    := $(CURDIR)/build/signoff/eco_spef
-ORFS_ECO2    = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
-               FLOW_VARIANT=$(ECO2_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
-               MATCH_CELL_FOOTPRINT=0
-
-eco2: eco
-	@inputs=$$(cat $(ECO_RESULTS)/6_final.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
-	if [ -f $(ECO2_RESULTS)/6_final.odb ] && [ "$$(cat $(ECO2_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
-	  echo "eco2: $(ECO2_VARIANT) is up to date"; exit 0; \
-	fi; \
-	signoff run signoff/koocanusa_ca.toml -D variant=$(ECO_VARIANT) --only parasitics \
-	  --out $(ECO2_SPEF) -j $(NUM_CORES); \
-	ls $(ECO2_SPEF)/parasitics/slow_*.spef $(ECO2_SPEF)/parasitics/fast_*.spef || exit 1; \
-	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS) && \
-	cp $(RESULTS)/1_synth.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_route.sdc $(ECO2_RESULTS)/ && \
-	KCA_ECO_SOURCE=$(ECO_RESULTS) KCA_ECO_SPEF_DIR=$(ECO2_SPEF)/parasitics \
-	  $(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	test -f $(ECO2_RESULTS)/6_1_fill.odb && \
-	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc && \
-	$(ORFS_ECO2) do-6_report do-gds && \
-	test -f $(ECO2_RESULTS)/6_final.odb && test -f $(ECO2_RESULTS)/6_final.gds && \
-	echo $$inputs > $(ECO2_STAMP)
-
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Sign-off judges the database after the second ECO round.
-SIGNOFF_VARIANT ?= $(ECO2_VARIANT)
+# Sign-off judges the database after the ECO round.
+SIGNOFF_VARIANT ?= $(ECO_VARIANT)
 SIGNOFF_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(SIGNOFF_VARIANT)
 FINAL_ODB := $(SIGNOFF_RESULTS)/6_final.odb
 FINAL_GDS := $(SIGNOFF_RESULTS)/6_final.gds
@@ -219,7 +195,7 @@ own-scan-shift:
 # sign-off with its record, its own checks and views, beside B's synthesis,
 # metal-only ECO on A's database, sign-off and views. Each verdict is the
 # last line of its sign-off run.
-signoff: eco2
+signoff: eco
 	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
 
 signoff-a:

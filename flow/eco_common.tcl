@@ -2,10 +2,8 @@
 # eco_common.tcl -- steps that the ECO rounds share
 # ===========================================================================
 
-# Used by eco_spef.tcl, the round on extracted parasitics, and for the net
-# names by eco_b.tcl. The first round, eco_timing.tcl, still carries its own
-# copy of these steps, so that its results stay those of the script that
-# made them.
+# Used by eco_spef.tcl, the ECO round on extracted parasitics, and for the
+# net names by eco_b.tcl.
 
 # Name -> {master location} of every instance, taken before any repair.
 proc kca_snapshot {} {

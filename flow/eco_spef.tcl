@@ -2,14 +2,14 @@
 # eco_spef.tcl -- repair round on the parasitics of the final layout
 # ===========================================================================
 
-# Second ECO round, after the round on global-route estimates
-# (eco_timing.tcl). It follows the ECO round of the sign-off command's
-# closing notes: the final database of the first round is read with the
-# parasitics that the sign-off command extracted from it (one SPEF for each
-# corner of the flow), fillers are removed, the repair works on those
-# parasitics, the unchanged cells are locked while new and resized cells are
-# legalized, the changed nets are routed again, and antennas, fill and
-# supplies follow.
+# The ECO round follows the sign-off command's closing notes (section
+# ECOs): the final database is read with the parasitics that the sign-off
+# command extracted from it (one SPEF for each corner of the flow), fillers
+# are removed, the repair works on those parasitics, the unchanged cells are
+# locked while new and resized cells are legalized, the changed nets are
+# routed again, and antennas, fill and supplies follow. Runs 16 and 17 had a
+# first round on global-route estimates before this one (closure record,
+# section 6); since run 18 the flow has this round only.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(KCA_ECO_SOURCE)/6_final.odb
