@@ -416,6 +416,9 @@ kca_or $last [kca_buffered $far_net $lx $ly] [kca_buffered $first_net $lx $ly] $
 
 kca_route_dirty
 
+# A's own antenna violations, before B's routing
+set a_violators [kca_antenna_nets $::env(REPORTS_DIR)/eco_b_antennas_a.log]
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_b_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_b_maze.log -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -423,8 +426,19 @@ detailed_route {*}$route_args
 # Diodes would add cells. A net that still breaks the antenna rule is
 # mostly a buffer-to-buffer segment whose wire reaches its driver through a
 # higher layer than the gate. It is cut in two by another spare buffer.
+# Nets that broke the rule in A already are A's to mend and are left out
+# (run 17's ECO round left hit3_tdata[3], which a port drives).
+proc kca_b_violators {report a_violators} {
+  set names {}
+  foreach name [kca_antenna_nets $report] {
+    if {$name ni $a_violators} {
+      lappend names $name
+    }
+  }
+  return $names
+}
 set round 0
-set violators [kca_antenna_nets $::env(REPORTS_DIR)/eco_b_antennas_$round.log]
+set violators [kca_b_violators $::env(REPORTS_DIR)/eco_b_antennas_$round.log $a_violators]
 while {[llength $violators] > 0 && $round < 2} {
   incr round
   puts "eco_b: antenna round $round on $violators"
@@ -434,9 +448,10 @@ while {[llength $violators] > 0 && $round < 2} {
   }
   kca_route_dirty
   detailed_route {*}$route_args
-  set violators [kca_antenna_nets $::env(REPORTS_DIR)/eco_b_antennas_$round.log]
+  set violators [kca_b_violators $::env(REPORTS_DIR)/eco_b_antennas_$round.log $a_violators]
 }
 puts "eco_b: [llength $violators] nets break the antenna rule after $round rounds: $violators"
+puts "eco_b: [llength $a_violators] nets broke it in A already: $a_violators"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 set source_sdc [open $::env(KCA_ECO_SOURCE)/6_final.sdc]
