@@ -140,7 +140,7 @@ ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Make
                MATCH_CELL_FOOTPRINT=0
 
 eco: final
-	@inputs=$$(cat $(RESULTS)/6_final.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
+	@inputs=$$(cat $(RESULTS)/6_1_fill.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
 	if [ -f $(ECO_RESULTS)/6_final.odb ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
 	  echo "eco: $(ECO_VARIANT) is up to date"; exit 0; \
 	fi; \

@@ -67,12 +67,12 @@ proc kca_destroy_touched {before} {
 proc kca_route_fill_write {rounds} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  kca_detailed_route $route_args
   kca_spare_marks 0
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $rounds} {
     repair_antennas
-    detailed_route {*}$route_args
+    kca_detailed_route $route_args
     incr antenna_rounds
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -82,6 +82,47 @@ proc kca_route_fill_write {rounds} {
   check_placement -verbose
   write_db  $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+# Detailed routing of an ECO stopped twice in its fourth pass with
+# DRT-0206 (checkConnectivity: a pin not visited) on about ten nets, some of
+# which the ECO had not touched (run 17's second round, run 18's round). The
+# router names them in the log; their wires are destroyed too and the
+# routing runs again, up to three times.
+proc kca_detailed_route {route_args} {
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
+  set log [file join $::env(LOG_DIR) "$stem.log"]
+  for {set attempt 1} {1} {incr attempt} {
+    set offset [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {![string match *DRT-0206* $message] || $attempt >= 3 || ![file exists $log]} {
+      error $message
+    }
+    set handle [open $log]
+    seek $handle $offset
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach pattern {{checkConnectivity break, net (\S+)} {Error: (\S+) \d+ pin not visited}} {
+      foreach {match name} [regexp -all -inline -line $pattern $text] {
+        lappend names $name
+      }
+    }
+    set broken 0
+    foreach name [lsort -unique $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr broken
+      }
+    }
+    if {$broken == 0} {
+      error "$message (no routed net named in $log)"
+    }
+    utl::warn FLW 966 "Detailed routing stopped (DRT-0206); $broken named nets lose their wires, attempt [expr {$attempt + 1}]."
+  }
 }
 
 proc kca_eco_report {label} {

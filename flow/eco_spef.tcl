@@ -12,7 +12,12 @@
 # section 6); since run 18 the flow has this round only.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(KCA_ECO_SOURCE)/6_final.odb
+# The database before the final report: the round's routing stopped with
+# DRT-0206 on run 17's and run 18's 6_final.odb, which the report's
+# extraction has been through, and ran clean on the routed database in the
+# first rounds. It holds the same netlist as 6_final.odb, whose parasitics
+# are read below.
+read_db $::env(KCA_ECO_SOURCE)/6_1_fill.odb
 
 set ::clock_tree_built 1
 source $::env(KCA_FLOW_SDC)
