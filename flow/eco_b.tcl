@@ -330,9 +330,19 @@ foreach entry $kept_ors {
   kca_connect $pin [kca_buffered [kca_find_net "$linker.split_term\\\[$lane\\\]"] $x $y]
 }
 
-# New register on the spare flop nearest to STATUS bit 7
+# New register on the spare flop nearest to the centroid of the three
+# linkers' links-over-four drivers. Beside STATUS bit 7 at the west edge
+# (run 17's trial) the path from linker 2 missed setup by 0.678 ns, while
+# the path from the register to STATUS bit 7 had 5.8 ns to spare.
 lassign [kca_centre $flag] fx fy
-set flop [kca_take_spare sg13g2_sdfrbpq_1 $fx $fy]
+set cx 0
+set cy 0
+foreach linker $linkers {
+  lassign [kca_centre [[kca_driver [kca_find_net "$linker.links_over_four"]] getInst]] sx sy
+  set cx [expr {$cx + $sx / [llength $linkers]}]
+  set cy [expr {$cy + $sy / [llength $linkers]}]
+}
+set flop [kca_take_spare sg13g2_sdfrbpq_1 $cx $cy]
 set spare_name [$flop getName]
 $flop rename $register
 set q_name [regsub {\$.*$} $register ""]
@@ -383,7 +393,7 @@ kca_connect [$next findITerm SCD] $q_net
 set old_d [[$flag findITerm D] getNet]
 set set_net [kca_net]
 kca_connect [$flag findITerm D] $set_net
-kca_or [kca_take_spare sg13g2_mux2_1 $fx $fy] $old_d $q_net $set_net
+kca_or [kca_take_spare sg13g2_mux2_1 $fx $fy] $old_d [kca_buffered $q_net $fx $fy] $set_net
 
 # Links beyond four: the farthest linker's net enters the last OR, next to
 # the new register, and the two nearer ones meet first, at their centroid
