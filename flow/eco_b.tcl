@@ -150,6 +150,53 @@ proc kca_take_spare {master x y} {
   return $best
 }
 
+# The scan flop, not a spare, that is nearest to a flop on the flop's own
+# clock leaf, with a scan input that a chain drives; empty if none.
+proc kca_scan_next {flop} {
+  lassign [kca_centre $flop] x y
+  set next ""
+  set next_distance -1
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set scan_in [$inst findITerm SCD]
+    if {$inst eq $flop || $scan_in eq "NULL" || [string match spare_* [$inst getName]]
+        || [$scan_in getNet] eq "NULL" || [kca_is_tie [$scan_in getNet]]} {
+      continue
+    }
+    lassign [kca_centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$next_distance < 0 || $distance < $next_distance} {
+      set next $inst
+      set next_distance $distance
+    }
+  }
+  return $next
+}
+
+# The free spare flop nearest to a point whose clock leaf also clocks a scan
+# flop of a chain, which the new register joins. Run 18's nearest spare flop
+# sat on a leaf of spare flops only.
+proc kca_take_scan_flop {x y} {
+  set master sg13g2_sdfrbpq_1
+  set candidates {}
+  foreach inst [dict get $::kca_spares $master] {
+    if {[dict exists $::kca_taken [$inst getName]] || ![kca_spare_free $inst]} {
+      continue
+    }
+    lassign [kca_centre $inst] sx sy
+    lappend candidates [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set inst [lindex $candidate 1]
+    if {[kca_scan_next $inst] ne ""} {
+      dict set ::kca_taken [$inst getName] 1
+      lappend ::kca_used [list [$inst getName] $master [kca_um [$inst getLocation]]]
+      return $inst
+    }
+  }
+  error "eco_b: no free spare flop shares a clock leaf with a scan flop"
+}
+
 # The cluster's tie-high net, for inputs that a change holds at 1
 proc kca_high {inst} {
   regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster
@@ -342,7 +389,7 @@ foreach linker $linkers {
   set cx [expr {$cx + $sx / [llength $linkers]}]
   set cy [expr {$cy + $sy / [llength $linkers]}]
 }
-set flop [kca_take_spare sg13g2_sdfrbpq_1 $cx $cy]
+set flop [kca_take_scan_flop $cx $cy]
 set spare_name [$flop getName]
 $flop rename $register
 set q_name [regsub {\$.*$} $register ""]
@@ -365,22 +412,7 @@ if {$sinks > 8} {
 # Scan: the flop joins the chain ahead of the nearest scan flop on its own
 # leaf, and takes over that flop's scan input.
 lassign [kca_centre $flop] x y
-set next ""
-set next_distance -1
-foreach iterm [$leaf getITerms] {
-  set inst [$iterm getInst]
-  set scan_in [$inst findITerm SCD]
-  if {$inst eq $flop || $scan_in eq "NULL" || [string match spare_* [$inst getName]]
-      || [kca_is_tie [$scan_in getNet]] || [$scan_in getNet] eq "NULL"} {
-    continue
-  }
-  lassign [kca_centre $inst] sx sy
-  set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-  if {$next_distance < 0 || $distance < $next_distance} {
-    set next $inst
-    set next_distance $distance
-  }
-}
+set next [kca_scan_next $flop]
 if {$next eq ""} {
   error "eco_b: no scan flop on clock leaf [$leaf getName]"
 }

@@ -182,6 +182,43 @@ Router violations     --          0
 Antenna violations    --          0
 ====================  ==========  ==========
 
+Run 17's routed database went through the same stage (8 threads, 1 h 48
+min, ``flow/eco_timing.tcl`` as at commit 8671c32). Global routing the
+routed design again gave -20.213 ns of setup, because of the detoured nets
+of section 8. The stage's figures are in the following table (global-route
+estimate, slow corner, flow constraints).
+
+====================  ==========  ==========
+Figure                Before      After
+====================  ==========  ==========
+Setup WNS             -20.213 ns  -1.319 ns
+Setup TNS             -570.7 ns   -149.0 ns
+Hold WNS              -1.314 ns   -0.218 ns
+Buffers added         --          714 (443 electrical, 243 setup, 28 hold)
+Nets routed again     --          3,413
+Router violations     --          0
+Antenna violations    --          1 net (hit3_tdata[3], ratio 231.7 against 200)
+====================  ==========  ==========
+
+The sign-off command's timing group on that database (``--only timing``,
+not a sign-off run) read setup -0.650 ns at the slow corner (167
+endpoints, TNS -61.8 ns) and hold +0.007 ns; 4 SRAM data inputs of hit
+buffer 3 over their slew limit (1.015 ns against 0.595 ns) and one read
+register over 300 fF (320.5 fF); the port registers' clock 1.891 ns from
+their mean (ingress 3, in the north band) and 81 clock pins over 150 ps of
+slew (629 ps at a spare flop); and no parasitics on 26 split clock nets,
+whose names equal their buffers' and stop the netlist readers (now named
+apart, ``cts_post.tcl``).
+
+A second round on that database's extracted parasitics
+(``flow/eco_spef.tcl``) read -0.776 ns of setup and -0.042 ns of hold
+before its repair and -0.530 ns and +0.050 ns after it (extracted
+parasitics on the unchanged nets), with 338 nets to route again. Its
+detailed routing stopped in the third pass with ``DRT-0206
+checkConnectivity error`` on 8 nets, a router failure; it was not run
+again, because run 18 (section 10) removes the cause of the detours. The
+flow now has this round only, on the final database (``make eco``).
+
 7. Detailed Routing
 ===================
 
@@ -217,8 +254,138 @@ Run         Nets      Routed (mm)  Longest (um)
 17          4,045     247.8        1,045
 ==========  ========  ===========  ===========
 
-8. Not Done
+8. Channel Blockages
+====================
+
+Run 17's ECO stage began at -20.2 ns of setup on global-route estimates,
+with slews up to 10 ns at builder 1's window logic. The routed database
+(``scripts/probes/route_detours.py`` on ``5_route.odb``) shows why:
+
+.. code-block:: text
+
+    nets 98716 routed 7258.6 mm half-perimeter 5960.3 mm
+    detoured (over 3x half-perimeter + 200 um): 167 nets, 233.4 mm over their spans
+      tile x 1750 y 1000: 63
+      4440 um for 297 um  _011577_ at (1991, 1215)
+
+Those nets lie in the north band, between the top of row 1 (y = 1199.15
+um) and the core's edge, over the channel between hit buffers 1 and 2 and
+the corners of both. The band's 40 um carry too few east-west tracks, so
+the routers took the nets round the hit buffers.
+
+The cells came there in detailed placement.
+``scripts/probes/channel_fill.py`` gives the share of each box that cells
+fill (fillers left out), before and after detailed placement of run 17:
+
+.. code-block:: text
+
+                                3_4_place_resized   3_place
+    channel y=1062 x=1884       33.1%               0.0%
+    channel y=514 x=2300        29.4%               0.0%
+    channel y=53 x=1884         20.7%               0.0%
+    band over gap x=1884        55.1%               88.7%
+    band over macro x=1181       9.4%               15.5%
+
+Every one of the nine macro channels was empty after detailed placement.
+The partial blockages that hold the channels at half density for global
+placement are taken as full blockages by the detailed placer, so it moved
+every cell out of them: builder 1's logic from the channel between hit
+buffers 1 and 2 into the band above it and over the hit buffers, linker 1
+out of the gap between cell banks 1 and 2 (the spill over the cell banks
+noted in section 2), and ingress 1's registers into the north band
+(section 5's overflowing edge). The blockages are now removed once global
+placement ends (``place_global_post.tcl``), and ``check_floorplan`` wants
+them on the floorplan and gone once cells are placed; it fails run 17's
+placed database on that item:
+
+.. code-block:: text
+
+    keep-outs                    0 rows inside halos, 9 blockages at 50% for 9 channels
+    FAIL: 9 channel blockages left on placed cells
+
+9. Placement Attempts (Run 18)
+==============================
+
+Each attempt below was judged at placement or after the tree, on the same
+synthesis as run 17, and the first three treated the symptom (the north
+band) before the cause was found.
+
+=========  ===================================  ===================================
+Attempt    Setting                              Outcome
+=========  ===================================  ===================================
+1          rows of the north band cut over the  global placement ignored the
+           hit buffers                          missing rows; detailed placement
+                                                moved cells up to 435 um, and
+                                                setup after the tree was -7.3 ns
+                                                (builder paths of 11 ns); stopped
+2          hard placement blockage over the     GPL-0301 in the readout region
+           same boxes                           (the blockage counted as 306,374
+                                                um2 of fixed area inside the
+                                                region's 338,495 um2)
+3          row 1 at the core's north edge       placement TNS -0.04 ns, after the
+                                                tree -0.777 ns; the spare grid
+                                                could not reach the edge over the
+                                                hit buffers within 150 um and made
+                                                14,418 spare cells (4,536 in run
+                                                17), 45.6% at global placement;
+                                                reverted
+(retry)    timing-driven placement on           stopped again with RSZ-2008 at
+                                                ``_156559_/Y`` (tool)
+4          channel blockages removed after      placement TNS -0.01 ns (run 17
+           global placement                     -0.19 ns); largest move in
+                                                detailed placement 81.9 um (169.4
+                                                um), in its last pass 4.3 um (30.5
+                                                um); channels 6% to 34% full, band
+                                                over the channel between hit
+                                                buffers 1 and 2 53.6% (88.7%)
+=========  ===================================  ===================================
+
+Run 18 (attempt 4) went on to the tree and global routing; its figures are
+in section 10.
+
+10. Run 18
 ===========
+
+Run 18 is attempt 4 of section 9 (commit 3382bc3), from the floorplan on,
+with the same synthesis as run 17. The stages compare with run 17 as
+follows (flow figures, slow corner, flow constraints).
+
+==============================  ==============  ==============
+Stage figure                    Run 17          Run 18
+==============================  ==============  ==============
+Placement TNS                   -0.19 ns        -0.01 ns
+Setup WNS after the tree        -0.657 ns       +0.005 ns
+Setup TNS after the tree        -4.649 ns       0.000 ns
+Hold WNS after the tree         +0.065 ns       +0.099 ns
+Hold buffers, tree stage        1,878           1,916
+Global route, overflow          1 edge          0
+Global route, run time          8 min 42 s      4 min 20 s
+Detailed routing, run time      1 h 28 min      50 min 32 s
+Antenna rounds after routing    5 (1 net left)  1 (0 left)
+Routed length of signal nets    7,258.6 mm      6,749.8 mm
+Detoured nets (section 8)       167, 233.4 mm   35, 23.4 mm
+Lookup nets, routed             247.8 mm        247.9 mm
+Hold cells                      3,615           3,690
+Utilization, routed             50.9%           50.9%
+==============================  ==============  ==============
+
+The routed length, detours, lookup nets and hold cells are from the probe
+scripts in ``scripts/probes`` on each run's ``5_route.odb`` (run 17's hold
+cells on ``4_cts.odb``, run 18's on both, which agree); utilization is
+``check_floorplan`` on ``5_route.odb``, which passes for run 18.
+
+The sign-off command's timing group on run 18's final database before the
+ECO round (``--only timing``, not a sign-off run) read setup -4.057 ns at
+the slow corner on 36 endpoints (TNS -25.6 ns), all in linker 2 (worst
+``u_linker2.pick_curv_high[3]`` to ``u_linker2.g_lane[1].link_q``, through
+drive-1 gates on 150 to 200 fF), and hold -0.033 / -0.040 / -0.073 ns at
+slow / typical / fast on 3 / 2 / 10 endpoints. The ECO round then read
+-4.176 ns of setup and -0.114 ns of hold on the extracted parasitics before
+its repair, and +0.043 ns and +0.050 ns after it (extracted parasitics on
+the unchanged nets), with 615 nets to route again.
+
+11. Not Done
+============
 
 Run 17's final database, its ECO stage and its sign-off run had not
 finished when this record was written, so it has no sign-off verdict and no

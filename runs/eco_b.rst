@@ -281,16 +281,51 @@ The floorplan check on B's database passes every item but utilization
 spare flop is 146.6 um and to the tenth free gate 148.8 um. TopMetal2 and
 TopVia2 are empty in B's GDS.
 
-7. Not Checked
+7. Trial on Run 17
+==================
+
+``make b-eco`` ran on run 17's database after its first ECO round
+(``base_eco``, new outline; 4 threads, about 50 minutes with the final
+report and GDS). It needed three fixes to the script, each committed:
+
+* The split clock nets of run 17 share their buffers' names, which stops
+  every netlist reader; they are renamed (``kca_rename_split_nets``).
+* A's timing repair had sized one kept link OR up (``sg13g2_or2_2``) and
+  swapped its inputs (u_linker2 lane 1), so the tied input is taken on
+  either pin, and ``scripts/check_b_provisions.py`` accepts any two-input
+  OR with either input tied low. The check fails on a kept OR made an AND
+  and on one with neither input tied.
+* A's own antenna violation (``hit3_tdata[3]``, which a port drives) made
+  the ECO's antenna round stop; nets that break the rule in A already are
+  now left to A.
+
+The trial used 26 spare cells (1 flop, 3 mux2, 22 buf_2, counted as
+free cells before and after) and changed the pins of 74 nets, with 0 router
+violations and no new antenna violation. The new register took
+``spare_114_flop`` at (452.64, 801.36) um, beside STATUS bit 7 at the west
+edge, on leaf ``clknet_leaf_58_clk_regs`` with 8 sinks, and joined the
+scan chain ahead of ``status_clear_q[7]``. On the flow's extraction its D
+input missed setup by 0.678 ns from ``u_linker2.result_valid`` (about 3
+mm away), while its path to STATUS bit 7 had 5.8 ns of slack, so the
+script now takes the spare flop nearest to the linkers' centroid and
+repeats the path to STATUS bit 7 with spare buffers. Three SRAM data inputs
+of hit buffer 3 stayed over their slew limit, as in A.
+
+Its sign-off run (``make b-signoff``, 4 threads) was stopped by the
+machine's memory limit after 13 checks, beside other runs: lock, design,
+size, structure, bench, placement, coverage, crossings, gatesim, power and
+grid passed; antenna failed on A's ``hit3_tdata[3]`` (ratio 231.7 against
+200); frozen could not read A's netlist (the name clash above, in A's
+database). It was not run again; the B stepping moved on to run 18.
+
+8. Not Checked
 ==============
 
 * The kit's extra DRC rules and the density rules were not run, as for A.
 * The stricter antenna deck (closing notes of the sign-off tool) was not
   run on B's GDS.
-* The ECO was made on run 16's database, with the old outline. On run
-  17's routed database (5_route, new outline) only the connection step and
-  its global routing were run, without detailed routing. It found every
-  kept object and took spare_114_flop, on a leaf of 8 sinks.
+* The results of sections 1 to 6 are of run 16's database, with the old
+  outline; section 7 gives the trial on run 17.
 * The four-state reset check (tests/x_check) was not run for B.
 * The B paths were timed at the slow and fast corners only by the flow's
   extraction. The sign-off run covers them at every corner, but only

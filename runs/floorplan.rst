@@ -126,7 +126,11 @@ the readout the band between rows 2 and 3.
 
 Rows are cut 10 um from the macro sides and 6 um from the pin and back
 edges, which keeps the read registers close to the pins. The gaps between
-macros of one row carry partial placement blockages at 50% density.
+macros of one row carry partial placement blockages at 50% density during
+global placement. They are removed when global placement ends, since the
+detailed placer takes any blockage as full: in run 17, which kept them,
+every channel was empty after detailed placement (closure record, section
+8).
 
 4. Pins
 =======

@@ -121,8 +121,10 @@ it on a clean checkout.
 make signoff
 ```
 
-It builds the flow to the routed database, runs the ECO stage (`make eco`,
-variant `base_eco`), and then, side by side, A's sign-off with its record
+It builds the flow to the final database (`make final`), runs the ECO
+round on it (`make eco`: `signoff run --only parasitics` for one SPEF per
+corner, then `flow/eco_spef.tcl`, variant `base_eco`), and then, side by
+side, A's sign-off with its record
 (`signoff run signoff/koocanusa_ca.toml -D variant=base_eco --record`,
 which writes runs/signoff.csv), A's own checks and views, and B's
 synthesis, metal-only ECO on A's database, sign-off
@@ -133,8 +135,8 @@ utilization, spares, pins, layers and scan chains on the final database
 netlist, TopMetal2 in the GDS (`scripts/check_topmetal2.py`), the
 four-state reset simulation and the scan shift simulation of all eight
 chains at 40 ns (`tests/scan_shift`). Stages are rebuilt when the content
-of their inputs changes (`flow/stage_stamps.py`), and the ECO stage when
-its source database, script or settings change. Every stage runs with 8
+of their inputs changes (`flow/stage_stamps.py`), and the ECO round when
+its source database, scripts or settings change. Every stage runs with 8
 threads (`NUM_CORES`, fixed in the Makefile).
 
 ## Layout
