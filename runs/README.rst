@@ -34,9 +34,11 @@ signoff.rst       sign-off     Sign-off runs of the routed design
                                (run 16, clean checkout)
 closure.rst       all          Outline from routed content, readout
                                region, hold cells, tree plan, global
-                               routing, ECO stage (run 17)
+                               routing, ECO rounds, channel blockages
+                               (runs 17 and 18)
 eco_b.rst         eco          B stepping as a metal-only ECO on run
-                               16's routed database
+                               16's routed database, trials on runs 17
+                               and 18
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
 final.png         finish       Routed design, coloured by unit
@@ -69,7 +71,8 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 14     cts         -2.411    -35.2     +0.089     stopped   --     --           5,801
 15     cts         -0.613    --        +0.084     --        --     --           --
 16     route       -4.587    -650      -0.229     none      0      2,093,150    6,147
-17     route       -0.063    -0.19     not run    1 edge    0      --           3,615
+17     route       -0.650    -61.8     +0.007     1 edge    0      --           3,615
+18     route       -4.057    -25.6     -0.073     none      0      2,024,500    3,690
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -85,8 +88,11 @@ routing with overflow left. Run 16 is the clean ``make signoff`` build, in
 the sign-off record; its placement read -0.108 ns (TNS -0.92 ns), the same
 as run 12, and its area is the cell area that ``signoff`` reports. Run 17
 is the new outline from a clean clone (closure record); its setup figure is
-that of placement, and it had reached detailed routing with 0 router
-violations when the record was written. Hold cells are counted as
+the sign-off command's timing group after its first ECO round (closure
+record, section 6). Run 18 is the flow with the channel blockages released
+after global placement (closure record, sections 8 to 10), from a clean
+clone; its figures are the sign-off run on the final database before the
+ECO round, and its area is the cell area that ``signoff`` reports. Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
 
