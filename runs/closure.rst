@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. closure.rst -- outline, readout region, hold, tree and ECO (run 17)
+.. closure.rst -- outline, readout region, hold, tree, ECO rounds and channel blockages (runs 17 and 18)
 .. ==========================================================================
 
 =====================================
@@ -384,14 +384,37 @@ slow / typical / fast on 3 / 2 / 10 endpoints. The ECO round then read
 its repair, and +0.043 ns and +0.050 ns after it (extracted parasitics on
 the unchanged nets), with 615 nets to route again.
 
+Its detailed routing stopped in the fourth pass with DRT-0206
+(checkConnectivity, 20 nets named), as run 17's second round had. The
+routing was then run again with those nets' wires destroyed
+(``kca_detailed_route`` in ``flow/eco_common.tcl``); it ended with 5
+violations left (two shorts and three spacing markers, at the south-east
+corner of cell bank 1) and two antenna rounds to 0 antenna violations. The
+sign-off run on that database (``make signoff-a``, stopped by hand after
+the timing, routing and LVS checks, because the database is not usable)
+read setup -1.638 ns on 3 endpoints (linker 2), hold met at every corner,
+85 slew pins at slow (SRAM data inputs of cell bank 2 at 1.73 ns against
+0.595 ns) and the same clock-pin slew (260 ps on 43 pins), but 54 open nets
+(``routing`` and ``lvs`` fail, and ``parasitics`` on the same nets). The
+retry leaves nets open that the first attempt had broken, so it does not
+mend DRT-0206; the cause of DRT-0206 in the ECO rounds is not found. Reading
+the database from before the final report (``6_1_fill.odb`` in place of
+``6_final.odb``) did not change it. Run 18's final database before the ECO
+round is therefore the best routed database, and the one signed off and
+recorded.
+
 11. Not Done
 ============
 
-Run 17's final database, its ECO stage and its sign-off run had not
-finished when this record was written, so it has no sign-off verdict and no
-routed timing. The B stepping's metal-only ECO was
-tried on run 16's database only, and its run record is not written yet.
-Timing-driven placement stays off because of a tool failure (RSZ-2008).
-The one overflowing global-route edge at hit buffer 1's north-west corner
-is not removed at its cause (ingress 1's registers in the north band); a
-placement change there was not tried.
+* The ECO round does not give a usable database (section 10): DRT-0206 in
+  its detailed routing, and open nets after the retry. Setup in linker 2
+  (-4.057 ns on 36 endpoints), hold (up to -0.073 ns, 10 endpoints at fast),
+  slew and capacitance at slow, and clock-pin slew at typical stay open on
+  run 18's final database.
+* Clock-pin slew (265 ps at typical on 43 pins, worst
+  ``u_linker1.g_slot[0].split_q``) is not analysed yet.
+* The hot spot of the congestion map at the south-east corner of cell bank
+  1, where linker 1's channel meets the readout region, is not analysed.
+* Timing-driven placement stays off: it stopped again with RSZ-2008 on run
+  18's synthesis (section 9).
+* The hand-off views were not built on run 18 (they were on run 16).
