@@ -318,14 +318,58 @@ grid passed; antenna failed on A's ``hit3_tdata[3]`` (ratio 231.7 against
 200); frozen could not read A's netlist (the name clash above, in A's
 database). It was not run again; the B stepping moved on to run 18.
 
-8. Not Checked
+8. Run 18
+=========
+
+``make b-eco`` ran on run 18's final database (``base``, the database that
+is signed off for A; 4 threads, with the fixes of section 7 and two more:
+the new register takes the spare flop nearest to the linkers' centroid
+whose clock leaf also clocks a chain's scan flop, because the nearest one
+sat on a leaf of spare flops only, and its path to STATUS bit 7 is
+repeated by spare buffers). It used 24 spare cells (1 flop, 3 mux2, 20
+buf_2, counted as free cells before and after), changed the pins of 68
+nets, and ended with 0 router violations and 0 antenna violations after
+one antenna round. The new register is ``spare_203_flop``, on leaf
+``clknet_leaf_262_clk_regs`` (6 sinks with it), and joins the scan chain
+ahead of ``u_neighbour_bank1.rd_data[17]``. The B paths on the flow's
+extraction (slow corner, func) are given in the following table, in ns.
+
+==========================================================  =======  ======
+Path                                                        Setup    Hold
+==========================================================  =======  ======
+``u_linker2.result_valid`` to ``link_overflow_q``           +1.770   --
+``u_linker2.g_lane[3].link_q`` to ``link_overflow_q``       --       +0.685
+``link_overflow_q`` to ``link_overflow_flag``               +3.570   --
+``status_clear_q[7]`` to ``link_overflow_flag``             --       +0.308
+``link_overflow_q`` to the next scan input (shift)          --       +0.195
+==========================================================  =======  ======
+
+The split-half ORs feed linker 2's ``link_q`` registers, whose paths are
+A's setup misses (signoff/pending); the flow's extraction gives -3.271 ns
+at lane 1 in B.
+
+B's sign-off run (``make b-signoff``, 4 threads) was stopped by the
+machine's memory limit beside A's sign-off run, after these checks had
+passed: lock, design, size, structure, bench, antenna, crossings, frozen (7
+of 7: base layers, placement and clock tree unchanged but for the renamed
+spare flop), coverage, placement and gatesim (24 of 24). A second run had
+not finished when this record was written. The scan shift simulation of
+B's final netlist passed:
+
+.. code-block:: text
+
+   scan flops: 15368 in the netlist, 15368 on chains, 251 spares, 0 flops without scan
+   scan_shift: PASS
+
+9. Not Checked
 ==============
 
 * The kit's extra DRC rules and the density rules were not run, as for A.
 * The stricter antenna deck (closing notes of the sign-off tool) was not
   run on B's GDS.
 * The results of sections 1 to 6 are of run 16's database, with the old
-  outline; section 7 gives the trial on run 17.
+  outline; section 7 gives the trial on run 17 and section 8 the run on
+  run 18.
 * The four-state reset check (tests/x_check) was not run for B.
 * The B paths were timed at the slow and fast corners only by the flow's
   extraction. The sign-off run covers them at every corner, but only

@@ -2,16 +2,16 @@ name,figure,value
 koocanusa_ca,bench_slice_cycles,477
 koocanusa_ca,bench_slice_cycles_stress_build,1902
 koocanusa_ca,bench_slice_cycles_stress_link,1950
-koocanusa_ca,cell_area_um2,2.09315e+06
-koocanusa_ca,core_area_um2,4.77484e+06
-koocanusa_ca,die_area_um2,4.89645e+06
+koocanusa_ca,cell_area_um2,2.02453e+06
+koocanusa_ca,core_area_um2,6.04363e+06
+koocanusa_ca,die_area_um2,6.18043e+06
 koocanusa_ca,excepted_endpoints,314
 koocanusa_ca,exceptions,16
-koocanusa_ca,hold_slack_ns,-0.229131
+koocanusa_ca,hold_slack_ns,-0.073
 koocanusa_ca,max_delays_ns,67.272
 koocanusa_ca,period_ns,7.272
-koocanusa_ca,power_mw,97.4926
-koocanusa_ca,setup_slack_ns,-4.58705
+koocanusa_ca,power_mw,90.9295
+koocanusa_ca,setup_slack_ns,-4.05718
 koocanusa_ca,synth_cells,158425
 koocanusa_ca,timed_endpoints,91464
-koocanusa_ca,wire_length_um,7.52575e+06
+koocanusa_ca,wire_length_um,7.45376e+06

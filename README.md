@@ -16,64 +16,84 @@ hooks.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run 16 (the last one signed off, on
-the old outline) without its filler cells (macros blue, builders green, linkers red, readout brown,
+The picture shows run 18's routed design before its ECO round, without its
+filler cells (macros blue, builders green, linkers red, readout brown,
 control pink, ingress cyan, spare clusters black). The routed track usage
-of the same run is in runs/congestion.png. Run 17's placement, with the
-readout region below the cell banks, is in runs/place.png.
+of the same database is in runs/congestion.png.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. Run 17
-is the flow on the new outline (die 4,939.68 x 1,251.18 um, 6.18 mm2) from
-a clean clone placed beside the project's folder, so that `lock` compares
-the locked limits. Its placement, global routing and detailed routing
-needed the fixes listed in runs/closure.rst, each committed and picked up
-by the stage stamps, which restarted the clone from the stage that changed.
-Run 17 reached its routed database at commit 8671c32: 0 router violations,
-one antenna net left after the flow's five repair rounds, 50.9%
-utilization, and the readout's lookup nets 27% shorter than in run 16. Its
-final database, the ECO stage and the sign-off run had not finished when
-this was written, so run 17 has no sign-off verdict yet, and the routed
-timing, electrical and clock figures in the table are still those of run 16
-(`SIGNOFF OPEN`, on the old outline).
+The design is **not signed off**, and release 1.0 is not declared.
 
-The ECO stage (`make eco`) now writes a repaired database: on run 16's
-routed database it took setup from -3.881 to -1.761 ns and hold from
--0.541 to +0.048 ns (global-route estimate), rerouted 3,485 nets to 0
-router and 0 antenna violations, and the flow's final report and GDS were
-made from it. It has not yet run on run 17. The B stepping exists as a
-patch with its bench (passing on B, failing on A), its sign-off
-configuration and a metal-only ECO script (runs/eco_b.rst). The hand-off
-views are built and read back by `make views` (run 16's database).
+Run 17 (the new outline, 6.18 mm2) showed the cause of most of the routed
+misses: the detailed placer takes the channels' partial blockages as full,
+so every macro channel was emptied and builder 1's logic was pushed into
+the 40 um band over the hit buffers, where 167 nets were routed round them
+(233 mm over their spans) and its ECO stage began at -20.2 ns. The
+blockages now end with global placement (runs/closure.rst, sections 8 and
+9). Run 18 is that flow from a clean clone placed beside the project's
+folder (commit 3382bc3 for its stages; the flow stages are unchanged since):
+setup after the tree +0.005 ns (run 17: -0.657 ns), global routing with no
+overflow in 4 minutes, detailed routing to 0 violations and 0 antenna
+violations in 51 minutes, 35 detoured nets (23 mm) left.
+
+Sign-off of run 18's final database (`signoff run
+signoff/koocanusa_ca.toml -D variant=base --record`, the A part of `make
+signoff`) gave:
+
+```
+SIGNOFF OPEN koocanusa_ca (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+Every check passes but slack, clocks and electrical, which are on the
+pending list (signoff/pending) with their figures and causes: lvs, drc,
+routing, antenna, ir, equiv, gatesim, bench, coverage, mutants and the
+port-register clock spread all pass. The own checks pass on the same
+database. The run table, the layout picture and the congestion map come
+from it.
+
+The ECO round (`make eco`) on that database repaired setup to -1.638 ns on
+3 endpoints and met hold at every corner, but its detailed routing stopped
+with DRT-0206 and the retry left 54 open nets, so its database is not used
+(runs/closure.rst, section 10).
+
+The B stepping's metal-only ECO ran on that database (runs/eco_b.rst,
+section 8): 24 spare cells (1 flop, 3 mux2, 20 buffers), 68 nets with
+changed pins, no cell added, moved or removed, 0 router and 0 antenna
+violations, and the B paths met on the flow's extraction (worst +1.770 ns
+setup, +0.195 ns hold). The scan shift of B's final netlist passes with
+15,368 flops on chains. B's sign-off run (`make b-signoff`) was stopped by the machine's memory limit beside A's, after lock, design, size, structure, bench, antenna, crossings, frozen (7 of 7), coverage, placement and gatesim had passed; a second run had not finished when this was written, so B has no verdict on run 18. The hand-off views were not
+built on run 18, and doc/integration.rst still gives run 16's figures.
 
 The table gives each target against what was measured, and the run that
 gave the figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | flow/config.mk, run 17 |
-| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, run 16 (RTL unchanged since) |
-| Slice time, workload run | at most 2,560 cycles | 477 cycles | `make signoff`, run 16 |
-| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `make signoff`, run 16 |
-| Bench runs, mutants, coverage | pass | pass; 99.5% lines, 98.8% branches; the four surviving mutants proved equivalent | `make signoff`, run 16; `tests/mutants/run.sh` |
+| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | `signoff` goals, run 18 |
+| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, run 18 (passes) |
+| Slice time, workload run | at most 2,560 cycles | 477 cycles | `signoff` bench, run 18 |
+| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `signoff` bench, run 18 |
+| Bench runs, mutants, coverage | pass | pass; the four surviving mutants proved equivalent | `signoff`, run 18; `tests/mutants/run.sh` |
 | B bench (lock, design, bench on B) | pass | pass, 16 of 16 | `make b-bench` |
-| Setup at placement, slow corner | WNS no worse than -0.36 ns | -0.063 ns (TNS -0.19 ns) | `make timing-place`, run 17 |
-| Setup after the tree, slow corner (flow) | 0 | -0.657 ns | run 17 |
-| Hold cells after the tree | -- | 3,615 (6,147 in run 16) | run 17, closure record |
-| Routed length of the lookup nets (neighbour queue head to registers) | -- | 4,045 nets, 248 mm, longest 1.05 mm (run 16: 4,137 nets, 340 mm, longest 2.10 mm) | run 17, routed database |
-| Global routing overflow | none | 1 edge (Metal3, north-west corner of hit buffer 1), left to the detailed router | run 17 |
-| Router violations, antenna | none | 0 router violations; 1 antenna net left after the flow's 5 repair rounds | run 17, detailed routing |
-| Setup, routed, slow corner (func) | 0 | -4.587 ns, 391 endpoints | `make signoff`, run 16 |
-| Hold, routed, all corners | 0 | -0.229 / -0.179 / -0.184 ns (slow, typical, fast) | `make signoff`, run 16 |
-| Electrical, clocks | met | open (run 16 figures in signoff/pending) | `make signoff`, run 16 |
-| LVS, DRC (main rules), antenna | pass | pass | `make signoff`, run 16 |
-| Static IR drop | 3% per rail | 0.125% (VDD), 0.102% (VSS) | `make signoff`, run 16 |
-| Utilization with spares, routed | 50% to 54% | 50.9% on the routed database before the ECO stage (43.6% at global placement) | `check_floorplan`, run 17 |
-| Spare pool | at least 2% of instances | 2.94% (252 flops, 3,024 gates of 111,529 instances), routed | `check_floorplan`, run 17 |
-| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 16 |
-| TopMetal2 | nothing drawn | 0 shapes | own checks, run 16 |
-
+| Setup at placement, slow corner (flow) | WNS no worse than -0.36 ns | TNS -0.01 ns | run 18, closure record section 9 |
+| Setup after the tree, slow corner (flow) | 0 | +0.005 ns (TNS 0) | run 18 |
+| Hold cells | -- | 3,690 (run 17: 3,615; run 16: 6,147) | run 18, `scripts/probes/hold_cells.py` |
+| Routed length of the lookup nets (neighbour queue head to registers) | -- | 4,051 nets, 248 mm, longest 1.00 mm (run 16: 4,137 nets, 340 mm, longest 2.10 mm) | run 18, `scripts/probes/lookup_length.py` |
+| Global routing overflow | none | none | run 18 |
+| Router violations, antenna | none | 0 and 0 | run 18, detailed routing |
+| Setup, routed, slow corner (func) | 0 | -4.057 ns on 36 endpoints, all in linker 2 (TNS -25.6 ns) | `signoff`, run 18 before the ECO round |
+| Hold, routed | 0 | -0.033 / -0.040 / -0.073 ns (slow, typical, fast) on 3 / 2 / 10 endpoints | `signoff`, run 18 before the ECO round |
+| Electrical | met | slew over on 151 pins at slow (worst 3.978 ns against 2.507 ns), capacitance over on 6 (worst 357.6 fF against 300 fF) | `signoff`, run 18 before the ECO round |
+| Port-register clock spread | at most 0.5 ns (func) | met at every corner | `signoff`, run 18 before the ECO round |
+| Clock-pin slew | at most 150 ps | 265 ps at typical on 43 of 15,619 pins | `signoff`, run 18 before the ECO round |
+| LVS, DRC (main rules), antenna, routing | pass | pass | `signoff`, run 18 before the ECO round |
+| Static IR drop | 3% per rail | 0.089% (VDD), 0.129% (VSS) | `signoff`, run 18 before the ECO round |
+| Utilization with spares, routed | 50% to 54% | 50.9% | `check_floorplan` (own checks), run 18 final database |
+| Spare pool | at least 2% of instances | 2.94% (252 flops, 3,024 gates of 111,472 instances) | `check_floorplan` (own checks), run 18 final database |
+| TopMetal2 | nothing drawn | 0 shapes | own checks (`make own-checks`), run 18 final database |
+| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 18 final database |
+| B-stepping provisions, four-state reset | present; no X after reset | 79 of 79 provisions; X check passes | own checks, run 18 final database |
 Open items are listed in signoff/pending. The layout decks run the kit's
 main rules; the extra rules, which a release run over 10,000 cells also
 leaves out, are off (`[decks] extra_rules = false`).
@@ -121,11 +141,9 @@ it on a clean checkout.
 make signoff
 ```
 
-It builds the flow to the final database (`make final`), runs the ECO
-round on it (`make eco`: `signoff run --only parasitics` for one SPEF per
-corner, then `flow/eco_spef.tcl`, variant `base_eco`), and then, side by
+It builds the flow to the final database (`make final`) and then, side by
 side, A's sign-off with its record
-(`signoff run signoff/koocanusa_ca.toml -D variant=base_eco --record`,
+(`signoff run signoff/koocanusa_ca.toml -D variant=base --record`,
 which writes runs/signoff.csv), A's own checks and views, and B's
 synthesis, metal-only ECO on A's database, sign-off
 (`signoff/koocanusa_ca_b.toml`), scan-shift check and views. The own checks
@@ -135,8 +153,12 @@ utilization, spares, pins, layers and scan chains on the final database
 netlist, TopMetal2 in the GDS (`scripts/check_topmetal2.py`), the
 four-state reset simulation and the scan shift simulation of all eight
 chains at 40 ns (`tests/scan_shift`). Stages are rebuilt when the content
-of their inputs changes (`flow/stage_stamps.py`), and the ECO round when
-its source database, scripts or settings change. Every stage runs with 8
+of their inputs changes (`flow/stage_stamps.py`). The ECO round on the
+final database (`make eco`: `signoff run --only parasitics` for one SPEF
+per corner, then `flow/eco_spef.tcl`, variant `base_eco`) is a target of
+its own and not part of the sign-off build: on run 18 its detailed routing
+stopped with DRT-0206 and the retry left open nets (runs/closure.rst,
+section 10). Every stage runs with 8
 threads (`NUM_CORES`, fixed in the Makefile).
 
 ## Layout
