@@ -76,7 +76,7 @@ gave the figure.
 | Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `signoff` bench, run 18 |
 | Bench runs, mutants, coverage | pass | pass; the four surviving mutants proved equivalent | `signoff`, run 18; `tests/mutants/run.sh` |
 | B bench (lock, design, bench on B) | pass | pass, 16 of 16 | `make b-bench` |
-| Setup at placement, slow corner (flow) | WNS no worse than -0.36 ns | TNS -0.01 ns | run 18, closure record section 9 |
+| Setup at placement, slow corner (flow) | WNS no worse than -0.36 ns | TNS -0.01 ns, so WNS between -0.01 ns and 0 | run 18, closure record section 9 |
 | Setup after the tree, slow corner (flow) | 0 | +0.005 ns (TNS 0) | run 18 |
 | Hold cells | -- | 3,690 (run 17: 3,615; run 16: 6,147) | run 18, `scripts/probes/hold_cells.py` |
 | Routed length of the lookup nets (neighbour queue head to registers) | -- | 4,051 nets, 248 mm, longest 1.00 mm (run 16: 4,137 nets, 340 mm, longest 2.10 mm) | run 18, `scripts/probes/lookup_length.py` |
@@ -94,6 +94,7 @@ gave the figure.
 | TopMetal2 | nothing drawn | 0 shapes | own checks (`make own-checks`), run 18 final database |
 | Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 18 final database |
 | B-stepping provisions, four-state reset | present; no X after reset | 79 of 79 provisions; X check passes | own checks, run 18 final database |
+
 Open items are listed in signoff/pending. The layout decks run the kit's
 main rules; the extra rules, which a release run over 10,000 cells also
 leaves out, are off (`[decks] extra_rules = false`).
