@@ -352,13 +352,16 @@ B's first sign-off run (``make b-signoff``, 4 threads) was stopped by the
 machine's memory limit beside A's sign-off run. The second (8 threads)
 passed lock, design, size, structure, bench, crossings, gatesim, coverage,
 placement, frozen (7 of 7: base layers, placement and clock tree unchanged
-but for the renamed spare flop), antenna, mutants and parasitics; slack
+but for the renamed spare flop), antenna, mutants, parasitics, routing,
+ir, power, lvs, equiv (B's layout against B's synthesis) and rtl; clocks
+failed on A's clock-pin slew (265 ps on 43 pins, as in A); slack
 failed on A's misses, unchanged (setup -4.058 ns against A's -4.057 ns on
 the same 36 endpoints, hold as in A), and electrical on A's slew and
 capacitance misses and on one of B's own: ``fanout6929`` drives 9 loads
 against the limit of 8, because the ECO tapped its net for a spare buffer
 without checking the driver's fanout. The ECO script does not check that
-yet. The remaining checks had not finished when this record was written. The scan shift simulation of
+yet. Its DRC check had not finished when this record was written, so the
+run has no verdict line. The scan shift simulation of
 B's final netlist passed:
 
 .. code-block:: text
