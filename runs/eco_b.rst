@@ -360,8 +360,13 @@ the same 36 endpoints, hold as in A), and electrical on A's slew and
 capacitance misses and on one of B's own: ``fanout6929`` drives 9 loads
 against the limit of 8, because the ECO tapped its net for a spare buffer
 without checking the driver's fanout. The ECO script does not check that
-yet. Its DRC check had not finished when this record was written, so the
-run has no verdict line. The scan shift simulation of
+yet. DRC passed, and the run, recorded in runs/signoff.csv, ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL koocanusa_ca-b (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+The open rows for B were added to signoff/pending after this run. The scan shift simulation of
 B's final netlist passed:
 
 .. code-block:: text

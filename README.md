@@ -62,7 +62,7 @@ section 8): 24 spare cells (1 flop, 3 mux2, 20 buffers), 68 nets with
 changed pins, no cell added, moved or removed, 0 router and 0 antenna
 violations, and the B paths met on the flow's extraction (worst +1.770 ns
 setup, +0.195 ns hold). The scan shift of B's final netlist passes with
-15,368 flops on chains. B's sign-off run (`make b-signoff`, second try after the machine's memory limit stopped the first beside A's) passed lock, design, size, structure, bench, crossings, gatesim, coverage, placement, frozen (7 of 7), antenna, mutants, parasitics, routing, ir, power, lvs, equiv (B's layout against B's synthesis) and rtl; slack and clocks fail on A's misses, unchanged, and electrical on A's misses and one of B's own (a net that the ECO tapped now drives 9 loads against 8). Its DRC had not finished when this was written, so B has no verdict line on run 18. The hand-off views were not
+15,368 flops on chains. B's sign-off run (`make b-signoff`, second try after the machine's memory limit stopped the first beside A's) passed lock, design, size, structure, bench, crossings, gatesim, coverage, placement, frozen (7 of 7), antenna, mutants, parasitics, routing, ir, power, lvs, equiv (B's layout against B's synthesis) and rtl; slack and clocks fail on A's misses, unchanged, and electrical on A's misses and one of B's own (a net that the ECO tapped now drives 9 loads against 8). DRC passes too. Its verdict, recorded (runs/signoff.csv), was `SIGNOFF FAIL koocanusa_ca-b (not signed off): 27 passed; failed: slack, clocks, electrical`; the open rows for B were added to signoff/pending after that run, so they were not yet in force in it. The hand-off views were not
 built on run 18, and doc/integration.rst still gives run 16's figures.
 
 The table gives each target against what was measured, and the run that
