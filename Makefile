@@ -34,7 +34,7 @@ STAMP_SETTINGS := LANES=$(LANES) VARIANT=$(VARIANT) MATCH_CELL_FOOTPRINT=0
 CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) \
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: all stale synth floorplan place cts route final eco ci-place check-floorplan timing-place \
+.PHONY: all stale synth floorplan place cts route final eco eco-1 eco-2 eco-3 ci-place check-floorplan timing-place \
         signoff-a signoff-b \
         clean-flow ci ci-signoff ci-layout picture own-checks signoff $(OWN_CHECKS)
 
@@ -125,47 +125,50 @@ picture:
 # Timing ECO on the routed database
 # ---------------------------------------------------------------------------
 
-# One ECO round on the final database, with the parasitics that the sign-off
-# command extracts from it (one SPEF for each corner). It writes its own
-# variant, which then gets the flow's final report and GDS. It is run again
-# only when its source database, its scripts or the flow settings change in
-# content.
-ECO_VARIANT ?= $(VARIANT)_eco
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(ECO_VARIANT)
-ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.sha1
-ECO_SPEF    := $(CURDIR)/build/signoff/eco_spef
-ORFS_ECO     = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
+# ECO rounds on the final database, each with the parasitics that the
+# sign-off command extracts from the database before it (one SPEF for each
+# corner). Round k writes the variant $(VARIANT)_eco<k>, which then gets the
+# flow's final report and GDS. A round is run again only when its source
+# database, its scripts or the flow settings change in content.
+ECO_ROUNDS ?= 2
+ORFS_VARIANT = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
-               FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
-               MATCH_CELL_FOOTPRINT=0
+               LANES=$(LANES) NUM_CORES=$(NUM_CORES) MATCH_CELL_FOOTPRINT=0 FLOW_VARIANT=
 
-eco: final
-	@inputs=$$(cat $(RESULTS)/6_1_fill.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
-	if [ -f $(ECO_RESULTS)/6_final.odb ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$inputs" ]; then \
-	  echo "eco: $(ECO_VARIANT) is up to date"; exit 0; \
+eco_variant = $(if $(filter 0,$(1)),$(VARIANT),$(VARIANT)_eco$(1))
+eco_results = $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(call eco_variant,$(1))
+
+# $(1): round, $(2): the round before it
+define eco_round
+eco-$(1): $(if $(filter 0,$(2)),final,eco-$(2))
+	@inputs=$$$$(cat $(call eco_results,$(2))/6_1_fill.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
+	if [ -f $(call eco_results,$(1))/6_final.odb ] && [ "$$$$(cat $(call eco_results,$(1))/eco_inputs.sha1 2>/dev/null)" = "$$$$inputs" ]; then \
+	  echo "eco: $(call eco_variant,$(1)) is up to date"; exit 0; \
 	fi; \
-	signoff run signoff/koocanusa_ca.toml -D variant=$(VARIANT) --only parasitics \
-	  --out $(ECO_SPEF) -j $(NUM_CORES); \
-	ls $(ECO_SPEF)/parasitics/slow_*.spef $(ECO_SPEF)/parasitics/fast_*.spef || exit 1; \
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	cp $(RESULTS)/1_synth.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
-	KCA_ECO_SOURCE=$(RESULTS) KCA_ECO_SPEF_DIR=$(ECO_SPEF)/parasitics \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	test -f $(ECO_RESULTS)/6_1_fill.odb && \
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	$(ORFS_ECO) do-6_report do-gds && \
-	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.gds && \
-	echo $$inputs > $(ECO_STAMP)
+	spef=$(CURDIR)/build/signoff/eco$(1)_spef; \
+	signoff run signoff/koocanusa_ca.toml -D variant=$(call eco_variant,$(2)) --only parasitics \
+	  --out $$$$spef -j $(NUM_CORES); \
+	ls $$$$spef/parasitics/slow_*.spef $$$$spef/parasitics/fast_*.spef || exit 1; \
+	rm -rf $(call eco_results,$(1)) && mkdir -p $(call eco_results,$(1)) && \
+	cp $(RESULTS)/1_synth.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_route.sdc $(call eco_results,$(1))/ && \
+	KCA_ECO_SOURCE=$(call eco_results,$(2)) KCA_ECO_SPEF_DIR=$$$$spef/parasitics \
+	  $(ORFS_VARIANT)$(call eco_variant,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	test -f $(call eco_results,$(1))/6_1_fill.odb && \
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc && \
+	$(ORFS_VARIANT)$(call eco_variant,$(1)) do-6_report do-gds && \
+	test -f $(call eco_results,$(1))/6_final.odb && test -f $(call eco_results,$(1))/6_final.gds && \
+	echo $$$$inputs > $(call eco_results,$(1))/eco_inputs.sha1
+endef
+$(foreach round,1 2 3,$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
+
+eco: $(if $(filter 0,$(ECO_ROUNDS)),final,eco-$(ECO_ROUNDS))
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Sign-off judges the flow's final database. The ECO round (make eco) left
-# open nets on run 18 after DRT-0206 in its detailed routing (closure
-# record, section 10), so it is not part of the sign-off build until it
-# routes clean.
-SIGNOFF_VARIANT ?= $(VARIANT)
+# Sign-off judges the last ECO round's database.
+SIGNOFF_VARIANT ?= $(call eco_variant,$(ECO_ROUNDS))
 SIGNOFF_RESULTS := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(SIGNOFF_VARIANT)
 FINAL_ODB := $(SIGNOFF_RESULTS)/6_final.odb
 FINAL_GDS := $(SIGNOFF_RESULTS)/6_final.gds
@@ -198,7 +201,7 @@ own-scan-shift:
 # sign-off with its record, its own checks and views, beside B's synthesis,
 # metal-only ECO on A's database, sign-off and views. Each verdict is the
 # last line of its sign-off run.
-signoff: final
+signoff: eco
 	$(MAKE) --no-print-directory -k -j2 signoff-a signoff-b
 
 signoff-a:

@@ -82,10 +82,83 @@ proc kca_net {} {
   return [odb::dbNet_create $block "eco_b_net$::kca_new_net"]
 }
 
+# Loads on a net: input pins and output ports.
+proc kca_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
+# The nets that carry one signal through A's buffer trees: up from the net
+# through buffers to the tree's root, then down through every buffer.
+proc kca_same_signal {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+        || [string match spare_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match spare_* [$inst getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && $out ni $nets} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# An input that joins a net already at the Liberty fanout limit of 8 takes
+# the nearest net of the same buffer tree that has room. Run 18's B put the
+# new register's reset on STATUS bit 7's reset net, whose buffer then drove
+# 9 loads (electrical miss at sign-off).
+set ::kca_fanout_limit 8
+proc kca_with_room {iterm net} {
+  if {![$iterm isInputSignal] || [kca_is_tie $net] || [kca_loads $net] < $::kca_fanout_limit} {
+    return $net
+  }
+  lassign [kca_centre [$iterm getInst]] x y
+  set best ""
+  set best_distance -1
+  foreach candidate [kca_same_signal $net] {
+    if {[kca_loads $candidate] >= $::kca_fanout_limit} {
+      continue
+    }
+    set driver [kca_driver $candidate]
+    lassign [kca_centre [$driver getInst]] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco_b: net [$net getName] drives $::kca_fanout_limit loads and no net of its buffer tree has room"
+  }
+  puts "eco_b: [$net getName] is at the fanout limit; [[$iterm getInst] getName] joins [$best getName] of the same tree"
+  return $best
+}
+
 # Spare cells and nets carry don't-touch marks, which odb enforces on
 # every connection, so each mark is lifted for the change and put back.
 proc kca_connect {iterm net} {
   set inst [$iterm getInst]
+  set net [kca_with_room $iterm $net]
   set inst_mark [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]

@@ -61,6 +61,23 @@ proc kca_destroy_touched {before} {
   return [dict size $touched]
 }
 
+# Every signal and clock net loses its detailed wires and keeps its global
+# route, so that the router lays the whole design again on the guides.
+# Routing only the changed nets stopped with DRT-0206 (checkConnectivity)
+# in run 17's second round and in run 18's round, on nets round the corner
+# of a cell bank, some of them untouched by the repair, and the retry with
+# the named nets stripped left 54 of them open. Returns the number of nets.
+proc kca_destroy_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Detailed routing of the changed nets, antenna repair with the spare tie
 # nets opened to diodes, fill and supplies; the database and its SDC are
 # written as the flow's 6_1_fill.

@@ -76,5 +76,6 @@ kca_eco_report "after repair (extracted parasitics on unchanged nets)"
 # extracted parasitics have been read by the old names.
 kca_rename_split_nets
 
-puts "eco: [kca_destroy_touched $before] nets to route again"
+puts "eco: [kca_destroy_touched $before] nets touched by the repair"
+puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
 kca_route_fill_write 3
