@@ -88,10 +88,7 @@ export REMOVE_ABC_BUFFERS  = 1
 export KCA_EDGE_BAND       = 40
 export KCA_HALO_PINS       = 6
 export KCA_HALO_SIDES      = 10
-
-# Evolution region: the band between the neighbour-bank and cell-bank rows,
-# at this density of its own cells (evolution_region.tcl).
-export KCA_EVOLUTION_DENSITY = 0.80
+export KCA_CHANNEL_DENSITY = 50
 
 # ---------------------------------------------------------------------------
 # Placement

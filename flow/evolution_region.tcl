@@ -107,13 +107,10 @@ dict for {name inst} $own {
 # ---------------------------------------------------------------------------
 
 # Between the neighbour-bank row and the cell-bank row in y, less the macro
-# halos, centred between neighbour banks 1 and 2 in x, and only as wide as
-# its cells need at the region density. The placer keeps every other cell
-# out of a region. Run 18's region (1,111 um wide at 48%) covered the gaps
-# under cell banks 1 to 3 where linkers 1 and 2 belong, so 533 and 352 of
-# their registers went north of the cell-bank row, some of linker 2's over
-# cell bank 2, and its loop detoured round cell bank 3 (-4.06 ns at
-# sign-off). At 80% the region leaves both gaps nearly free.
+# halos, centred between neighbour banks 1 and 2 in x, and wide enough to
+# hold its cells at a density of 0.48, as in the first placement of run 17.
+# Global placement diverged (GPL-0305) twice with the region beside partial
+# blockages in the edge bands, so the edge bands carry none.
 foreach inst [$block getInsts] {
   if {[regexp {^u_(cell_bank2|neighbour_bank1|neighbour_bank2)[./]u_macro$} [$inst getName] -> unit]} {
     set macro_box($unit) [$inst getBBox]
@@ -128,7 +125,7 @@ dict for {name inst} $members {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
-set region_density $::env(KCA_EVOLUTION_DENSITY)
+set region_density 0.48
 
 set halo [expr {int($::env(KCA_HALO_PINS) * $dbu) + int(3.78 * $dbu)}]
 set y0 [expr {[$left_box yMax] + $halo}]

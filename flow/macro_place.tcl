@@ -116,11 +116,23 @@ place_row $neighbour_banks $nbr_centres  $nbr_row_y  MX $core_x0 $site_w
 # Routing channels
 # ---------------------------------------------------------------------------
 
-# The gaps between macros of one row carry no placement blockage. The global
-# placer counts the blocked share of every partial blockage in the core as
-# fixed area inside each region (GPL-0017, 160,186 um2 in run 18), so with
-# the channels at half density the evolution region had to grow by that
-# much and covered the linkers' homes under the cell-bank gaps.
+# Gaps between macros of one row carry the north-south wiring. A partial
+# blockage keeps them at half density so the wires still find room.
+set density $::env(KCA_CHANNEL_DENSITY)
+foreach row [list $hit_buffers $cell_banks $neighbour_banks] {
+  set boxes {}
+  foreach inst $row {
+    lappend boxes [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  }
+  for {set i 0} {$i + 4 < [llength $boxes]} {incr i 4} {
+    set left   [lindex $boxes [expr {$i + 1}]]
+    set right  [lindex $boxes [expr {$i + 4}]]
+    set bottom [lindex $boxes [expr {$i + 2}]]
+    set top    [lindex $boxes [expr {$i + 3}]]
+    create_blockage -region [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+      [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]] -max_density $density
+  }
+}
 
 utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels %.1f um." \
   $hit_row_y $cell_row_y $nbr_row_y $channel]

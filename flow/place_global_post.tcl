@@ -21,6 +21,25 @@ foreach group [$region getGroups] {
 odb::dbRegion_destroy $region
 
 # ---------------------------------------------------------------------------
+# Channel blockages
+# ---------------------------------------------------------------------------
+
+# The partial blockages keep global placement at half density in the gaps
+# between macros of one row. The detailed placer takes any blockage as full:
+# in run 17 the channels held 17% to 34% of their area in cells before
+# detailed placement and none after, so builder 1's channel logic went into
+# the north band over the hit buffers, where the routers took 167 nets round
+# the hit buffers. The blockages end with global placement, like the region.
+set released 0
+foreach blockage [$block getBlockages] {
+  if {abs([$blockage getMaxDensity] - $::env(KCA_CHANNEL_DENSITY)) < 0.01} {
+    odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+utl::info FLW 964 "Released $released channel blockages after global placement."
+
+# ---------------------------------------------------------------------------
 # SRAM read-data registers at the macro pins
 # ---------------------------------------------------------------------------
 

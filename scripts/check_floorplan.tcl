@@ -54,6 +54,7 @@ set spare_share_min       2.0
 set halo_sides            [dict get $settings KCA_HALO_SIDES]
 set halo_pins             [dict get $settings KCA_HALO_PINS]
 set edge_band             [dict get $settings KCA_EDGE_BAND]
+set channel_density       [dict get $settings KCA_CHANNEL_DENSITY]
 set top_signal_layer      Metal5
 set chain_count           8
 set site_w                0.48
@@ -239,10 +240,10 @@ if {$failures == $section_start} {
 # Keep-outs
 # ---------------------------------------------------------------------------
 
-# No row may reach into a macro's halo, and no placement blockage may stand
-# in the core. The detailed placer takes any blockage as full (run 17's
-# channels were emptied), and the global placer counts every partial
-# blockage as fixed area inside the evolution region (macro_place.tcl).
+# No row may reach into a macro's halo. Partial blockages must hold the
+# channels between macros of one row until global placement, and be gone
+# once cells are placed, since the detailed placer takes them as full
+# (place_global_post.tcl).
 set halo_misses 0
 foreach inst $macros {
   set box [$inst getBBox]
@@ -256,16 +257,40 @@ foreach inst $macros {
     }
   }
 }
-set blockages [llength [$block getBlockages]]
-puts [format "%-28s %d rows inside halos, %d placement blockages" "keep-outs" $halo_misses $blockages]
+set partial 0
+foreach blockage [$block getBlockages] {
+  if {abs([$blockage getMaxDensity] - $channel_density) < 0.01} {
+    incr partial
+  }
+}
+set channels [expr {[llength $macros] - 3}]
+puts [format "%-28s %d rows inside halos, %d blockages at %.0f%% for %d channels" "keep-outs" \
+  $halo_misses $partial $channel_density $channels]
 if {$halo_misses > 0} {
   fail "$halo_misses rows reach into macro halos"
 }
-if {$blockages > 0} {
-  fail "$blockages placement blockages in the core"
+# Cells count as placed once most of them have a placed status; a few carry
+# one from the floorplan stage.
+set std_cells 0
+set placed_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr std_cells
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      incr placed_count
+    }
+  }
 }
-if {$halo_misses == 0 && $blockages == 0} {
-  pass "halos and open channels"
+set placed_cells [expr {$std_cells > 0 && $placed_count * 2 > $std_cells}]
+if {$placed_cells == 0 && $partial < $channels} {
+  fail "only $partial blockages at $channel_density% for $channels channels"
+}
+if {$placed_cells > 0 && $partial > 0} {
+  fail "$partial channel blockages left on placed cells"
+}
+if {$halo_misses == 0
+    && (($placed_cells == 0 && $partial >= $channels) || ($placed_cells > 0 && $partial == 0))} {
+  pass "halos and channel blockages"
 }
 
 # ---------------------------------------------------------------------------
