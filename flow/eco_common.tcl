@@ -61,6 +61,75 @@ proc kca_destroy_touched {before} {
   return [dict size $touched]
 }
 
+# Clock leaves whose buffer stands far from its sinks: the sinks beyond the
+# reach get a buffer of the tree's type at their centroid. The tree of run
+# 18 left leaf buffers on the other side of cell bank 1 from linker 1's slot
+# registers (1,495 um of routed leaf), and 43 register clock pins saw up to
+# 265 ps of slew at typical against 150 ps. Returns the number of buffers.
+proc kca_split_far_clock_leaves {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {int($reach * $dbu)}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+          set leaf 0
+        }
+      }
+    }
+    if {$driver eq "" || !$leaf || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set far {}
+    set cx 0
+    set cy 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $iterm
+        incr cx $x
+        incr cy $y
+      }
+    }
+    if {[llength $far] > 0} {
+      lappend leaves [list $net $driver $far [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]]
+    }
+  }
+  set count 0
+  foreach leaf $leaves {
+    lassign $leaf net driver far cx cy
+    set far_ids {}
+    foreach iterm $far {
+      lappend far_ids [$iterm getId]
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[[sta::sta_to_db_pin $pin] getId] in $far_ids} {
+        lappend pins $pin
+      }
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] \
+      -load_pins $pins -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+      -buffer_name clkfar -net_name clkfar_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    incr count
+  }
+  return $count
+}
+
 # Every signal and clock net loses its detailed wires and keeps its global
 # route, so that the router lays the whole design again on the guides.
 # Routing only the changed nets stopped with DRT-0206 (checkConnectivity)

@@ -57,6 +57,8 @@ kca_eco_report "before repair (extracted parasitics)"
 
 set before [kca_snapshot]
 
+puts "eco: [kca_split_far_clock_leaves 300] clock leaves split"
+kca_legalize_locked $before
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 kca_legalize_locked $before
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
