@@ -14,9 +14,15 @@ proc kca_snapshot {} {
   return $before
 }
 
-# Cells that the repair left alone are locked while new and resized cells
-# are legalized, and placed again afterwards; the global routes follow.
-proc kca_legalize_locked {before} {
+# One repair step inside an incremental global route, so that the router
+# takes every net that the step creates or changes. Cells that the step
+# left alone are locked while new and resized cells are legalized, and
+# placed again afterwards. Round 2 on run 18 ran its repairs outside the
+# incremental route, and 8 of its new hold and rebuffer nets got no route
+# and stayed open after detailed routing.
+proc kca_repair_step {before script} {
+  global_route -start_incremental
+  uplevel 1 $script
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -26,7 +32,6 @@ proc kca_legalize_locked {before} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -130,6 +135,41 @@ proc kca_split_far_clock_leaves {reach} {
   return $count
 }
 
+# Macro inputs over their slew limit get a buffer at the pin. Hold repair
+# puts delay cells in front of the SRAM inputs, and a delay cell's own
+# output ramp (1.8 ns at slow on run 18's cell bank 2 A_DIN[20], against
+# 0.595 ns) is more than repair_design mends on a net that short. Returns
+# the number of buffers.
+proc kca_buffer_slow_macro_inputs {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name mterm]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend pins "$name/$mterm"
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 975 "Unparsed slew report line: $line"
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name pinbuf -net_name pinbuf_net
+    incr count
+  }
+  return $count
+}
+
 # Every signal and clock net loses its detailed wires and keeps its global
 # route, so that the router lays the whole design again on the guides.
 # Routing only the changed nets stopped with DRT-0206 (checkConnectivity)
@@ -162,6 +202,9 @@ proc kca_route_fill_write {rounds} {
     incr antenna_rounds
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 974 "Nets left unrouted after the ECO's detailed routing."
+  }
   kca_spare_marks 1
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -57,20 +57,29 @@ kca_eco_report "before repair (extracted parasitics)"
 
 set before [kca_snapshot]
 
-puts "eco: [kca_split_far_clock_leaves 300] clock leaves split"
-kca_legalize_locked $before
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-kca_legalize_locked $before
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-kca_legalize_locked $before
-repair_timing -hold -hold_margin 0.05 -verbose
-kca_legalize_locked $before
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
-kca_legalize_locked $before
+kca_repair_step $before {
+  puts "eco: [kca_split_far_clock_leaves 300] clock leaves split"
+}
+kca_repair_step $before {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
+kca_repair_step $before {
+  puts "eco: [kca_buffer_slow_macro_inputs] macro inputs buffered"
+}
+kca_repair_step $before {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+}
+kca_repair_step $before {
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
+kca_repair_step $before {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
+}
 # The first round ended its setup pass at -0.218 ns of hold (estimate), so
 # hold has the last pass here, which leaves setup as it is.
-repair_timing -hold -hold_margin 0.05 -verbose
-kca_legalize_locked $before
+kca_repair_step $before {
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
 check_placement -verbose
 kca_eco_report "after repair (extracted parasitics on unchanged nets)"
 
