@@ -129,8 +129,11 @@ picture:
 # sign-off command extracts from the database before it (one SPEF for each
 # corner). Round k writes the variant $(VARIANT)_eco<k>, which then gets the
 # flow's final report and GDS. A round is run again only when its source
-# database, its scripts or the flow settings change in content.
-ECO_ROUNDS ?= 2
+# database, its scripts or the flow settings change in content. A round
+# takes about 75 minutes at 8 threads, and run 18's second trial round took
+# setup only from -2.458 to -1.899 ns, so one round is run until linker 2's
+# placement is mended.
+ECO_ROUNDS ?= 1
 ORFS_VARIANT = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
                LANES=$(LANES) NUM_CORES=$(NUM_CORES) MATCH_CELL_FOOTPRINT=0 FLOW_VARIANT=
