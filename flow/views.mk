@@ -2,9 +2,10 @@
 # views.mk -- hand-off views of a routed stepping
 # ===========================================================================
 
-# 'make views VARIANT=base' (A) or 'VARIANT=b' (B) writes build/views/VARIANT
-# from the variant's final database and its sign-off parasitics. Another
-# build is named by VIEWS_RESULTS and VIEWS_SPEF.
+# 'make views VARIANT=base_eco1' (A after its ECO round) or 'VARIANT=b' (B)
+# writes build/views/VARIANT from the variant's final database and its
+# sign-off parasitics. Another build is named by VIEWS_RESULTS and
+# VIEWS_SPEF.
 
 VIEWS_DESIGN  := koocanusa_ca
 VIEWS_RESULTS ?= $(RESULTS)
@@ -59,8 +60,8 @@ VIEWS_CHECKS = $(VIEWS_LOGS)/check_layout.log $(VIEWS_LOGS)/check_abstract.log \
 .PHONY: views views-selftest
 
 ifneq ($(filter views views-selftest,$(MAKECMDGOALS)),)
-ifeq ($(filter base b base_eco b_eco,$(VARIANT)),)
-$(error views: VARIANT=$(VARIANT) is no stepping, give base or b)
+ifeq ($(filter base base_eco% b,$(VARIANT)),)
+$(error views: VARIANT=$(VARIANT) is no stepping, give base, an ECO round of it (base_eco1) or b)
 endif
 endif
 

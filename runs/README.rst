@@ -34,11 +34,11 @@ signoff.rst       sign-off     Sign-off runs of the routed design
                                (run 16, clean checkout)
 closure.rst       all          Outline from routed content, readout
                                region, hold cells, tree plan, global
-                               routing, ECO rounds, channel blockages
-                               (runs 17 and 18)
+                               routing, channel blockages, linker
+                               placement, ECO rounds (runs 17 to 19)
 eco_b.rst         eco          B stepping as a metal-only ECO on run
                                16's routed database, trials on runs 17
-                               and 18
+                               and 18, and on run 18's ECO round
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
 final.png         finish       Routed design, coloured by unit
@@ -73,6 +73,8 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 16     route       -4.587    -650      -0.229     none      0      2,093,150    6,147
 17     route       -0.650    -61.8     +0.007     1 edge    0      --           3,615
 18     route       -4.057    -25.6     -0.073     none      0      2,024,500    3,690
+19     cts         -0.613    -5.95     +0.096     19,781    --     --           3,443
+18e    eco         -1.952    -2.69     +0.008     none      0      2,032,966    3,834
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -92,7 +94,12 @@ the sign-off command's timing group after its first ECO round (closure
 record, section 6). Run 18 is the flow with the channel blockages released
 after global placement (closure record, sections 8 to 10), from a clean
 clone; its figures are the sign-off run on the final database before the
-ECO round, and its area is the cell area that ``signoff`` reports. Hold cells are counted as
+ECO round, and its area is the cell area that ``signoff`` reports. Run 19
+is the dense evolution region without channel blockages (closure record,
+section 11), stopped after global routing; its setup and hold are the
+flow's figures after the tree. Run 18e is run 18's final database after
+one ECO round (closure record, sections 12 and 13), with the figures of its
+sign-off run. Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
 

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. closure.rst -- outline, readout region, hold, tree, ECO rounds and channel blockages (runs 17 and 18)
+.. closure.rst -- closure runs 17 to 19 and their ECO rounds
 .. ==========================================================================
 
 =====================================
@@ -403,18 +403,218 @@ the database from before the final report (``6_1_fill.odb`` in place of
 round is therefore the best routed database, and the one signed off and
 recorded.
 
-11. Not Done
+11. Linker Placement (Run 19)
+=============================
+
+The setup misses of run 18 are all in linker 2's window loop. Its cells
+lie on both sides of cell bank 3, north and south of the macro's body, so
+each net of the loop that crosses the row goes round the macro. On run 18's
+final database the worst path crosses it four times on drive-1 gates:
+
+.. code-block:: text
+
+    _242532_ (3827, 646) -> _242534_ (3835, 488)    routed  799 um
+    _242534_ -> _242536_ (3815, 654)                routed  891 um
+    _242690_ (3839, 696) -> _242692_ (3846, 261)    routed 1048 um
+    cell bank 3: x 3577 to 4173, y 514 to 633
+
+The evolution region caused it. The global placer keeps every other cell
+out of a region, and it counts the blocked share of every partial channel
+blockage in the core as fixed area inside each region (GPL-0017, 160,186
+um2 in run 18 against 156,935 um2 of blockage at 50%). The region was
+therefore sized at 48% of its own cells, 1,111 um wide (x 2383 to 3494),
+and it covered the band under the gaps between cell banks 1, 2 and 3 where
+linkers 1 and 2 belong. The following table gives the linkers' registers
+north of the cell-bank row, in the row's gaps and south of it
+(``scripts/probes/unit_rows.py`` on each ``3_3_place_gp.odb``).
+
+=====================  ==============  ==============  ==============
+Global placement       Linker 0        Linker 1        Linker 2
+=====================  ==============  ==============  ==============
+Run 18                 0 / 24 / 1512   533 / 69 / 934  352 / 59 / 1125
+Lower half, 85%        0 / 24 / 1512   810 / 122 / 604 398 / 104 / 1034
+Lower 60%, 85%         0 / 35 / 1501   907 / 173 / 456 526 / 116 / 894
+No blockages, 60%      59 / 223 / 1254 429 / 191 / 916 314 / 116 / 1106
+No blockages, 70%      43 / 231 / 1262 409 / 192 / 935 226 / 167 / 1143
+No blockages, 80%      39 / 176 / 1321 358 / 208 / 970 107 / 182 / 1247
+=====================  ==============  ==============  ==============
+
+A region in the band's lower part (its share of the band's height and
+its density in the placer's terms given in the table) pushed more of
+linkers 1 and 2 north. Without channel blockages the region keeps its real
+size, and at 80% linker 2 stayed at its gap, in the gap itself and south
+of it. The rows other than run 18 are trial settings at global placement
+only, not committed. Run 19 took the last one from the floorplan on
+(commit 838ba81, in a clean clone with 8 threads). Placement met setup
+(WNS 0.00 ns), but after the tree setup was -0.613 ns and global routing
+ended after 30 extra iterations (36 min) with 19,781 overflows, nearly all
+inside the evolution region:
+
+.. code-block:: text
+
+    Metal2   48.79%   3299
+    Metal3   45.41%   3507
+    Metal4   23.55%   7789
+    Metal5   25.75%   5186
+    overflow by 250 um tile, x 2250 to 3500, y 0 to 500: 19,500 of 19,781
+
+The evolution engine's lookup needs about half density to route, which is
+what run 18's region gave it. Run 19 was stopped before detailed routing
+and the change was reverted. The band between the cell-bank and
+neighbour-bank rows cannot hold the evolution engine at that density and
+the three linkers at their gaps. A fence of its own for each linker across
+its gap, which the placer allows once the channel blockages are gone, was
+tried next as a trial setting (4 threads, not committed): no channel
+blockages, run 18's readout region at its real 48%, and a fence for each of
+linkers 1 and 2 made of its gap and a box 250 um high north of the row
+(878 um wide, 55% of the linker's own cells). At global placement linkers
+1 and 2 kept 32 and 17 registers south of the row (run 18: 934 and 1125),
+but builders 2 and 3 moved east (centroids x 3401 and 4334 um). Global
+routing ended with 76 overflows (31 extra iterations, 21 minutes). After
+the tree setup was -4.454 ns and hold -0.126 ns, after a hold repair that
+added 2% of area, and on the global routes the worst path read -33.3 ns at
+``u_linker1.candidate_tally[7]``, so some net of linker 1 runs far out of
+its fence. That path was not analysed, and the trial was not routed. A
+readout region away from the linkers' gaps has not been tried.
+
+Linker 1's clock leaves share the cause: in run 18 some leaf buffers stand
+south of cell bank 1 and their registers north of it (1,495 um of routed
+leaf), which gives the clock-pin slew of 265 ps at typical. The ECO rounds
+of section 12 split those leaves.
+
+12. ECO Rounds on Run 18
+========================
+
+The ECO round of section 10 routed only the nets that its repair had
+changed, and stopped twice with DRT-0206. A round now destroys the detailed
+wires of every signal and clock net after its repair and routes the whole
+design again on the global routes that it holds. On run 18's final database
+that routing reached 0 violations in its fourth pass and 0 antenna
+violations after the antenna rounds, and it has not stopped since.
+
+Two trial rounds on run 18 showed three faults of the round, as summarized
+in the following table (sign-off extraction, slow corner, flow
+constraints). Each fault is now mended.
+
+=======================  ===============  ===============  ===============
+Figure                   Run 18 final     Trial round 1    Trial round 2
+=======================  ===============  ===============  ===============
+Setup WNS                -4.176 ns        -2.458 ns        -1.899 ns
+Setup TNS                -31.36 ns        -4.850 ns        -2.307 ns
+Hold WNS                 -0.114 ns        -0.029 ns        +0.014 ns
+Nets touched by repair   --               615              107
+Router violations        --               0                0
+Unrouted nets            0                not checked      8
+Clock-pin slew, typical  265 ps           not checked      238.6 ps
+=======================  ===============  ===============  ===============
+
+* The repairs ran outside an incremental global route, so the router took
+  only the nets on cells that legalization moved. Eight new hold and
+  rebuffer nets of the second round got no route and stayed open
+  (``parasitics`` failed on them). Each repair step now runs inside
+  ``global_route -start_incremental`` and ``-end_incremental``
+  (``kca_repair_step``), and the round stops if ``design_is_routed`` finds
+  an unrouted net after detailed routing, as it does on that database.
+* Hold repair puts delay cells in front of the SRAM inputs, and their
+  output ramp stayed over the SRAM pins' limit (1.80 ns at slow on cell bank
+  2's A_DIN[20] against 0.595 ns), which ``repair_design`` did not mend.
+  Such pins now get a buffer at the pin.
+* Linker 1's clock leaves ran round cell bank 1 (section 11). The round
+  now splits every clock leaf whose sinks lie over 300 um from its buffer,
+  with a buffer of the tree's type at the far sinks.
+
+The repair estimates the nets that it changes by placement. A trial with
+global-route estimates stopped in ``repair_design`` with RSZ-0074
+(``found route to 1 pins, expected 2`` on net ``_126854_``), as run 17's
+first round had, so placement estimates stay. They take a net straight
+across a macro while the router takes it round, which is why linker 2's
+loop improves by round and not at once. A round takes about 75 minutes at
+8 threads, and the second trial round gained 0.56 ns, so ``make eco`` runs
+one round (``ECO_ROUNDS``) until linker 2's placement is mended.
+
+The round with those changes ran on run 18's final database (commit
+dd76008, 8 threads, 72 minutes), as given in the following table (flow
+figures, extracted parasitics on unchanged nets).
+
+=================================  ==============
+Step                               Result
+=================================  ==============
+Clock leaves split                 66
+Buffers from repair_design         127 in 231 nets
+Macro inputs buffered              44
+Setup repair                       5 buffers, 51 cells resized
+Hold repair                        27 buffers
+Setup / hold after repair          +0.043 / +0.050 ns
+Nets touched                       895
+Detailed routing                   0 violations
+Antenna rounds                     50, 3, 1, then 0 nets
+=================================  ==============
+
+Its sign-off is in section 13.
+
+13. Sign-off after the ECO Round
+================================
+
+The round's database (variant ``base_eco1``) was signed off with the A part
+of ``make signoff`` (``make signoff-a``: ``signoff run
+signoff/koocanusa_ca.toml -D variant=base_eco1 --record``, the own checks
+and the views), in the clone of run 18 where the round had run. It gave:
+
+.. code-block:: text
+
+    SIGNOFF OPEN koocanusa_ca (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures compare with run 18's final database as follows (sign-off
+command).
+
+==============================  ====================  ====================
+Figure                          Run 18 final          After the ECO round
+==============================  ====================  ====================
+Setup, slow (func)              -4.057 ns, 36         -1.952 ns, 6
+                                endpoints             endpoints
+Setup TNS                       -25.6 ns              -2.693 ns
+Hold (slow / typical / fast)    -0.033 / -0.040 /     +0.161 / +0.101 /
+                                -0.073 ns             +0.008 ns
+Slew pins over (slow)           151                   39
+Slew pins over (typ / fast)     69 / 43               0 / 0
+Capacitance pins over           6                     0
+Clock-pin slew, typical         265 ps, 43 pins       224 ps, 13 pins
+Static drop (VDD / VSS)         0.089% / 0.129%       0.090% / 0.133%
+Power, workload                 90.93 mW              91.42 mW
+Utilization (own check)         50.9%                 51.1%
+==============================  ====================  ====================
+
+The setup misses are linker 2's lanes 1 and 0 (-1.952 and -0.338 ns),
+linker 1's lane 2 (-0.178 ns) and builder 1's window registers (-0.124 and
+-0.055 ns). The worst still runs round cell bank 3 on the nets of
+section 11. The slew misses are the same loop's gate outputs (worst
+``u_linker1.g_lane[3].pick_middle0`` at 3.491 ns against 2.507 ns). The
+worst clock pin is now a spare flop's (``spare_116_flop``, 224 ps). The
+tree hung it on a trunk net (``clknet_6_24_0_clk_regs``, 1,425 um, 404 um
+from its buffer, with five leaf buffers on the same net), which the split
+leaves alone because it takes only leaves. The other 12 pins were not
+looked at. Every
+other check passes, the own checks included (utilization 51.1%, spares,
+provisions, TopMetal2, four-state reset and the scan shift of all eight
+chains).
+
+14. Not Done
 ============
 
-* The ECO round does not give a usable database (section 10): DRT-0206 in
-  its detailed routing, and open nets after the retry. Setup in linker 2
-  (-4.057 ns on 36 endpoints), hold (up to -0.073 ns, 10 endpoints at fast),
-  slew and capacitance at slow, and clock-pin slew at typical stay open on
-  run 18's final database.
-* Clock-pin slew (265 ps at typical on 43 pins, worst
-  ``u_linker1.g_slot[0].split_q``) is not analysed yet.
-* The hot spot of the congestion map at the south-east corner of cell bank
-  1, where linker 1's channel meets the readout region, is not analysed.
+* Setup in linkers 1 and 2 and builder 1 (-1.952 ns on 6 endpoints), slew
+  at slow on 39 pins and clock-pin slew at typical on 13 pins stay open on
+  the ECO round's database (section 13). The cause of the linker misses is
+  the placement of linker 2 across cell bank 3 (section 11). Three
+  placement settings were tried after run 18 (a region in the band's lower
+  part, a dense region without channel blockages, and linker fences); none
+  was carried to routing with better timing.
+* The linker fences (section 11) gave a routable global route, but their
+  setup and hold after the tree were not analysed.
+* A second ECO round (``ECO_ROUNDS = 2``) was not run with the mended
+  round; the trial rounds suggest about 0.5 ns more.
+* The 12 clock pins over 150 ps other than the spare flop's were not looked
+  at.
+* The sign-off was made in the clone of run 18 after its ECO round, not by
+  one ``make signoff`` from a clean clone.
 * Timing-driven placement stays off: it stopped again with RSZ-2008 on run
   18's synthesis (section 9).
-* The hand-off views were not built on run 18 (they were on run 16).

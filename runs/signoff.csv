@@ -2,19 +2,19 @@ name,figure,value
 koocanusa_ca,bench_slice_cycles,477
 koocanusa_ca,bench_slice_cycles_stress_build,1902
 koocanusa_ca,bench_slice_cycles_stress_link,1950
-koocanusa_ca,cell_area_um2,2.02453e+06
+koocanusa_ca,cell_area_um2,2.03297e+06
 koocanusa_ca,core_area_um2,6.04363e+06
 koocanusa_ca,die_area_um2,6.18043e+06
 koocanusa_ca,excepted_endpoints,314
 koocanusa_ca,exceptions,16
-koocanusa_ca,hold_slack_ns,-0.073
+koocanusa_ca,hold_slack_ns,0.007762
 koocanusa_ca,max_delays_ns,67.272
 koocanusa_ca,period_ns,7.272
-koocanusa_ca,power_mw,90.9295
-koocanusa_ca,setup_slack_ns,-4.05718
+koocanusa_ca,power_mw,91.4183
+koocanusa_ca,setup_slack_ns,-1.95154
 koocanusa_ca,synth_cells,158425
 koocanusa_ca,timed_endpoints,91464
-koocanusa_ca,wire_length_um,7.45376e+06
+koocanusa_ca,wire_length_um,7.46241e+06
 koocanusa_ca-b,bench_slice_cycles,477
 koocanusa_ca-b,bench_slice_cycles_stress_build,1902
 koocanusa_ca-b,bench_slice_cycles_stress_link,1950
