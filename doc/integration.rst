@@ -18,7 +18,7 @@ block.
 
 The outline is the die area of the stepping's final database and is given
 as SIZE in its abstract LEF, with the origin at the lower left corner. It is
-at most 6.2 mm2. Run 16 measured 4,391.04 x 1,115.10 um (4.896 mm2).
+at most 6.2 mm2. Run 18 measured 4,939.68 x 1,251.18 um (6.180 mm2).
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid. The abstract obstructs each layer from Metal1 to TopMetal1 over the
@@ -52,8 +52,9 @@ West     Clocks, resets, APB, scan    103    Metal3   Along the edge
 ----------------
 
 The functional port budgets are given in the following table. Each counts
-from the mean clock arrival at the block's port registers (4.43 ns after the
-``clk`` pin at the slow corner in run 16), and every minimum is 0 ns. The
+from the mean clock arrival at the block's port registers (4.35 ns after the
+``clk`` pin at the slow corner in run 18 after its ECO round), and every
+minimum is 0 ns. The
 timing models include the insertion delay and the arrival at each port
 register, so a chip that times the block by its models needs no further
 allowance.
@@ -111,16 +112,16 @@ and no slice is built until the core holds the whole set. Software can read
 CUT_STATE to see when a new set is in use.
 
 The timing models give the insertion delay from each clock pin to the
-registers as a range, and the load of the pin. The figures of the run 16
-views are listed in the following table.
+registers as a range, and the load of the pin. The figures of the views of
+run 18 after its ECO round are listed in the following table.
 
 ===============  ==================  ==================  ===================
 Corner           ``clk`` (ns)        ``pclk`` (ns)       Pin load (fF),
                                                          clk / pclk
 ===============  ==================  ==================  ===================
-slow_1p08V_125C  3.84 to 5.37        0.77 to 1.03        114 / 57
-typ_1p20V_25C    2.49 to 3.55        0.50 to 0.67        105 / 57
-fast_1p32V_m40C  1.71 to 2.47        0.34 to 0.46        96 / 58
+slow_1p08V_125C  3.74 to 4.90        0.77 to 0.95        147 / 72
+typ_1p20V_25C    2.45 to 3.22        0.49 to 0.62        135 / 71
+fast_1p32V_m40C  1.70 to 2.27        0.34 to 0.43        122 / 70
 ===============  ==================  ==================  ===================
 
 4. Supply
@@ -128,8 +129,8 @@ fast_1p32V_m40C  1.71 to 2.47        0.34 to 0.46        96 / 58
 
 The supply pins VDD and VSS are the block's TopMetal1 straps. They run
 north to south over the full height, 4 um wide at a pitch of 100.8 um, with
-VDD and VSS straps 50.4 um apart, so their number follows the outline (43
-VDD and 44 VSS straps in run 16). The chip joins them from its TopMetal2
+VDD and VSS straps 50.4 um apart, so their number follows the outline (50
+VDD and 50 VSS straps in run 18). The chip joins them from its TopMetal2
 grid through TopVia2. The block draws nothing on TopVia2 or TopMetal2.
 
 The drop inside the block, from its TopMetal1 pins to the cells, is given in
@@ -141,9 +142,9 @@ Figure                             Value           Source
 =================================  ==============  ==========================
 Block's share of the static drop   3% (36 mV at    Specification
                                    1.2 V)
-Static drop, VDD                   0.125%          Run 16, sign-off
-Static drop, VSS                   0.102%          Run 16, sign-off
-Power at typical, workload run     97.49 mW        Run 16, sign-off
+Static drop, VDD                   0.090%          Run 18 ECO, sign-off
+Static drop, VSS                   0.133%          Run 18 ECO, sign-off
+Power at typical, workload run     91.42 mW        Run 18 ECO, sign-off
 =================================  ==============  ==========================
 
 5. Test
@@ -172,8 +173,8 @@ Pin              Functional             Scan shift
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. They
 are stitched by location after placement, so their lengths change with each
 layout. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. The
-chains of run 16, 15,367 scan flops in all, are listed in the following
-table. The spare flops are on no chain.
+chains of run 18, 15,367 scan flops in all, are listed in the following
+table. The spare flops are on no chain in A.
 
 =======  =========  ========
 Chain    Clock      Length
@@ -184,8 +185,8 @@ Chain    Clock      Length
 =======  =========  ========
 
 The longest chain sets the shift length of a pattern, 2,137 cycles. The
-scan shift simulation of run 16 returned each chain's pattern at its
-length.
+scan shift simulation of run 18 after its ECO round returned each chain's
+pattern at its length.
 
 6. Spare Pool
 =============
@@ -200,14 +201,14 @@ flop's clock is on ``clk``.
 The pool of the A stepping is given in the following table.
 
 ==================================  ==================================
-Figure                              A stepping (run 16)
+Figure                              A stepping (run 18 ECO)
 ==================================  ==================================
-Clusters                            203
-Spare cells                         2,639 (203 flops, 2,436 gates)
-Tie cells of the pool               1,015
-Share of all instances              2.32% of 113,562
-Worst distance to a spare flop      146.5 um
-Worst distance to the tenth gate    148.8 um
+Clusters                            252
+Spare cells                         3,276 (252 flops, 3,024 gates)
+Tie cells of the pool               1,260
+Share of all instances              2.93% of 111,957
+Worst distance to a spare flop      131.7 um
+Worst distance to the tenth gate    132.6 um
 ==================================  ==================================
 
 The B stepping uses part of this pool. The pool left after B is given in
@@ -219,12 +220,12 @@ the ECO run record of the B stepping.
 7.1 Files
 ---------
 
-``make views VARIANT=base`` (A) or ``VARIANT=b`` (B) writes the hand-off
-views of one stepping to ``build/views/VARIANT`` from its final database and
-the parasitics of its sign-off run. Each view is read back by a tool as part
-of the target, and ``manifest.txt`` (size and hash of every view) is
-written only after every read-back has passed. The views are listed in the
-following table.
+``make views VARIANT=base_eco1`` (A after its ECO round) or ``VARIANT=b``
+(B) writes the hand-off views of one stepping to ``build/views/VARIANT``
+from its final database and the parasitics of its sign-off run. Each view
+is read back by a tool as part of the target, and ``manifest.txt`` (size
+and hash of every view) is written only after every read-back has passed.
+The views are listed in the following table.
 
 ==================================  ========================  ======================  ============================
 File                                Content                   Use                     Read back
@@ -266,7 +267,7 @@ driver into every arc, and the model's tables are indexed by load, so the
 chip applies its own drivers and loads.
 
 The models describe functional mode and carry no derate. A fast model
-written without the SDC's derates was identical to the view (run 16), so
+written without the SDC's derates was identical to the view (run 16's views), so
 the chip derates the block's arcs like its own cells. The block was signed
 off with 0.95 early and 1.05 late. ``scan_en`` and ``test_mode`` are held
 low by the functional SDC and carry no arcs, while ``scan_in`` keeps the
@@ -287,20 +288,21 @@ The SDC files are those of sign-off. Their port budgets take the mean
 clock arrival from the sign-off installation's ``sdc.tcl``, so a flat run
 needs that file and ``::clock_tree_built`` set to 1 before ``read_sdc``.
 
-7.4 Views of run 16
+7.4 Views of run 18
 -------------------
 
-The views of run 16's database were built with ``make views`` (4 minutes
-28 seconds on 4 threads) and every read-back passed. The clock-to-output of
+The views of run 18's database after its ECO round were built with ``make
+views VARIANT=base_eco1`` (about 7 minutes on 4 threads) and every
+read-back passed. The clock-to-output of
 ``readout_tvalid`` through the models at the small top is given in the
 following table, and falls from slow to fast as the read-back requires.
 
 =================  ==================
 Corner             Clock to output
 =================  ==================
-slow_1p08V_125C    5.641 ns
-typ_1p20V_25C      3.599 ns
-fast_1p32V_m40C    2.464 ns
+slow_1p08V_125C    5.876 ns
+typ_1p20V_25C      3.747 ns
+fast_1p32V_m40C    2.551 ns
 =================  ==================
 
 Not checked by the target are the models against flat timing of the
@@ -328,8 +330,8 @@ STATUS bit 7           Reserved, reads 0            Sticky link overflow
                                                     section 4.4, STATUS bit 7 in
                                                     the B stepping)
 ID register            0x4B43_0A01                  0x4B43_0A01
-Flow variant           ``base``                     ``b``
-Views                  ``build/views/base``         ``build/views/b``
+Flow variant           ``base_eco1``                ``b``
+Views                  ``build/views/base_eco1``    ``build/views/b``
 Spare pool left        Section 6                    ECO run record of the B
                                                     stepping
 =====================  ===========================  ================================

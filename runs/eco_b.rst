@@ -374,15 +374,58 @@ B's final netlist passed:
    scan flops: 15368 in the netlist, 15368 on chains, 251 spares, 0 flops without scan
    scan_shift: PASS
 
-9. Not Checked
-==============
+9. Run 18 after its ECO Round
+=============================
+
+``make b-eco`` ran on the database that A is signed off on, run 18 after
+its ECO round (``base_eco1``, 4 threads, as part of ``make signoff-b``).
+The ECO now checks each net that it taps: an input that would join a net
+already at the fanout limit of 8 takes the nearest net of the same buffer
+tree that has room. It moved the new register's reset from ``net6920``,
+whose buffer had driven 9 loads in section 8, to ``net8063`` of the same
+reset tree. The run used 24 spare cells (1 flop, 3 mux2, 20 buf_2), changed
+the pins of 68 nets, and ended with 0 router violations and 0 antenna
+violations after one antenna round. The new register is again
+``spare_203_flop`` on leaf ``clknet_leaf_262_clk_regs`` (6 sinks with it),
+ahead of ``u_neighbour_bank1.rd_data[17]`` on its chain. The B paths on the
+flow's extraction (slow corner, func) are given in the following table, in
+ns.
+
+==========================================================  =======  ======
+Path                                                        Setup    Hold
+==========================================================  =======  ======
+``u_linker2.result_valid`` to ``link_overflow_q``           +1.853   --
+``u_linker2.g_lane[3].link_q`` to ``link_overflow_q``       --       +0.630
+``link_overflow_q`` to ``link_overflow_flag``               +3.540   --
+``status_clear_q[7]`` to ``link_overflow_flag``             --       +0.308
+``link_overflow_q`` to the next scan input (shift)          --       +0.201
+==========================================================  =======  ======
+
+The split-half ORs feed linker 2's ``link_q`` registers, whose paths are
+A's setup misses. B's sign-off run (``make b-signoff``, 4 threads, beside
+A's views) passed lock, design, size, structure, bench, crossings, frozen
+(7 of 7), placement, coverage, gatesim, parasitics, corners, lvs, antenna,
+grid, exceptions, constrained, sdc, power, drc, routing, macros, equiv (B's
+layout against B's synthesis), ir, rtl, mutants and goals. Slack, clocks
+and electrical are open on A's misses only (setup -1.953 ns against A's
+-1.952 ns on the same 6 endpoints, 39 slew pins and 13 clock pins as in A),
+and B's fanout miss of section 8 is gone. The run, recorded in
+runs/signoff.csv, ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN koocanusa_ca-b (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+
+10. Not Checked
+===============
 
 * The kit's extra DRC rules and the density rules were not run, as for A.
 * The stricter antenna deck (closing notes of the sign-off tool) was not
   run on B's GDS.
 * The results of sections 1 to 6 are of run 16's database, with the old
-  outline; section 7 gives the trial on run 17 and section 8 the run on
-  run 18.
+  outline; section 7 gives the trial on run 17, section 8 the run on run
+  18 and section 9 the run on run 18 after its ECO round.
 * The four-state reset check (tests/x_check) was not run for B.
 * The B paths were timed at the slow and fast corners only by the flow's
   extraction. The sign-off run covers them at every corner, but only

@@ -18,16 +18,16 @@ koocanusa_ca,wire_length_um,7.46241e+06
 koocanusa_ca-b,bench_slice_cycles,477
 koocanusa_ca-b,bench_slice_cycles_stress_build,1902
 koocanusa_ca-b,bench_slice_cycles_stress_link,1950
-koocanusa_ca-b,cell_area_um2,2.02453e+06
+koocanusa_ca-b,cell_area_um2,2.03297e+06
 koocanusa_ca-b,core_area_um2,6.04363e+06
 koocanusa_ca-b,die_area_um2,6.18043e+06
 koocanusa_ca-b,excepted_endpoints,314
 koocanusa_ca-b,exceptions,16
-koocanusa_ca-b,hold_slack_ns,-0.073
+koocanusa_ca-b,hold_slack_ns,0.007781
 koocanusa_ca-b,max_delays_ns,67.272
 koocanusa_ca-b,period_ns,7.272
-koocanusa_ca-b,power_mw,90.9398
-koocanusa_ca-b,setup_slack_ns,-4.05782
+koocanusa_ca-b,power_mw,91.4245
+koocanusa_ca-b,setup_slack_ns,-1.95249
 koocanusa_ca-b,synth_cells,158385
 koocanusa_ca-b,timed_endpoints,91470
-koocanusa_ca-b,wire_length_um,7.46238e+06
+koocanusa_ca-b,wire_length_um,7.4685e+06
