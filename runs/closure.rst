@@ -428,16 +428,16 @@ linkers 1 and 2 belong. The following table gives the linkers' registers
 north of the cell-bank row, in the row's gaps and south of it
 (``scripts/probes/unit_rows.py`` on each ``3_3_place_gp.odb``).
 
-=====================  ==============  ==============  ==============
-Global placement       Linker 0        Linker 1        Linker 2
-=====================  ==============  ==============  ==============
-Run 18                 0 / 24 / 1512   533 / 69 / 934  352 / 59 / 1125
-Lower half, 85%        0 / 24 / 1512   810 / 122 / 604 398 / 104 / 1034
-Lower 60%, 85%         0 / 35 / 1501   907 / 173 / 456 526 / 116 / 894
-No blockages, 60%      59 / 223 / 1254 429 / 191 / 916 314 / 116 / 1106
-No blockages, 70%      43 / 231 / 1262 409 / 192 / 935 226 / 167 / 1143
-No blockages, 80%      39 / 176 / 1321 358 / 208 / 970 107 / 182 / 1247
-=====================  ==============  ==============  ==============
+=====================  =================  =================  =================
+Global placement       Linker 0           Linker 1           Linker 2
+=====================  =================  =================  =================
+Run 18                 0 / 24 / 1512      533 / 69 / 934     352 / 59 / 1125
+Lower half, 85%        0 / 24 / 1512      810 / 122 / 604    398 / 104 / 1034
+Lower 60%, 85%         0 / 35 / 1501      907 / 173 / 456    526 / 116 / 894
+No blockages, 60%      59 / 223 / 1254    429 / 191 / 916    314 / 116 / 1106
+No blockages, 70%      43 / 231 / 1262    409 / 192 / 935    226 / 167 / 1143
+No blockages, 80%      39 / 176 / 1321    358 / 208 / 970    107 / 182 / 1247
+=====================  =================  =================  =================
 
 A region in the band's lower part (its share of the band's height and
 its density in the placer's terms given in the table) pushed more of
@@ -456,7 +456,7 @@ inside the evolution region:
     Metal3   45.41%   3507
     Metal4   23.55%   7789
     Metal5   25.75%   5186
-    overflow by 250 um tile, x 2250 to 3500, y 0 to 500: 19,500 of 19,781
+    overflow by 250 um tile, x 2250 to 3500, y 0 to 750: 19,295 of 19,781
 
 The evolution engine's lookup needs about half density to route, which is
 what run 18's region gave it. Run 19 was stopped before detailed routing
