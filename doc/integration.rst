@@ -308,7 +308,10 @@ fast_1p32V_m40C    2.551 ns
 Not checked by the target are the models against flat timing of the
 netlist and SPEF, and LVS of the netlist with supply pins against the GDS.
 ``make views-selftest`` runs each read-back on a damaged copy of a view and
-passes only when every one fails. The B views have not been built yet.
+passes only when every one fails. The B views were built the same way
+from B's database on A's ECO round (``make views VARIANT=b``), and every
+read-back passed. Their clock-to-output of ``readout_tvalid`` is within 3 ps
+of A's (5.879, 3.749 and 2.552 ns).
 
 8. Steppings
 ============

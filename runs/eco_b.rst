@@ -416,6 +416,14 @@ runs/signoff.csv, ended:
 
    SIGNOFF OPEN koocanusa_ca-b (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
 
+The scan shift simulation of B's final netlist passed, and B's views were
+built with every read-back passing:
+
+.. code-block:: text
+
+   scan flops: 15368 in the netlist, 15368 on chains, 251 spares, 0 flops without scan
+   scan_shift: PASS
+
 
 10. Not Checked
 ===============

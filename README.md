@@ -70,7 +70,8 @@ SIGNOFF OPEN koocanusa_ca-b (not signed off): 27 passed; open: slack, clocks, el
 ```
 
 The hand-off views of A were built from the signed-off database and every
-read-back passed (doc/integration.rst, section 7.4). B's scan shift simulation and views were still running when this was written.
+read-back passed (doc/integration.rst, section 7.4), after the views target
+had refused the ECO variant in the sign-off run and was mended. B's scan shift simulation passed with 15,368 flops on chains (the new register one of them), and B's views were built with every read-back passing.
 
 The table gives each target against what was measured, and the run that
 gave the figure. "Run 18 ECO" is run 18's final database after one ECO
