@@ -135,6 +135,75 @@ proc kca_split_far_clock_leaves {reach} {
   return $count
 }
 
+# Clock sinks whose slew is over the limit get a buffer of their driver's
+# type at their centroid, one buffer for each net. After run 18's first
+# ECO round (variant base_eco1), 13 register clock pins read over 150 ps at
+# typical (sign-off parasitics): three spare flops hung on trunk nets 400
+# um from the trunk buffer (spare_116_flop at (815, 804) on a buffer at
+# (790, 1208)), and leaves of linker 1's slot registers and of builder 1
+# whose buffer stands south of cell bank 1 and whose sinks lie north of it
+# (buffer at (2087, 505), sinks at (1969, 648)), so that the wire runs
+# round the macro. The distance rule of kca_split_far_clock_leaves takes
+# neither: a trunk net is no leaf, and those leaves span under 300 um. The
+# same pins read 188 to 276 ps at slow, about 1.2 times typical, so a limit
+# at slow of 0.150 ns keeps some 25 ps under the typical limit. The slew is
+# the largest over the loaded corners. Returns the number of buffers.
+proc kca_split_slow_clock_sinks {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach pin [get_pins {*/CLK */A_CLK */B_CLK}] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    dict lappend groups [$net getName] $pin
+  }
+  set count 0
+  dict for {name pins} $groups {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 976 "Clock net $name has slow sinks and no driver."
+    }
+    set type [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $type]} {
+      utl::warn FLW 977 "Clock net $name: [llength $pins] slow sinks left, driver $type is no buffer."
+      continue
+    }
+    set cx 0
+    set cy 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {double($cx) / [llength $pins] / $dbu}]
+    set cy [expr {double($cy) / [llength $pins] / $dbu}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $type -load_pins $pins \
+      -location [list $cx $cy] -buffer_name clkslow -net_name clkslow_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts [format "eco: %s, %d slow sinks (worst %.3f ns) on a buffer at (%.0f, %.0f)" $name \
+      [llength $pins] $worst $cx $cy]
+    incr count
+  }
+  return $count
+}
+
 # Macro inputs over their slew limit get a buffer at the pin. Hold repair
 # puts delay cells in front of the SRAM inputs, and a delay cell's own
 # output ramp (1.8 ns at slow on run 18's cell bank 2 A_DIN[20], against

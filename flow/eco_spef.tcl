@@ -61,6 +61,9 @@ kca_repair_step $before {
   puts "eco: [kca_split_far_clock_leaves 300] clock leaves split"
 }
 kca_repair_step $before {
+  puts "eco: [kca_split_slow_clock_sinks 0.150] clock nets with slow sinks split"
+}
+kca_repair_step $before {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 }
 kca_repair_step $before {
