@@ -90,6 +90,13 @@ export KCA_HALO_PINS       = 6
 export KCA_HALO_SIDES      = 10
 export KCA_CHANNEL_DENSITY = 50
 
+# Fences for linkers 1 and 2 and the readout region west of linker 2's gap
+# (linker_regions.tcl): off. The setting reached global routing only
+# (closure record, section 15).
+export KCA_LINKER_FENCES   = 0
+export KCA_LINKER_DENSITY  = 0.45
+export KCA_LINKER_NORTH    = 300
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

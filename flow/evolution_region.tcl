@@ -134,6 +134,16 @@ set centre [expr {([$left_box xMin] + [$left_box xMax] + [$right_box xMin] + [$r
 set half_width [expr {int($area / $region_density / (($y1 - $y0) / double($dbu)) * $dbu / 2)}]
 set x0 [expr {$centre - $half_width}]
 set x1 [expr {$centre + $half_width}]
+# With the linker fences (linker_regions.tcl), the region's east edge lies
+# 10 um west of the gap between cell banks 2 and 3, which linker 2 takes.
+if {$::env(KCA_LINKER_FENCES)} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_cell_bank2[./]u_macro$} [$inst getName]]} {
+      set x1 [expr {[[$inst getBBox] xMax] - int(10 * $dbu)}]
+      set x0 [expr {$x1 - 2 * $half_width}]
+    }
+  }
+}
 
 set region [odb::dbRegion_create $block evolution]
 odb::dbBox_create $region $x0 $y0 $x1 $y1

@@ -129,6 +129,11 @@ foreach row [list $hit_buffers $cell_banks $neighbour_banks] {
     set right  [lindex $boxes [expr {$i + 4}]]
     set bottom [lindex $boxes [expr {$i + 2}]]
     set top    [lindex $boxes [expr {$i + 3}]]
+    # The global placer counts each partial blockage as fixed area inside
+    # every region (GPL-0017), so the fenced setting has none.
+    if {$::env(KCA_LINKER_FENCES)} {
+      continue
+    }
     create_blockage -region [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
       [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]] -max_density $density
   }
@@ -142,3 +147,6 @@ utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] evolution_region.tcl]
+if {$::env(KCA_LINKER_FENCES)} {
+  source [file join [file dirname [info script]] linker_regions.tcl]
+}

@@ -19,6 +19,13 @@ foreach group [$region getGroups] {
   odb::dbGroup_destroy $group
 }
 odb::dbRegion_destroy $region
+# The linker fences (KCA_LINKER_FENCES) end with it.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # ---------------------------------------------------------------------------
 # Channel blockages

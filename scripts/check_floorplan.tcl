@@ -55,6 +55,7 @@ set halo_sides            [dict get $settings KCA_HALO_SIDES]
 set halo_pins             [dict get $settings KCA_HALO_PINS]
 set edge_band             [dict get $settings KCA_EDGE_BAND]
 set channel_density       [dict get $settings KCA_CHANNEL_DENSITY]
+set linker_fences         [dict get $settings KCA_LINKER_FENCES]
 set top_signal_layer      Metal5
 set chain_count           8
 set site_w                0.48
@@ -264,6 +265,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 set channels [expr {[llength $macros] - 3}]
+# The fenced setting (KCA_LINKER_FENCES) places no channel blockage.
+set wanted [expr {$linker_fences ? 0 : $channels}]
 puts [format "%-28s %d rows inside halos, %d blockages at %.0f%% for %d channels" "keep-outs" \
   $halo_misses $partial $channel_density $channels]
 if {$halo_misses > 0} {
@@ -282,14 +285,14 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_cells [expr {$std_cells > 0 && $placed_count * 2 > $std_cells}]
-if {$placed_cells == 0 && $partial < $channels} {
-  fail "only $partial blockages at $channel_density% for $channels channels"
+if {$placed_cells == 0 && $partial != $wanted} {
+  fail "$partial blockages at $channel_density% for $channels channels, $wanted wanted"
 }
 if {$placed_cells > 0 && $partial > 0} {
   fail "$partial channel blockages left on placed cells"
 }
 if {$halo_misses == 0
-    && (($placed_cells == 0 && $partial >= $channels) || ($placed_cells > 0 && $partial == 0))} {
+    && (($placed_cells == 0 && $partial == $wanted) || ($placed_cells > 0 && $partial == 0))} {
   pass "halos and channel blockages"
 }
 
