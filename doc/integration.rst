@@ -6,6 +6,11 @@
 koocanusa-ca Integration Notes
 ================================
 
+These notes describe release 1.0 (commit 822ac78). Their figures name run
+18 after its ECO round: release 1.0's ``make signoff`` from a clean clone
+repeated that database exactly (same final DEF), and gave the same
+sign-off figures (runs/release.rst).
+
 1. Placement in the Chip
 ========================
 

@@ -35,10 +35,13 @@ signoff.rst       sign-off     Sign-off runs of the routed design
 closure.rst       all          Outline from routed content, readout
                                region, hold cells, tree plan, global
                                routing, channel blockages, linker
-                               placement, ECO rounds (runs 17 to 19)
+                               placement, ECO rounds, clock pins, linker
+                               fences (runs 17 to 20)
 eco_b.rst         eco          B stepping as a metal-only ECO on run
                                16's routed database, trials on runs 17
                                and 18, and on run 18's ECO round
+release.rst       all          Release 1.0: make signoff from a clean
+                               clone of commit 822ac78, A and B
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
 final.png         finish       Routed design, coloured by unit
@@ -75,6 +78,9 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 18     route       -4.057    -25.6     -0.073     none      0      2,024,500    3,690
 19     cts         -0.613    -5.95     +0.096     19,781    --     --           3,443
 18e    eco         -1.952    -2.69     +0.008     none      0      2,032,966    3,834
+18f    eco         -2.029    -2.35     +0.012     none      0      --           --
+20     eco         -0.513    -1.42     +0.050     none      0      --           --
+1.0    eco         -1.952    -2.69     +0.008     none      0      2,032,966    3,834
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -99,7 +105,14 @@ is the dense evolution region without channel blockages (closure record,
 section 11), stopped after global routing; its setup and hold are the
 flow's figures after the tree. Run 18e is run 18's final database after
 one ECO round (closure record, sections 12 and 13), with the figures of its
-sign-off run. Hold cells are counted as
+sign-off run. Run 18f is a trial second ECO round on 18e with the
+clock-sink step of commit 0ec00b2 (closure record, section 14), with the
+figures of its sign-off run. Run 20 is the linker-fence trial at 45%
+(closure record, section 15): its figures are the ECO round's own after
+its repair (extracted parasitics on the unchanged nets); it was routed
+without violations before the round, and has no sign-off run. Row 1.0 is
+the release run, ``make signoff`` from a clean clone of commit 822ac78
+(release record), which repeats run 18 and 18e exactly. Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
 

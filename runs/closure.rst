@@ -598,23 +598,180 @@ other check passes, the own checks included (utilization 51.1%, spares,
 provisions, TopMetal2, four-state reset and the scan shift of all eight
 chains).
 
-14. Not Done
+14. Clock Pins after the ECO Round
+==================================
+
+The 13 clock pins over 150 ps at typical after run 18's ECO round were
+listed on its final database (variant ``base_eco1``) with the sign-off
+extraction at typical, and again at slow (OpenSTA, 2 threads, scratch
+sessions). They fall into two kinds:
+
+* Three spare flops hung on trunk nets of the register tree
+  (``spare_116_flop`` at (815, 804) um on ``clknet_6_24_0_clk_regs``,
+  whose buffer stands at (790, 1208) um and drives five leaf buffers;
+  ``spare_40_flop`` and ``spare_101_flop`` likewise), 178 to 229 ps.
+* Leaves of linker 1's slot registers (nine pins) and one of builder 1,
+  whose buffer stands south of cell bank 1 and whose registers lie north of
+  it (buffer at (2087, 505) um, sinks at (1969, 648) um), so that the wire
+  runs round the macro, 157 to 220 ps.
+
+The ECO round's distance rule (section 12) takes neither: a trunk net is no
+leaf, and those leaves span under 300 um. The same pins read 188 to 276 ps
+at slow, about 1.2 times their typical figure. The round now buffers every
+clock sink whose slew at slow is over 0.150 ns, which keeps some 25 ps
+under the typical limit: one buffer of the driver's type for each net, at
+the slow sinks' centroid (``kca_split_slow_clock_sinks`` in
+``flow/eco_common.tcl``, after the distance rule).
+
+A second trial round with that step ran on the first round's database
+(variant ``base_eco2``, commit 0ec00b2's ECO scripts in the clone of run
+18, 6 threads). It buffered 22 clock nets, touched 301 nets, and routed
+with 0 violations and 0 antenna violations. Its sign-off run (``signoff
+run -D variant=base_eco2``, not recorded) gave the following figures.
+
+==============================  ====================  ====================
+Figure                          After round 1         After round 2
+==============================  ====================  ====================
+Clock-pin slew, typical         224 ps, 13 pins       126 ps, 0 pins
+Setup, slow (func)              -1.952 ns, 6          -2.029 ns, 2
+                                endpoints             endpoints
+Setup TNS                       -2.693 ns             -2.353 ns
+Hold (slow / typical / fast)    +0.161 / +0.101 /     +0.176 / +0.107 /
+                                +0.008 ns             +0.012 ns
+Slew pins over (slow)           39                    37
+Power, workload                 91.42 mW              91.79 mW
+==============================  ====================  ====================
+
+Every clock check passed (its only failure was the clock row of
+signoff/pending, which that clone still held). The setup misses are both
+linker 2's lane 1 (``pick_curv[3]`` to ``link_q``), round cell bank 3 as
+before, so a second round does not close setup while linker 2 straddles
+the macro. ``ECO_ROUNDS`` stays at 1.
+
+15. Linker Fences
+=================
+
+The linker-fence trial of section 11 (fences at 55%, north box 250 um
+high) was read after the tree (``4_1_cts.odb``, placement estimates,
+propagated clocks). Its -4.454 ns path runs from
+``u_linker1.u_outer_stream.head[3]`` to ``u_linker1.slot_stale[11]``
+through 31 ``rebuffer`` cells in a row, each on 30 to 40 fF of wire. The
+trial's database held 388 ``rebuffer`` cells, 186 of them driving another
+(run 18: 61 and 12). The tree step's own log shows how: the repair after
+the tree reached -0.193 ns and its legalization moved cells up to 104 um
+(-1.327 ns), and the second repair reached -0.153 ns and its legalization
+moved cells up to 135 um (-4.454 ns), which strung the repair's new chain
+apart. Run 18's same step moved cells up to 97 um and then 11 um, and
+ended at +0.005 ns. The fences at 55% left too little room round the
+linkers for the tree's and the repair's cells. The -33.3 ns read on the
+global routes was not read again.
+
+A second fence trial (4 and 6 threads, in a copy of the trial, not
+committed) took the fences to 45% and the north box to 300 um (929 um
+wide), with run 18's readout region and no channel blockages, and went on
+to routing and the ECO round of commit 0ec00b2. The round was stopped in
+its detailed routing, when the machine's memory ran out beside the release
+run (section 16), so the trial has no sign-off run. The
+linkers' registers by side of the cell-bank row (north / gaps / south,
+``scripts/probes/unit_rows.py`` on ``3_place.odb``) and the stage figures
+compare with run 18 as follows (flow figures, slow corner).
+
+==============================  ==================  ==================
+Figure                          Run 18              Fences at 45%
+==============================  ==================  ==================
+Linker 1 registers              531 / 70 / 935      1275 / 211 / 50
+Linker 2 registers              351 / 60 / 1125     1360 / 133 / 43
+Builder 2, 3 centroids (x)      3164, 4058 um       3535, 4415 um
+Placement WNS / TNS             -0.01 ns (TNS)      -0.08 / -0.15 ns
+Setup after the tree            +0.005 ns           -0.668 ns
+Hold after the tree             +0.099 ns           -0.087 ns
+Global route overflow           0                   0
+Global route wirelength         9.62 m              10.08 m
+Detailed routing                50 min, 0           72 min (6 threads),
+                                violations          0 violations
+ECO round, setup before repair  -4.176 ns           -3.560 ns
+(extracted)                     (TNS -31.4 ns)      (TNS -113.8 ns)
+ECO round, setup after repair   +0.043 ns           -0.513 ns
+(unchanged nets extracted)
+==============================  ==================  ==================
+
+The fences keep linkers 1 and 2 north of the row and in their gaps, which
+was their aim, but they push builders 2 and 3 east. After the tree the
+worst path was the sequencer's clock-gate enable
+(``u_sequencer.u_clock_gate.u_cell/GATE``), and before the ECO round's
+repair the slew misses are builder and hit-buffer nets (SRAM data inputs
+of hit buffers 2 to 4 at up to 1.91 ns against 0.60 ns), with three times
+run 18's total negative slack. After its repair the round read -0.513 ns
+(TNS -1.42 ns) against run 18's +0.043 ns, with slew misses left at
+builders 1 and 2 and linker 2 (worst ``u_builder1.cell_wr_data[38]`` at
+3.27 ns against 2.51 ns). The fences are therefore not taken into the
+flow: they keep linker 2 on one side of the row, but the round's setup
+before and after its repair is worse than run 18's, with the slew misses
+moved to the builders and the hit buffers' inputs (the worst paths before
+the repair were not read). The placement cause of section 11 stays open.
+
+A third setting was taken to global routing (4 threads, not committed):
+run 18's readout region moved west so that its east edge lies 10 um west
+of the gap between cell banks 2 and 3 (x 2115 to 3226 um), linker 1's fence
+as in the second trial (gap and a north box), and linker 2's fence made of
+its gap and a box south of the row, east of the readout region (x 3236 to
+4151 um, 45%). At global placement (``unit_rows.py`` on
+``3_3_place_gp.odb``) every unit kept to one side of the row, and the
+builders came back to run 18's places:
+
+==============================  ==================  ==================
+Figure                          Run 18              Readout west
+==============================  ==================  ==================
+Linker 1 registers              533 / 69 / 934      1292 / 219 / 25
+Linker 2 registers              352 / 59 / 1125     29 / 331 / 1176
+Builder 2, 3 centroids (x)      3164, 4058 um       3217, 4106 um
+Control registers               902 / 21 / 28       937 / 14 / 0
+Placement WNS / TNS             -0.01 ns (TNS)      -0.12 / -0.15 ns
+Setup after the tree            +0.005 ns           -0.274 ns (one
+                                                    endpoint, linker 2)
+Hold after the tree             +0.099 ns           +0.098 ns
+Global route overflow           0                   0
+Global route wirelength         9.62 m              9.73 m
+==============================  ==================  ==================
+
+Both databases after global routing were then timed on global-route
+parasitics in a scratch session (the flow's layer adjustments, slow
+corner, flow constraints, register endpoints). Run 18 read -4.929 ns, all
+four of linker 2's ``link_q`` lanes from -4.929 to -2.656 ns, then builder
+3's drop counter at -1.424 ns. The third setting read -2.845 ns at linker
+2's lane 3, linker 1's inner stream at -2.610 ns and builder 0's scale
+registers at -1.611 ns: the worst linker 2 path is 2.1 ns better, and other
+paths of linker 1 and builder 0 appear. Its total over all endpoints, the
+ports included, was -261.6 ns against run 18's -234.0 ns. The setting was
+not routed in this session, and it is the next placement to take to
+routing and an ECO round.
+
+The setting is now in the flow behind a switch that is off
+(``KCA_LINKER_FENCES`` in ``flow/config.mk``, ``flow/linker_regions.tcl``),
+and ``check_floorplan`` wants no channel blockage on the floorplan when it
+is on (it fails the third setting's floorplan with the switch off: ``0
+blockages at 50% for 9 channels, 9 wanted``). With the switch on, global
+placement (4 threads) gave linker 1 1182 / 312 / 42 and linker 2 21 / 202
+/ 1313 registers, builders 2 and 3 at x 3211 and 4116 um: close to the
+trial's scripts, not equal to them.
+
+16. Not Done
 ============
 
-* Setup in linkers 1 and 2 and builder 1 (-1.952 ns on 6 endpoints), slew
-  at slow on 39 pins and clock-pin slew at typical on 13 pins stay open on
-  the ECO round's database (section 13). The cause of the linker misses is
-  the placement of linker 2 across cell bank 3 (section 11). Three
-  placement settings were tried after run 18 (a region in the band's lower
-  part, a dense region without channel blockages, and linker fences); none
-  was carried to routing with better timing.
-* The linker fences (section 11) gave a routable global route, but their
-  setup and hold after the tree were not analysed.
-* A second ECO round (``ECO_ROUNDS = 2``) was not run with the mended
-  round; the trial rounds suggest about 0.5 ns more.
-* The 12 clock pins over 150 ps other than the spare flop's were not looked
-  at.
-* The sign-off was made in the clone of run 18 after its ECO round, not by
-  one ``make signoff`` from a clean clone.
+* Setup in linkers 1 and 2 and builder 1 (-1.952 ns on 6 endpoints) and
+  slew at slow on 39 pins stay open in release 1.0 (runs/release.rst),
+  whose database equals run 18's after its ECO round. The cause is linker
+  2's placement across cell bank 3 (section 11). Five placement settings
+  were tried after run 18 (a region in the band's lower part at two
+  settings, a dense region without channel blockages in run 19, linker
+  fences at 55% and at 45%), and a second ECO round (section 14); none
+  gave a better routed design.
+* Clock-pin slew at typical (13 pins) is open in release 1.0; the ECO
+  step of section 14 passed it in a trial round, and no clean run of
+  commit 0ec00b2 or later has been made.
+* The readout region moved west of the gap under cell banks 2 and 3, with
+  linker 2 fenced south of the row there and linker 1 north of it, was
+  tried to global placement, the tree and global routing only (section
+  15); it is not in the flow.
 * Timing-driven placement stays off: it stopped again with RSZ-2008 on run
   18's synthesis (section 9).

@@ -16,8 +16,8 @@ hooks.
 
 ![Routed design](runs/final.png)
 
-The picture shows run 18's routed design after its ECO round (variant
-`base_eco1`), without its filler cells (macros blue, builders green,
+The picture shows release 1.0's routed design (variant `base_eco1`, after
+its ECO round), without its filler cells (macros blue, builders green,
 linkers red, readout brown, control pink, ingress cyan, spare clusters
 black). Linkers 1 and 2 lie on both sides of the middle macro row, and
 linker 2 across cell bank 3. The routed track usage of the same database is
@@ -25,90 +25,97 @@ in runs/congestion.png.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared.
-
-Run 18 (commit 3382bc3 for its flow stages, which are unchanged since) is
-the best routed design. Its worst setup misses are in linker 2, whose
-window loop runs round cell bank 3: the evolution region covered the gaps
-under the cell banks where linkers 1 and 2 belong, because the global
-placer counted the channel blockages inside the region and it had to be
-sized 157,000 um2 larger (runs/closure.rst, section 11). The placement
-settings tried after run 18 (run 19 and the trials of that section) did not
-give a better routed design, and the flow stays as run 18 ran it.
-
-The ECO round on the final database now routes the whole design again after
-its repair, which ended the DRT-0206 stops, and it runs its repairs inside
-an incremental global route, buffers SRAM inputs that the hold cells left
-over their slew limit, and splits clock leaves whose buffer stands far from
-the sinks (runs/closure.rst, section 12). One round ran on run 18's final
-database (commit dd76008, 72 minutes at 8 threads) and was signed off with
-the A part of `make signoff` (`make signoff-a`, in the clone of run 18):
+**Release 1.0 is commit 822ac78.** Its figures come from one `make
+signoff` in a fresh clone of that commit, placed beside the project's
+folder, with an empty build folder (runs/release.rst). The run built A to
+GDS, ran one ECO round on A's final database, signed A off with its record,
+ran the own checks and built A's views, and beside that built B by its
+metal-only ECO on A's ECO database, signed B off, ran B's scan shift and
+built B's views. The design is **not signed off**: neither stepping has a
+`SIGNOFF PASS`.
 
 ```
 SIGNOFF OPEN koocanusa_ca (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
-```
-
-Setup misses fell from 36 endpoints at -4.057 ns to 6 at -1.952 ns, hold
-is met at every corner, slew misses fell from 151 pins to 39 (slow corner
-only) with no capacitance miss, and clock-pin slew from 43 pins at 265 ps
-to 13 at 224 ps. The open rows in signoff/pending give the figures and
-causes. The own checks pass on the same database.
-
-The B stepping's metal-only ECO ran on that database (runs/eco_b.rst,
-section 9): 24 spare cells (1 flop, 3 mux2, 20 buffers), 68 nets with
-changed pins, no cell added, moved or removed, 0 router and 0 antenna
-violations, and the B paths met on the flow's extraction (worst +1.853 ns
-setup, +0.201 ns hold). The ECO now moves a tap off a net at the fanout
-limit onto another net of the same buffer tree, which removed B's own
-fanout miss of the run before. B's sign-off run (`make b-signoff`),
-recorded in runs/signoff.csv, passed frozen (7 of 7), equiv (B's layout
-against B's synthesis), lvs, drc and every other check but the three that
-carry A's misses:
-
-```
 SIGNOFF OPEN koocanusa_ca-b (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
 ```
 
-The hand-off views of A were built from the signed-off database and every
-read-back passed (doc/integration.rst, section 7.4), after the views target
-had refused the ECO variant in the sign-off run and was mended. B's scan shift simulation passed with 15,368 flops on chains (the new register one of them), and B's views were built with every read-back passing.
+The run repeats run 18 and its ECO round exactly: the flow's checksum of
+every stage's database from the floorplan to detailed routing equals run
+18's, and every sign-off figure equals those of run 18's ECO database.
+
+What is closed: the outline and utilization (51.1% against 50% to 54%),
+hold at every corner, capacitance and fanout, slew at typical and fast,
+the port-register clock spread, IR drop, LVS, DRC with the kit's main
+rules, antenna, the bench, coverage and mutants, every own check, B's
+frozen layers and its equivalence to B's RTL, and the views of both
+steppings with every read-back passing.
+
+What is open, in signoff/pending with figures and causes:
+
+- Setup at slow, -1.952 ns on 6 endpoints (TNS -2.693 ns), and slew at
+  slow on 39 pins. Linker 2's window loop runs round cell bank 3: the
+  evolution region covered the gaps under the cell banks where linkers 1
+  and 2 belong, because the global placer counted the channel blockages
+  inside the region (runs/closure.rst, section 11). The attempts after run
+  18 (a region in the band's lower part, a dense region in run 19, linker
+  fences at 55% and 45%, a second ECO round) are in sections 11, 14 and 15
+  of that record; none routed better.
+- Clock-pin slew at typical, 224 ps on 13 of 15,619 pins: three spare
+  flops hung on trunk nets and leaves whose buffer stands on the other side
+  of cell bank 1 from its registers (runs/closure.rst, section 14).
+
+Since release 1.0, commit 0ec00b2 makes the ECO round buffer every clock
+sink over 0.150 ns of slew at slow. A trial second round with it on the
+same database passed every clock check (126 ps at most) and kept hold met;
+it left setup at -2.029 ns on 2 endpoints of linker 2. It is in the flow
+from that commit on, and not in release 1.0. A placement that keeps
+linker 2 on one side of the row, with the readout region moved west of its
+gap, is the next trial (runs/closure.rst, section 15): it reached global
+routing without overflow and took linker 2's worst path on global routes
+from -4.929 to -2.845 ns, and it is in the flow behind a switch that is
+off (`KCA_LINKER_FENCES`).
 
 The table gives each target against what was measured, and the run that
-gave the figure. "Run 18 ECO" is run 18's final database after one ECO
-round (variant `base_eco1`).
+gave the figure. "Release 1.0" is the release run of commit 822ac78
+(runs/release.rst), whose ECO database (variant `base_eco1`) equals run
+18's after its ECO round, DEF for DEF; figures marked with a probe were
+measured on run 18's copy of it. "Run 18" marks the stage figures before
+routing, which the release run repeats with the same database checksums.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | `signoff` goals, run 18 ECO |
-| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, run 18 ECO (passes) |
-| Slice time, workload run | at most 2,560 cycles | 477 cycles | `signoff` bench, run 18 ECO |
-| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `signoff` bench, run 18 ECO |
-| Bench runs, mutants, coverage | pass | pass; the four surviving mutants proved equivalent | `signoff`, run 18 ECO; `tests/mutants/run.sh` |
+| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | `signoff` goals, release 1.0 |
+| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, release 1.0 (passes) |
+| Slice time, workload run | at most 2,560 cycles | 477 cycles | `signoff` bench, release 1.0 |
+| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `signoff` bench, release 1.0 |
+| Bench runs, mutants, coverage | pass | pass; the four surviving mutants proved equivalent | `signoff`, release 1.0; `tests/mutants/run.sh` |
 | B bench (lock, design, bench on B) | pass | pass, 16 of 16 | `make b-bench` |
 | Setup at placement, slow corner (flow) | WNS no worse than -0.36 ns | TNS -0.01 ns, so WNS between -0.01 ns and 0 | run 18, closure record section 9 |
 | Setup after the tree, slow corner (flow) | 0 | +0.005 ns (TNS 0) | run 18 |
-| Hold cells | -- | 3,834 after the ECO round (run 18: 3,690; run 16: 6,147) | run 18 ECO, `scripts/probes/hold_cells.py` |
+| Hold cells | -- | 3,834 after the ECO round (run 18: 3,690; run 16: 6,147) | release 1.0, `scripts/probes/hold_cells.py` |
 | Routed length of the lookup nets (neighbour queue head to registers) | -- | 4,051 nets, 248 mm, longest 1.00 mm (run 16: 4,137 nets, 340 mm, longest 2.10 mm) | run 18, `scripts/probes/lookup_length.py` |
 | Global routing overflow | none | none | run 18 |
-| Router violations, antenna | none | 0 and 0 | run 18 ECO, detailed routing |
-| Setup, routed, slow corner (func) | 0 | -1.952 ns on 6 endpoints in linkers 2 and 1 and builder 1 (TNS -2.693 ns); run 18 before the round: -4.057 ns on 36 | `signoff`, run 18 ECO |
-| Hold, routed | 0 | +0.161 / +0.101 / +0.008 ns (slow, typical, fast) | `signoff`, run 18 ECO |
-| Electrical | met | slew over on 39 pins at slow (worst 3.491 ns against 2.507 ns); typical, fast, capacitance and fanout met | `signoff`, run 18 ECO |
-| Port-register clock spread | at most 0.5 ns (func) | met at every corner | `signoff`, run 18 ECO |
-| Clock-pin slew | at most 150 ps | 224 ps at typical on 13 of 15,619 pins | `signoff`, run 18 ECO |
-| LVS, DRC (main rules), antenna, routing | pass | pass | `signoff`, run 18 ECO |
-| Static IR drop | 3% per rail | 0.090% (VDD), 0.133% (VSS) | `signoff`, run 18 ECO |
-| Power, workload at typical | -- | 91.42 mW | `signoff`, run 18 ECO |
-| Utilization with spares, routed | 50% to 54% | 51.1% | `check_floorplan` (own checks), run 18 ECO |
-| Spare pool | at least 2% of instances | 2.93% (252 flops, 3,024 gates of 111,957 instances) | `check_floorplan` (own checks), run 18 ECO |
-| TopMetal2 | nothing drawn | 0 shapes | own checks (`make own-checks`), run 18 ECO |
-| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 18 ECO |
-| B-stepping provisions, four-state reset | present; no X after reset | 79 of 79 provisions; X check passes | own checks, run 18 ECO |
-| B: layers through Contact, placement, pins, outline | unchanged from A | frozen 7 of 7 | `signoff` (B), run 18 ECO |
-| B: layout against B's RTL | equivalent | equiv passes | `signoff` (B), run 18 ECO |
-| B: setup, hold, electrical, clocks | met | A's misses only (setup -1.953 ns on A's 6 endpoints, 39 slew pins, 13 clock pins); B paths +1.853 ns setup, +0.201 ns hold (flow extraction) | `signoff` (B), run 18 ECO; runs/eco_b.rst section 9 |
-| B: spare cells used | spares only | 24 of 3,276 (1 flop, 3 mux2, 20 buffers), 68 nets | `make b-eco`, run 18 ECO |
-| B: LVS, DRC, antenna, IR | pass | pass | `signoff` (B), run 18 ECO |
+| Router violations, antenna | none | 0 and 0 | release 1.0, detailed routing |
+| Setup, routed, slow corner (func) | 0 | -1.952 ns on 6 endpoints in linkers 2 and 1 and builder 1 (TNS -2.693 ns); run 18 before the round: -4.057 ns on 36 | `signoff`, release 1.0 |
+| Hold, routed | 0 | +0.161 / +0.101 / +0.008 ns (slow, typical, fast) | `signoff`, release 1.0 |
+| Electrical | met | slew over on 39 pins at slow (worst 3.491 ns against 2.507 ns); typical, fast, capacitance and fanout met | `signoff`, release 1.0 |
+| Port-register clock spread | at most 0.5 ns (func) | met at every corner | `signoff`, release 1.0 |
+| Clock-pin slew | at most 150 ps | 224 ps at typical on 13 of 15,619 pins | `signoff`, release 1.0 |
+| LVS, DRC (main rules), antenna, routing | pass | pass | `signoff`, release 1.0 |
+| Static IR drop | 3% per rail | 0.090% (VDD), 0.133% (VSS) | `signoff`, release 1.0 |
+| Power, workload at typical | -- | 91.42 mW | `signoff`, release 1.0 |
+| Utilization with spares, routed | 50% to 54% | 51.1% | `check_floorplan` (own checks), release 1.0 |
+| Spare pool | at least 2% of instances | 2.93% (252 flops, 3,024 gates of 111,957 instances) | `check_floorplan` (own checks), release 1.0 |
+| TopMetal2 | nothing drawn | 0 shapes | own checks (`make own-checks`), release 1.0 |
+| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, release 1.0 |
+| B-stepping provisions, four-state reset | present; no X after reset | 79 of 79 provisions; X check passes | own checks, release 1.0 |
+| B: layers through Contact, placement, pins, outline | unchanged from A | frozen 7 of 7 | `signoff` (B), release 1.0 |
+| B: layout against B's RTL | equivalent | equiv passes | `signoff` (B), release 1.0 |
+| B: setup, hold, electrical, clocks | met | A's misses only (setup -1.953 ns on A's 6 endpoints, 39 slew pins, 13 clock pins); B paths +1.853 ns setup, +0.201 ns hold (flow extraction) | `signoff` (B), release 1.0; runs/eco_b.rst section 9 |
+| B: spare cells used | spares only | 24 of 3,276 (1 flop, 3 mux2, 20 buffers), 68 nets | `make b-eco`, release 1.0 |
+| B: LVS, DRC, antenna, IR | pass | pass | `signoff` (B), release 1.0 |
+| B: scan shift | every chain returns its pattern, the new flop on one | 15,368 flops on 8 chains, all pass | `tests/scan_shift/run.sh` on B, release 1.0 |
+| Views of A and B | built, each read back by a tool | built; every read-back passes | `make views`, release 1.0 |
 
 Open items are listed in signoff/pending. The layout decks run the kit's
 main rules; the extra rules, which a release run over 10,000 cells also
@@ -173,10 +180,12 @@ four-state reset simulation and the scan shift simulation of all eight
 chains at 40 ns (`tests/scan_shift`). Stages are rebuilt when the content
 of their inputs changes (`flow/stage_stamps.py`), and an ECO round when its
 source database or scripts change. Every stage runs with 8 threads
-(`NUM_CORES`, fixed in the Makefile). The figures above were not made by
-one `make signoff` from a clean clone: run 18's stages ran in a clean clone
-at commit 3382bc3, and its ECO round and sign-off ran in a copy of that
-build with the scripts of commit dd76008 and later.
+(`NUM_CORES`, fixed in the Makefile). The figures above were made by one
+`make signoff` from a clean clone of commit 822ac78 (release 1.0, 4 h 30
+min; runs/release.rst). Commits after it change the ECO round (clock sinks
+over their slew limit get a buffer) and add the linker fences behind a
+switch that is off; no clean `make signoff` of those commits has been
+made.
 
 ## Layout
 
