@@ -670,8 +670,10 @@ A second fence trial (4 and 6 threads, in a copy of the trial, not
 committed) took the fences to 45% and the north box to 300 um (929 um
 wide), with run 18's readout region and no channel blockages, and went on
 to routing and the ECO round of commit 0ec00b2. The round was stopped in
-its detailed routing, when the machine's memory ran out beside the release
-run (section 16), so the trial has no sign-off run. The
+its detailed routing when the machine's memory ran short beside the release
+run (runs/release.rst), started again once the release run's A sign-off
+had ended, and had not finished its detailed routing when this record was
+written, so the trial has no sign-off run. The
 linkers' registers by side of the cell-bank row (north / gaps / south,
 ``scripts/probes/unit_rows.py`` on ``3_place.odb``) and the stage figures
 compare with run 18 as follows (flow figures, slow corner).
