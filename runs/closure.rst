@@ -748,6 +748,18 @@ ports included, was -261.6 ns against run 18's -234.0 ns. The setting was
 not routed in this session, and it is the next placement to take to
 routing and an ECO round.
 
+Linker 1's new path was read on the same global routes: it starts at
+linker 0's outer stream (``u_linker0.u_outer_stream.req``, linker 0 lies
+south of the row) and ends at linker 1's inner stream
+(``u_linker1.u_inner_stream.in_flight[1]``, now north of it), through
+drive-1 gates on 0.19 to 0.22 pF (a nor2 at 1.98 ns, an o21ai at 2.77 ns).
+The two streams meet at the port of the cell bank that both read, so a
+fence that puts linker 1 on the other side of the row from linker 0 moves
+the detour from linker 2 to that handshake. Keeping linker 1 south with
+linker 0 leaves too little of the band for the readout region (the band
+between the two gaps is 586 um wide, and the region needs 1,111 um at
+48%); that trade is not settled.
+
 The setting is now in the flow behind a switch that is off
 (``KCA_LINKER_FENCES`` in ``flow/config.mk``, ``flow/linker_regions.tcl``),
 and ``check_floorplan`` wants no channel blockage on the floorplan when it
