@@ -753,7 +753,9 @@ linker 0's outer stream (``u_linker0.u_outer_stream.req``, linker 0 lies
 south of the row) and ends at linker 1's inner stream
 (``u_linker1.u_inner_stream.in_flight[1]``, now north of it), through
 drive-1 gates on 0.19 to 0.22 pF (a nor2 at 1.98 ns, an o21ai at 2.77 ns).
-The two streams meet at the port of the cell bank that both read, so a
+The two streams meet at the port of cell bank 1, which both read (in
+``rtl/koocanusa_ca.sv``, ``cb_link_req[1]`` joins linker 1's inner request
+and linker 0's outer request), so a
 fence that puts linker 1 on the other side of the row from linker 0 moves
 the detour from linker 2 to that handshake. Keeping linker 1 south with
 linker 0 leaves too little of the band for the readout region (the band
