@@ -207,9 +207,16 @@ proc kca_split_slow_clock_sinks {limit} {
 # Macro inputs over their slew limit get a buffer at the pin. Hold repair
 # puts delay cells in front of the SRAM inputs, and a delay cell's own
 # output ramp (1.8 ns at slow on run 18's cell bank 2 A_DIN[20], against
-# 0.595 ns) is more than repair_design mends on a net that short. Returns
-# the number of buffers.
-proc kca_buffer_slow_macro_inputs {} {
+# 0.595 ns) is more than repair_design mends on a net that short. The pins
+# are read once on the extracted parasitics, before any repair step, and
+# again when the buffers go in: each step's incremental global route can
+# put placement estimates on nets that it reroutes, and in a trial round
+# (6 threads) six pins of hit buffer 2 and neighbour bank 2 over the limit
+# read under it by then and kept their 1.46 ns. kca_slow_macro_inputs
+# returns the pin names; kca_buffer_slow_macro_inputs buffers those given
+# and those over the limit now, except a pin that a buffer of this step
+# already drives, and returns the number of buffers.
+proc kca_slow_macro_inputs {} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -225,18 +232,120 @@ proc kca_buffer_slow_macro_inputs {} {
       utl::error FLW 975 "Unparsed slew report line: $line"
     }
   }
+  return [lsort -unique $pins]
+}
+
+proc kca_buffer_slow_macro_inputs {early} {
+  set block [ord::get_db_block]
   set count 0
-  foreach name [lsort -unique $pins] {
+  foreach name [lsort -unique [concat $early [kca_slow_macro_inputs]]] {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
+    set driven 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match pinbuf* [[$other getInst] getName]]} {
+        set driven 1
+      }
+    }
+    if {$driven} {
+      continue
+    }
     lassign [$iterm getAvgXY] - x y
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    set slew [get_property $pin slew_max]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name pinbuf -net_name pinbuf_net
+      -buffer_name pinbuf -net_name pinbuf_net]
+    puts [format "eco: %s at %.3f ns, buffer %s" $name $slew [get_full_name $buffer]]
     incr count
   }
   return $count
+}
+
+# Weak drivers on long routed nets get a strong buffer beside them. The
+# repair's own buffering works on a Steiner tree of the pin locations, which
+# runs straight across a macro, while the routed net goes round it: in
+# release 1.0 a sg13g2_nand4_1 at (2140, 677) drove a register 196 um south
+# of it across cell bank 1 on 0.197 pF of extracted wire (3.49 ns of slew
+# at slow), which repair_design left, and linker 2's worst path spent 4.7
+# ns in two drive-1 gates on 0.18 and 0.16 pF round cell bank 3.
+# kca_weak_drivers reads the extracted parasitics before any repair step
+# (for the reason given at kca_slow_macro_inputs) and returns the driver
+# pins (name -> pin) whose output slew at slow is over slew_limit, or over
+# stage_limit on the worst path of an endpoint that misses setup, output
+# ports left out. kca_buffer_weak_drivers then lets each drive its net's
+# loads through a sg13g2_buf_4 at its own output (sg13g2_buf_8 where its
+# slew is over 2 ns), or sizes a sg13g2_buf_1 or _2 driver to sg13g2_buf_4.
+# Strong buffers, clock nets, nets to ports and spare cells are left. It
+# returns the number of drivers changed.
+proc kca_weak_drivers {slew_limit stage_limit} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_limit} {
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  set slow_stages 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    if {[$path_end is_output_delay] || ![$path_end is_check]} {
+      continue
+    }
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $stage_limit} {
+        dict set drivers [get_full_name $pin] $pin
+        incr slow_stages
+      }
+    }
+  }
+  utl::info FLW 979 [format "Weak drivers: %d pins, %d stages on setup paths over %.2f ns." \
+    [dict size $drivers] $slow_stages $stage_limit]
+  return $drivers
+}
+
+proc kca_buffer_weak_drivers {drivers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  set sized 0
+  dict for {name pin} $drivers {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+        || [llength [$net getBTerms]] > 0 || [[$inst getMaster] isBlock]
+        || [string match spare_* [$inst getName]]
+        || [regexp {^sg13g2_(buf|inv)_(4|8|16)$} $master]
+        || [string match sg13g2_tie* $master]} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_[12]$} $master]} {
+      replace_cell [get_cells -of_objects $pin] sg13g2_buf_4
+      incr sized
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set type [expr {[get_property $pin slew_max] > 2.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [$iterm getAvgXY] - x y
+    insert_buffer -buffer_cell $type -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name weakbuf -net_name weakbuf_net
+    incr buffered
+  }
+  utl::info FLW 978 [format "Weak drivers: %d buffered, %d buffers sized." $buffered $sized]
+  return [expr {$buffered + $sized}]
 }
 
 # Every signal and clock net loses its detailed wires and keeps its global

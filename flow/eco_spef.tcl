@@ -54,6 +54,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner [lindex $files 0]
 }
 kca_eco_report "before repair (extracted parasitics)"
+set weak_drivers [kca_weak_drivers 1.5 0.8]
+set slow_macro_inputs [kca_slow_macro_inputs]
 
 set before [kca_snapshot]
 
@@ -64,19 +66,26 @@ kca_repair_step $before {
   puts "eco: [kca_split_slow_clock_sinks 0.150] clock nets with slow sinks split"
 }
 kca_repair_step $before {
+  puts "eco: [kca_buffer_weak_drivers $weak_drivers] weak drivers buffered or sized"
+}
+kca_repair_step $before {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 }
 kca_repair_step $before {
-  puts "eco: [kca_buffer_slow_macro_inputs] macro inputs buffered"
+  puts "eco: [kca_buffer_slow_macro_inputs $slow_macro_inputs] macro inputs buffered"
 }
+# The nets that the round changes are timed on placement estimates until
+# the sign-off extraction. In a trial round with the weak-driver step the
+# repair ended at +0.052 ns and the sign-off read -0.093 ns, so the setup
+# passes keep 0.2 ns in hand.
 kca_repair_step $before {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
 }
 kca_repair_step $before {
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 kca_repair_step $before {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
 }
 # The first round ended its setup pass at -0.218 ns of hold (estimate), so
 # hold has the last pass here, which leaves setup as it is.
