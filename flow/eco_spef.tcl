@@ -59,11 +59,15 @@ set slow_macro_inputs [kca_slow_macro_inputs]
 
 set before [kca_snapshot]
 
-kca_repair_step $before {
-  puts "eco: [kca_split_far_clock_leaves 300] clock leaves split"
-}
+# The slow clock sinks are read first, on the extracted parasitics: after
+# the leaf split's incremental global route, linker 1's slot leaves round
+# cell bank 1 (0.18 to 0.21 ns at slow) read under the limit, and a trial
+# round left 7 clock pins at 238 ps at typical.
 kca_repair_step $before {
   puts "eco: [kca_split_slow_clock_sinks 0.150] clock nets with slow sinks split"
+}
+kca_repair_step $before {
+  puts "eco: [kca_split_far_clock_leaves 300] clock leaves split"
 }
 kca_repair_step $before {
   puts "eco: [kca_buffer_weak_drivers $weak_drivers] weak drivers buffered or sized"
