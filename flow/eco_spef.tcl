@@ -54,7 +54,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner [lindex $files 0]
 }
 kca_eco_report "before repair (extracted parasitics)"
-set weak_drivers [kca_weak_drivers 1.5 0.8]
+# A driver at 1.2 ns of slew keeps a fifth in hand, as SLEW_MARGIN does: in
+# the trial round with a limit of 1.5 ns, neighbour bank 0's read register
+# rd_data[3] (1.485 ns, 0.236 pF at the start of the round) drove 0.305 pF
+# against 0.300 pF after routing.
+set weak_drivers [kca_weak_drivers 1.2 0.8]
 set slow_macro_inputs [kca_slow_macro_inputs]
 
 set before [kca_snapshot]
@@ -85,8 +89,10 @@ kca_repair_step $before {
 kca_repair_step $before {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
 }
+# Hold keeps 0.1 ns in hand: the trial round with 0.05 ns left one scan
+# input of builder 2 at -0.0006 ns at fast after routing.
 kca_repair_step $before {
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.1 -verbose
 }
 kca_repair_step $before {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
@@ -94,7 +100,7 @@ kca_repair_step $before {
 # The first round ended its setup pass at -0.218 ns of hold (estimate), so
 # hold has the last pass here, which leaves setup as it is.
 kca_repair_step $before {
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.1 -verbose
 }
 check_placement -verbose
 kca_eco_report "after repair (extracted parasitics on unchanged nets)"
