@@ -771,23 +771,132 @@ placement (4 threads) gave linker 1 1182 / 312 / 42 and linker 2 21 / 202
 / 1313 registers, builders 2 and 3 at x 3211 and 4116 um: close to the
 trial's scripts, not equal to them.
 
-16. Not Done
+17. Weak Drivers on Long Routed Nets
+====================================
+
+The ECO round's repairs choose their buffers on a Steiner tree of each
+net's pins, which runs straight across a macro, while the routed net goes
+round it. On release 1.0's ECO database (sign-off extraction at slow, flow
+constraints, OpenSTA in a scratch session) the worst slew pin was a
+``sg13g2_nand4_1`` at (2140, 677) um that drove linker 1's
+``g_lane[3].pick_middle0`` register 196 um south of it, across cell bank
+1, on 0.197 pF of extracted wire (3.49 ns); repair_design had found it
+among its 146 slew violations and left it, because its tree gave the net
+about 40 um of wire. Linker 2's worst path (-2.051 ns in that session)
+spent 4.7 ns in two drive-1 gates, a ``sg13g2_a22oi_1`` on 0.177 pF and a
+``sg13g2_o21ai_1`` on 0.159 pF, both round cell bank 3. Setup repair could
+not size those cells up (the kit has no stronger nand4, a22oi or o21ai)
+and its rebuffering saw the same short trees.
+
+The round now reads such drivers on the extracted parasitics before any
+of its steps (``kca_weak_drivers`` and ``kca_buffer_weak_drivers`` in
+``flow/eco_common.tcl``): every driver pin whose slew at slow is over a
+limit, and every driver on the worst path of an endpoint that misses setup
+whose slew is over 0.8 ns, output ports left out. Each drives its net's
+loads through a ``sg13g2_buf_4`` placed at its output (``sg13g2_buf_8``
+over 2 ns), or, if it is a ``sg13g2_buf_1`` or ``_2``, is sized to
+``sg13g2_buf_4``; clock nets, strong buffers, spare cells and nets to
+ports are left alone. In the scratch session the step took the register
+endpoints from -2.051 to -0.089 ns (new nets on placement estimates) and
+left no slew pin over its limit.
+
+Three trial rounds ran on release 1.0's routed database (variant ``base``,
+equal to run 18's), each in a clone of the project with the scripts of the
+commit named, and the first two were signed off (``signoff run -D
+variant=...``, not recorded). The first (variant ``base_eco1``, 6 threads)
+had the step after repair_design with a limit of 1.5 ns. It changed 190
+drivers (181 buffers, 9 sized), and its sign-off run gave setup -0.093 ns
+on 7 endpoints of the sequencer, slew misses on 6 SRAM data inputs of hit
+buffer 2 and neighbour bank 2 (1.459 ns against 0.595 ns), and 7 clock
+pins of linker 1's slot registers at 238 ps at typical. Two faults of the
+round showed there, both from the incremental global route that each
+repair step runs: a net that it reroutes gets placement estimates, which
+hid six slow SRAM inputs from the macro-input step (38 buffered where a
+4-thread session of the same steps buffered 44) and hid linker 1's slot
+leaves round cell bank 1 (0.18 to 0.21 ns at slow) from the slow-sink step,
+which ran after the leaf split. Commit 03e94db reads the weak drivers and
+the slow SRAM inputs before any step, and commit fd513d2 splits the slow
+clock sinks first.
+
+The second trial (variant ``base_eco1b``, commit fd513d2, 6 threads)
+buffered 24 clock nets' slow sinks, split 55 leaves, changed 224 weak
+drivers (220 buffers, 4 sized) and buffered 77 SRAM inputs; its repair
+ended at +0.201 ns (estimates on the changed nets), and it routed with 0
+violations and 0 antenna violations. Its sign-off run gave:
+
+.. code-block:: text
+
+    SIGNOFF FAIL koocanusa_ca (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed only because the run was not recorded (its setup
+figure differs from the recorded -1.952 ns). The figures compare as
+follows (sign-off command).
+
+==============================  ====================  ====================
+Figure                          Release 1.0           Trial, commit fd513d2
+==============================  ====================  ====================
+Setup, slow (func)              -1.952 ns, 6          +0.112 ns
+                                endpoints
+Hold (slow / typical / fast)    +0.161 / +0.101 /     +0.169 / +0.089 /
+                                +0.008 ns             -0.0006 ns (1
+                                                      endpoint)
+Slew pins over (slow)           39                    0
+Capacitance pins over (slow)    0                     1 (304.6 fF against
+                                                      300 fF)
+Clock-pin slew, typical         224 ps, 13 pins       138.7 ps, 0 pins
+Power, workload                 91.42 mW              91.70 mW
+Utilization (sign-off figure)   51.1%                 51.2%
+==============================  ====================  ====================
+
+The two misses left are small. The hold miss is a scan input,
+``u_sequencer.flag_saturation`` to ``u_builder2.current[62]`` (SCD), at
+fast: the round repairs hold with 0.05 ns in hand on its estimates, and
+the routed path came 0.0506 ns shorter. The capacitance miss is neighbour
+bank 0's read register ``rd_data[3]`` at (1245, 202) um, whose net runs
+1.1 mm east along the neighbour-bank row: at the start of the round it
+read 1.485 ns and 0.236 pF, under the step's limit of 1.5 ns, and after
+routing 0.305 pF. The working tree after commit fd513d2 therefore sets the
+step's slew limit to 1.2 ns, a fifth in hand as ``SLEW_MARGIN`` keeps, and
+the hold passes' margin to 0.1 ns. A third trial round with those settings
+(variant ``base_eco1c``, 8 threads, as ``make signoff`` runs) was started
+and is described in section 18.
+
+A clean ``make signoff`` of commit 618d709 (run 21: the clock-sink step of
+section 14 after the leaf split, no weak-driver step) was started at the
+beginning of this work, in a fresh clone beside the project, before the
+trials above showed the clock fault. Its A sign-off read setup -1.823 ns
+on 4 endpoints, slew at slow on 37 pins and 6 clock pins of linker 1's
+slot registers at 217 ps at typical, which failed the clocks check
+because commit 618d709 had removed its row from signoff/pending on the
+evidence of the second trial round of section 14, a round on a database
+that already held the first round's splits. That sign-off run was then
+killed by the kernel's out-of-memory killer (three heavy jobs at once:
+the A sign-off, B's ECO routing and the second trial round's routing), so
+it gave no verdict, and the rest of the run was stopped.
+
+18. Not Done
 ============
 
-* Setup in linkers 1 and 2 and builder 1 (-1.952 ns on 6 endpoints) and
-  slew at slow on 39 pins stay open in release 1.0 (runs/release.rst),
-  whose database equals run 18's after its ECO round. The cause is linker
-  2's placement across cell bank 3 (section 11). Five placement settings
-  were tried after run 18 (a region in the band's lower part at two
-  settings, a dense region without channel blockages in run 19, linker
-  fences at 55% and at 45%), and a second ECO round (section 14); none
-  gave a better routed design.
-* Clock-pin slew at typical (13 pins) is open in release 1.0; the ECO
-  step of section 14 passed it in a trial round, and no clean run of
-  commit 0ec00b2 or later has been made.
+* No clean ``make signoff`` has been made since release 1.0 with the ECO
+  round of commit fd513d2 or later; run 21 (commit 618d709) was stopped
+  without a verdict (section 17). Release 1.0's misses (setup -1.952 ns,
+  slew on 39 pins, clock pins at 224 ps) stay its record.
+* The trial round of commit fd513d2 left hold at fast -0.0006 ns on one
+  scan input and one read register's load at 304.6 fF against 300 fF
+  (section 17). The settings meant to mend both (weak-driver limit 1.2 ns,
+  hold margin 0.1 ns) are in the flow from the commit after it, and their
+  trial round (variant ``base_eco1c``) had not been signed off when this
+  record was written.
+* B has not been built on the new ECO round's database: its ECO step was
+  run on the trial database of commit fd513d2 and not signed off.
 * The readout region moved west of the gap under cell banks 2 and 3, with
   linker 2 fenced south of the row there and linker 1 north of it, was
   tried to global placement, the tree and global routing only (section
-  15); it is not in the flow.
+  15); it is not in the flow, and with the weak-driver step it is no
+  longer needed for setup.
 * Timing-driven placement stays off: it stopped again with RSZ-2008 on run
   18's synthesis (section 9).
+* The ECO round's fanout report lists a distance-split clock buffer
+  (``clkfar21282`` in release 1.0, ``clkfar21301`` in the trial) at 9
+  loads against 8, while the sign-off command's fanout check passes; the
+  difference was not read.

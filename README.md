@@ -64,16 +64,22 @@ What is open, in signoff/pending with figures and causes:
   flops hung on trunk nets and leaves whose buffer stands on the other side
   of cell bank 1 from its registers (runs/closure.rst, section 14).
 
-Since release 1.0, commit 0ec00b2 makes the ECO round buffer every clock
-sink over 0.150 ns of slew at slow. A trial second round with it on the
-same database passed every clock check (126 ps at most) and kept hold met;
-it left setup at -2.029 ns on 2 endpoints of linker 2. It is in the flow
-from that commit on, and not in release 1.0. A placement that keeps
-linker 2 on one side of the row, with the readout region moved west of its
-gap, is the next trial (runs/closure.rst, section 15): it reached global
-routing without overflow and took linker 2's worst path on global routes
-from -4.929 to -2.845 ns, and it is in the flow behind a switch that is
-off (`KCA_LINKER_FENCES`).
+Since release 1.0 the ECO round has changed (runs/closure.rst, sections 14
+and 17). It splits clock sinks over 0.150 ns of slew at slow, first and on
+the extracted parasitics, and it gives every weak driver on a long routed
+net a strong buffer at its output: the repair chose its buffers on Steiner
+trees that run straight across the macros while the routed nets go round
+them, which is why linker 2's loop round cell bank 3 kept its drive-1
+gates on 0.16 to 0.18 pF. A trial round of commit fd513d2 on release 1.0's
+routed database, signed off but not recorded, gave setup +0.112 ns, no
+slew miss, every clock check passed (138.7 ps at most), and left two small
+misses: hold -0.0006 ns at fast on one scan input, and 304.6 fF against
+300 fF on one read register. The commit after it sets the settings meant
+for those two (weak-driver limit 1.2 ns, hold margin 0.1 ns); their trial
+round has no sign-off run yet, and no clean `make signoff` of these commits
+has been made. A clean run of commit 618d709 (run 21) was stopped without
+a verdict. The placement settings tried for linker 2 (section 15) stay out
+of the flow.
 
 The table gives each target against what was measured, and the run that
 gave the figure. "Release 1.0" is the release run of commit 822ac78
@@ -183,9 +189,9 @@ source database or scripts change. Every stage runs with 8 threads
 (`NUM_CORES`, fixed in the Makefile). The figures above were made by one
 `make signoff` from a clean clone of commit 822ac78 (release 1.0, 4 h 30
 min; runs/release.rst). Commits after it change the ECO round (clock sinks
-over their slew limit get a buffer) and add the linker fences behind a
-switch that is off; no clean `make signoff` of those commits has been
-made.
+over their slew limit and weak drivers on long routed nets get a buffer)
+and add the linker fences behind a switch that is off; no clean `make
+signoff` of those commits has given a verdict.
 
 ## Layout
 
