@@ -36,7 +36,7 @@ closure.rst       all          Outline from routed content, readout
                                region, hold cells, tree plan, global
                                routing, channel blockages, linker
                                placement, ECO rounds, clock pins, linker
-                               fences (runs 17 to 20)
+                               fences, weak drivers (runs 17 to 21)
 eco_b.rst         eco          B stepping as a metal-only ECO on run
                                16's routed database, trials on runs 17
                                and 18, and on run 18's ECO round
@@ -81,6 +81,9 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 18f    eco         -2.029    -2.35     +0.012     none      0      --           --
 20     eco         -0.513    -1.42     +0.050     none      0      --           --
 1.0    eco         -1.952    -2.69     +0.008     none      0      2,032,966    3,834
+21     eco         -1.823    -2.40     met        none      --     --           --
+18g    eco         -0.093    -0.37     +0.008     none      0      2,037,502    --
+18h    eco         +0.112    0         -0.001     none      0      2,038,161    --
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -112,7 +115,13 @@ figures of its sign-off run. Run 20 is the linker-fence trial at 45%
 its repair (extracted parasitics on the unchanged nets); it was routed
 without violations before the round, and has no sign-off run. Row 1.0 is
 the release run, ``make signoff`` from a clean clone of commit 822ac78
-(release record), which repeats run 18 and 18e exactly. Hold cells are counted as
+(release record), which repeats run 18 and 18e exactly. Run 21 is a clean
+``make signoff`` of commit 618d709, whose A sign-off was killed for want of
+memory before its verdict (closure record, section 17); its figures are the
+sign-off command's lines before that. Runs 18g and 18h are trial ECO rounds
+with the weak-driver step on run 18's final database, the first form of the
+step and that of commit fd513d2 (closure record, section 17), with the
+figures of their sign-off runs (not recorded). Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
 

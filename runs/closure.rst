@@ -855,7 +855,7 @@ the routed path came 0.0506 ns shorter. The capacitance miss is neighbour
 bank 0's read register ``rd_data[3]`` at (1245, 202) um, whose net runs
 1.1 mm east along the neighbour-bank row: at the start of the round it
 read 1.485 ns and 0.236 pF, under the step's limit of 1.5 ns, and after
-routing 0.305 pF. The working tree after commit fd513d2 therefore sets the
+routing 0.305 pF. Commit a131f6a therefore sets the
 step's slew limit to 1.2 ns, a fifth in hand as ``SLEW_MARGIN`` keeps, and
 the hold passes' margin to 0.1 ns. A third trial round with those settings
 (variant ``base_eco1c``, 8 threads, as ``make signoff`` runs) was started
