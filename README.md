@@ -74,7 +74,9 @@ gates on 0.16 to 0.18 pF. A trial round of commit fd513d2 on release 1.0's
 routed database, signed off but not recorded, gave setup +0.112 ns, no
 slew miss, every clock check passed (138.7 ps at most), and left two small
 misses: hold -0.0006 ns at fast on one scan input, and 304.6 fF against
-300 fF on one read register. The commit after it sets the settings meant
+300 fF on one read register; B built on that database by its metal-only
+ECO gave `SIGNOFF OPEN` with 28 passed (frozen layers, equivalence, LVS,
+DRC and clocks among them), open only on those two. The commit after it sets the settings meant
 for those two (weak-driver limit 1.2 ns, hold margin 0.1 ns); their trial
 round has no sign-off run yet, and no clean `make signoff` of these commits
 has been made. A clean run of commit 618d709 (run 21) was stopped without
