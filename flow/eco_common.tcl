@@ -272,13 +272,13 @@ proc kca_buffer_slow_macro_inputs {early} {
 # kca_weak_drivers reads the extracted parasitics before any repair step
 # (for the reason given at kca_slow_macro_inputs) and returns the driver
 # pins (name -> pin) whose output slew at slow is over slew_limit, or over
-# stage_limit on the worst path of an endpoint that misses setup, output
-# ports left out. kca_buffer_weak_drivers then lets each drive its net's
+# stage_limit on the worst path of an endpoint whose setup slack is under
+# slack_limit, output ports left out. kca_buffer_weak_drivers then lets each drive its net's
 # loads through a sg13g2_buf_4 at its own output (sg13g2_buf_8 where its
 # slew is over 2 ns), or sizes a sg13g2_buf_1 or _2 driver to sg13g2_buf_4.
 # Strong buffers, clock nets, nets to ports and spare cells are left. It
 # returns the number of drivers changed.
-proc kca_weak_drivers {slew_limit stage_limit} {
+proc kca_weak_drivers {slew_limit stage_limit slack_limit} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     set slew [get_property $pin slew_max]
@@ -288,7 +288,7 @@ proc kca_weak_drivers {slew_limit stage_limit} {
   }
   set slow_stages 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max 0.0] {
+                      -endpoint_path_count 1 -slack_max $slack_limit] {
     if {[$path_end is_output_delay] || ![$path_end is_check]} {
       continue
     }
@@ -303,8 +303,8 @@ proc kca_weak_drivers {slew_limit stage_limit} {
       }
     }
   }
-  utl::info FLW 979 [format "Weak drivers: %d pins, %d stages on setup paths over %.2f ns." \
-    [dict size $drivers] $slow_stages $stage_limit]
+  utl::info FLW 979 [format "Weak drivers: %d pins, %d stages over %.2f ns on setup paths under %.2f ns." \
+    [dict size $drivers] $slow_stages $stage_limit $slack_limit]
   return $drivers
 }
 

@@ -58,7 +58,15 @@ kca_eco_report "before repair (extracted parasitics)"
 # the trial round with a limit of 1.5 ns, neighbour bank 0's read register
 # rd_data[3] (1.485 ns, 0.236 pF at the start of the round) drove 0.305 pF
 # against 0.300 pF after routing.
-set weak_drivers [kca_weak_drivers 1.2 0.8]
+# The stages over 0.8 ns are taken on every path under 0.3 ns of setup
+# slack, not only on the failing ones: in the trial round of commit a131f6a
+# readout's sg13g2_o21ai_1 _151262_ (1.03 ns of slew at the start of the
+# round, on a path of +0.10 ns to readout_tdata[49]) drove 0.101 pF after
+# the whole design was routed again, 1.53 ns of slew, and its two paths
+# ended at -0.051 and -0.016 ns. 0.3 ns is the repair's setup margin of
+# 0.2 ns and half of it again; on release 1.0's routed database the
+# drivers of such stages grow from 53 to 67.
+set weak_drivers [kca_weak_drivers 1.2 0.8 0.3]
 set slow_macro_inputs [kca_slow_macro_inputs]
 
 set before [kca_snapshot]
