@@ -129,22 +129,28 @@ picture:
 # sign-off command extracts from the database before it (one SPEF for each
 # corner). Round k writes the variant $(VARIANT)_eco<k>, which then gets the
 # flow's final report and GDS. A round is run again only when its source
-# database, its scripts or the flow settings change in content. A round
-# takes about 75 minutes at 8 threads, and run 18's second trial round took
-# setup only from -2.458 to -1.899 ns, so one round is run until linker 2's
-# placement is mended.
+# database, its scripts or the flow settings change in content. Round 1
+# takes about 2 hours at 8 threads. ECO_ROUNDS = 2 adds the last repair on
+# round 1's sign-off parasitics (flow/eco_touch.tcl, about 45 minutes at 2
+# threads, closure record, section 19); release 1.1 was built with one
+# round, so one stays the default.
 ECO_ROUNDS ?= 1
 ORFS_VARIANT = $(MAKE) -j1 --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
                LANES=$(LANES) NUM_CORES=$(NUM_CORES) MATCH_CELL_FOOTPRINT=0 FLOW_VARIANT=
 
 eco_variant = $(if $(filter 0,$(1)),$(VARIANT),$(VARIANT)_eco$(1))
+# Round 1 repairs on the final database and routes the design again
+# (flow/eco_spef.tcl); a later round repairs what is left on the sign-off
+# parasitics of the round before and routes only the nets it changed
+# (flow/eco_touch.tcl).
+eco_script = $(if $(filter 1,$(1)),flow/eco_spef.tcl,flow/eco_touch.tcl)
 eco_results = $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(call eco_variant,$(1))
 
 # $(1): round, $(2): the round before it
 define eco_round
 eco-$(1): $(if $(filter 0,$(2)),final,eco-$(2))
-	@inputs=$$$$(cat $(call eco_results,$(2))/6_1_fill.odb flow/eco_spef.tcl flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
+	@inputs=$$$$(cat $(call eco_results,$(2))/6_1_fill.odb $(call eco_script,$(1)) flow/eco_common.tcl flow/config.mk | sha1sum | cut -c1-40); \
 	if [ -f $(call eco_results,$(1))/6_final.odb ] && [ "$$$$(cat $(call eco_results,$(1))/eco_inputs.sha1 2>/dev/null)" = "$$$$inputs" ]; then \
 	  echo "eco: $(call eco_variant,$(1)) is up to date"; exit 0; \
 	fi; \
@@ -155,7 +161,7 @@ eco-$(1): $(if $(filter 0,$(2)),final,eco-$(2))
 	rm -rf $(call eco_results,$(1)) && mkdir -p $(call eco_results,$(1)) && \
 	cp $(RESULTS)/1_synth.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_route.sdc $(call eco_results,$(1))/ && \
 	KCA_ECO_SOURCE=$(call eco_results,$(2)) KCA_ECO_SPEF_DIR=$$$$spef/parasitics \
-	  $(ORFS_VARIANT)$(call eco_variant,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(ORFS_VARIANT)$(call eco_variant,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1)) RUN_LOG_NAME_STEM=6_0_eco && \
 	test -f $(call eco_results,$(1))/6_1_fill.odb && \
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc && \
 	$(ORFS_VARIANT)$(call eco_variant,$(1)) do-6_report do-gds && \

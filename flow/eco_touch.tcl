@@ -1,0 +1,67 @@
+# ===========================================================================
+# eco_touch.tcl -- last repair on the sign-off parasitics of a routed round
+# ===========================================================================
+
+# The second ECO round. The first round (eco_spef.tcl) changes a few
+# thousand nets and routes the whole design again, so the layout that the
+# sign-off command extracts afterwards is not the one its repair saw: in the
+# trial rounds on release 1.0's routed database one scan input of builder 2
+# ended at -0.0006 and +0.0038 ns of hold at fast after repairs that had
+# left every endpoint at +0.05 and +0.10 ns on their own figures, and one
+# readout path ended at -0.051 ns of setup (closure record, sections 18 and 19).
+# This round reads the first round's routed database with the parasitics
+# that the sign-off command extracted from it, repairs setup and hold with
+# small margins, and routes only the nets whose pins changed; every other
+# wire stays as it is, so the sign-off command sees the layout that the
+# repair saw, except for those nets.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(KCA_ECO_SOURCE)/6_1_fill.odb
+
+set ::clock_tree_built 1
+source $::env(KCA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set here [file dirname [info script]]
+source [file join $here eco_common.tcl]
+source [file join $here route_spares.tcl]
+
+remove_fillers
+
+# Global routes for the incremental steps, with the reserves of the first
+# round (eco_spef.tcl).
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.0
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set files [glob -nocomplain -directory $::env(KCA_ECO_SPEF_DIR) ${corner}_*.spef]
+  if {[llength $files] != 1} {
+    utl::error FLW 960 "Expected one ${corner} SPEF in $::env(KCA_ECO_SPEF_DIR), found [llength $files]."
+  }
+  read_spef -corner $corner [lindex $files 0]
+}
+kca_eco_report "before the last repair (sign-off parasitics)"
+
+# The margins cover only the nets that this round routes again; the rest
+# keep their extracted parasitics. Setup first, so that hold buffers are
+# not taken out by a later setup move.
+set before [kca_snapshot]
+kca_repair_step $before {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+}
+kca_repair_step $before {
+  repair_timing -hold -hold_margin 0.03 -verbose
+}
+kca_eco_report "after the last repair (sign-off parasitics on unchanged nets)"
+
+set changed [kca_destroy_touched $before]
+puts "eco: $changed nets touched by the last repair"
+utl::info FLW 980 "Last repair: $changed nets routed again, every other wire kept."
+kca_route_fill_write 3
