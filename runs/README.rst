@@ -84,6 +84,8 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 21     eco         -1.823    -2.40     met        none      --     --           --
 18g    eco         -0.093    -0.37     +0.008     none      0      2,037,502    --
 18h    eco         +0.112    0         -0.001     none      0      2,038,161    --
+18i    eco         -0.051    -0.07     +0.004     none      0      2,050,744    --
+18j    eco         +0.044    0         +0.005     none      0      2,050,762    --
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -121,7 +123,9 @@ memory before its verdict (closure record, section 17); its figures are the
 sign-off command's lines before that. Runs 18g and 18h are trial ECO rounds
 with the weak-driver step on run 18's final database, the first form of the
 step and that of commit fd513d2 (closure record, section 17), with the
-figures of their sign-off runs (not recorded). Hold cells are counted as
+figures of their sign-off runs (not recorded). Runs 18i and 18j are the trial
+rounds of commits a131f6a and e7274b9 (closure record, section 18), with
+the figures of their sign-off runs (not recorded). Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
 
