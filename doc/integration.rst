@@ -6,10 +6,12 @@
 koocanusa-ca Integration Notes
 ================================
 
-These notes describe release 1.0 (commit 822ac78). Their figures name run
-18 after its ECO round: release 1.0's ``make signoff`` from a clean clone
-repeated that database exactly (same final DEF), and gave the same
-sign-off figures (runs/release.rst).
+These notes describe release 1.1 (commit e7274b9). Their figures come
+from run 22, release 1.1's ``make signoff`` from a clean clone
+(runs/release_1_1.rst), in which both steppings were signed off. Release
+1.0 (commit 822ac78, runs/release.rst) had setup, slew and clock-pin
+misses in A; the pins, budgets, clocks, resets, supply pins, scan chains
+and spare pool are the same in both releases.
 
 1. Placement in the Chip
 ========================
@@ -23,7 +25,7 @@ block.
 
 The outline is the die area of the stepping's final database and is given
 as SIZE in its abstract LEF, with the origin at the lower left corner. It is
-at most 6.2 mm2. Run 18 measured 4,939.68 x 1,251.18 um (6.180 mm2).
+at most 6.2 mm2. Run 22 measured 4,939.68 x 1,251.18 um (6.180 mm2).
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid. The abstract obstructs each layer from Metal1 to TopMetal1 over the
@@ -57,8 +59,8 @@ West     Clocks, resets, APB, scan    103    Metal3   Along the edge
 ----------------
 
 The functional port budgets are given in the following table. Each counts
-from the mean clock arrival at the block's port registers (4.35 ns after the
-``clk`` pin at the slow corner in run 18 after its ECO round), and every
+from the mean clock arrival at the block's port registers (4.33 ns after the
+``clk`` pin at the slow corner in run 22), and every
 minimum is 0 ns. The
 timing models include the insertion delay and the arrival at each port
 register, so a chip that times the block by its models needs no further
@@ -118,15 +120,15 @@ CUT_STATE to see when a new set is in use.
 
 The timing models give the insertion delay from each clock pin to the
 registers as a range, and the load of the pin. The figures of the views of
-run 18 after its ECO round are listed in the following table.
+run 22 are listed in the following table.
 
 ===============  ==================  ==================  ===================
 Corner           ``clk`` (ns)        ``pclk`` (ns)       Pin load (fF),
                                                          clk / pclk
 ===============  ==================  ==================  ===================
-slow_1p08V_125C  3.74 to 4.90        0.77 to 0.95        147 / 72
-typ_1p20V_25C    2.45 to 3.22        0.49 to 0.62        135 / 71
-fast_1p32V_m40C  1.70 to 2.27        0.34 to 0.43        122 / 70
+slow_1p08V_125C  3.71 to 4.84        0.77 to 0.96        147 / 72
+typ_1p20V_25C    2.43 to 3.16        0.50 to 0.63        134 / 70
+fast_1p32V_m40C  1.68 to 2.23        0.34 to 0.43        122 / 69
 ===============  ==================  ==================  ===================
 
 4. Supply
@@ -135,7 +137,7 @@ fast_1p32V_m40C  1.70 to 2.27        0.34 to 0.43        122 / 70
 The supply pins VDD and VSS are the block's TopMetal1 straps. They run
 north to south over the full height, 4 um wide at a pitch of 100.8 um, with
 VDD and VSS straps 50.4 um apart, so their number follows the outline (50
-VDD and 50 VSS straps in run 18). The chip joins them from its TopMetal2
+VDD and 50 VSS straps in run 22). The chip joins them from its TopMetal2
 grid through TopVia2. The block draws nothing on TopVia2 or TopMetal2.
 
 The drop inside the block, from its TopMetal1 pins to the cells, is given in
@@ -147,9 +149,9 @@ Figure                             Value           Source
 =================================  ==============  ==========================
 Block's share of the static drop   3% (36 mV at    Specification
                                    1.2 V)
-Static drop, VDD                   0.090%          Run 18 ECO, sign-off
-Static drop, VSS                   0.133%          Run 18 ECO, sign-off
-Power at typical, workload run     91.42 mW        Run 18 ECO, sign-off
+Static drop, VDD                   0.090%          Run 22, sign-off
+Static drop, VSS                   0.130%          Run 22, sign-off
+Power at typical, workload run     91.78 mW        Run 22, sign-off
 =================================  ==============  ==========================
 
 5. Test
@@ -178,7 +180,7 @@ Pin              Functional             Scan shift
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. They
 are stitched by location after placement, so their lengths change with each
 layout. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. The
-chains of run 18, 15,367 scan flops in all, are listed in the following
+chains of run 22, 15,367 scan flops in all, are listed in the following
 table. The spare flops are on no chain in A.
 
 =======  =========  ========
@@ -190,7 +192,7 @@ Chain    Clock      Length
 =======  =========  ========
 
 The longest chain sets the shift length of a pattern, 2,137 cycles. The
-scan shift simulation of run 18 after its ECO round returned each chain's
+scan shift simulation of run 22 after its ECO round returned each chain's
 pattern at its length.
 
 6. Spare Pool
@@ -206,12 +208,12 @@ flop's clock is on ``clk``.
 The pool of the A stepping is given in the following table.
 
 ==================================  ==================================
-Figure                              A stepping (run 18 ECO)
+Figure                              A stepping (run 22)
 ==================================  ==================================
 Clusters                            252
 Spare cells                         3,276 (252 flops, 3,024 gates)
 Tie cells of the pool               1,260
-Share of all instances              2.93% of 111,957
+Share of all instances              2.90% of 113,142
 Worst distance to a spare flop      131.7 um
 Worst distance to the tenth gate    132.6 um
 ==================================  ==================================
@@ -293,10 +295,10 @@ The SDC files are those of sign-off. Their port budgets take the mean
 clock arrival from the sign-off installation's ``sdc.tcl``, so a flat run
 needs that file and ``::clock_tree_built`` set to 1 before ``read_sdc``.
 
-7.4 Views of run 18
+7.4 Views of run 22
 -------------------
 
-The views of run 18's database after its ECO round were built with ``make
+The views of run 22's database after its ECO round were built with ``make
 views VARIANT=base_eco1`` (about 7 minutes on 4 threads) and every
 read-back passed. The clock-to-output of
 ``readout_tvalid`` through the models at the small top is given in the
@@ -305,9 +307,9 @@ following table, and falls from slow to fast as the read-back requires.
 =================  ==================
 Corner             Clock to output
 =================  ==================
-slow_1p08V_125C    5.876 ns
-typ_1p20V_25C      3.747 ns
-fast_1p32V_m40C    2.551 ns
+slow_1p08V_125C    5.842 ns
+typ_1p20V_25C      3.724 ns
+fast_1p32V_m40C    2.534 ns
 =================  ==================
 
 Not checked by the target are the models against flat timing of the
@@ -315,8 +317,8 @@ netlist and SPEF, and LVS of the netlist with supply pins against the GDS.
 ``make views-selftest`` runs each read-back on a damaged copy of a view and
 passes only when every one fails. The B views were built the same way
 from B's database on A's ECO round (``make views VARIANT=b``), and every
-read-back passed. Their clock-to-output of ``readout_tvalid`` is within 3 ps
-of A's (5.879, 3.749 and 2.552 ns).
+read-back passed. Their clock-to-output of ``readout_tvalid`` is within 5 ps
+of A's (5.847, 3.727 and 2.536 ns).
 
 8. Steppings
 ============
@@ -340,8 +342,9 @@ STATUS bit 7           Reserved, reads 0            Sticky link overflow
 ID register            0x4B43_0A01                  0x4B43_0A01
 Flow variant           ``base_eco1``                ``b``
 Views                  ``build/views/base_eco1``    ``build/views/b``
-Spare pool left        Section 6                    ECO run record of the B
-                                                    stepping
+Spare pool left        Section 6                    3,249 of 3,276 in run 22
+                                                    (23 buffers, 3 mux2 and 1
+                                                    flop used, 74 nets)
 =====================  ===========================  ================================
 
 8.2 Choosing a stepping

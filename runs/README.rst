@@ -36,12 +36,15 @@ closure.rst       all          Outline from routed content, readout
                                region, hold cells, tree plan, global
                                routing, channel blockages, linker
                                placement, ECO rounds, clock pins, linker
-                               fences, weak drivers (runs 17 to 21)
+                               fences, weak drivers, the last repair
+                               round (runs 17 to 22)
 eco_b.rst         eco          B stepping as a metal-only ECO on run
                                16's routed database, trials on runs 17
                                and 18, and on run 18's ECO round
 release.rst       all          Release 1.0: make signoff from a clean
                                clone of commit 822ac78, A and B
+release_1_1.rst   all          Release 1.1: make signoff from a clean
+                               clone of commit e7274b9 (run 22), A and B
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
 final.png         finish       Routed design, coloured by unit
@@ -86,6 +89,7 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 18h    eco         +0.112    0         -0.001     none      0      2,038,161    --
 18i    eco         -0.051    -0.07     +0.004     none      0      2,050,744    --
 18j    eco         +0.044    0         +0.005     none      0      2,050,762    --
+1.1    eco         +0.044    0         +0.005     none      0      2,050,762    4,400
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -125,7 +129,10 @@ with the weak-driver step on run 18's final database, the first form of the
 step and that of commit fd513d2 (closure record, section 17), with the
 figures of their sign-off runs (not recorded). Runs 18i and 18j are the trial
 rounds of commits a131f6a and e7274b9 (closure record, section 18), with
-the figures of their sign-off runs (not recorded). Hold cells are counted as
+the figures of their sign-off runs (not recorded). Row 1.1 is run 22, the
+release run, ``make signoff`` from a clean clone of commit e7274b9
+(release 1.1 record), whose database before the ECO round equals release
+1.0's and whose ECO database equals run 18j's. Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
 

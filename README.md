@@ -16,116 +16,103 @@ hooks.
 
 ![Routed design](runs/final.png)
 
-The picture shows release 1.0's routed design (variant `base_eco1`, after
-its ECO round), without its filler cells (macros blue, builders green,
-linkers red, readout brown, control pink, ingress cyan, spare clusters
-black). Linkers 1 and 2 lie on both sides of the middle macro row, and
-linker 2 across cell bank 3. The routed track usage of the same database is
-in runs/congestion.png.
+The picture shows release 1.1's routed design (variant `base_eco1`, after
+its ECO round, from run 22), without its filler cells (macros blue,
+builders green, linkers red, readout brown, control pink, ingress cyan,
+spare clusters black). Linkers 1 and 2 lie on both sides of the middle
+macro row, and linker 2 across cell bank 3. The routed track usage of the
+same database is in runs/congestion.png.
 
 ## Status
 
-**Release 1.0 is commit 822ac78.** Its figures come from one `make
+**Release 1.1 is commit e7274b9.** Its figures come from one `make
 signoff` in a fresh clone of that commit, placed beside the project's
-folder, with an empty build folder (runs/release.rst). The run built A to
-GDS, ran one ECO round on A's final database, signed A off with its record,
-ran the own checks and built A's views, and beside that built B by its
-metal-only ECO on A's ECO database, signed B off, ran B's scan shift and
-built B's views. The design is **not signed off**: neither stepping has a
-`SIGNOFF PASS`.
+folder, with an empty build folder and an empty home folder (run 22,
+runs/release_1_1.rst). The run built A to GDS, ran one ECO round on A's
+final database, signed A off with its record, ran the own checks and built
+A's views, and beside that built B by its metal-only ECO on A's ECO
+database, signed B off, ran B's scan shift and built B's views.
 
 ```
-SIGNOFF OPEN koocanusa_ca (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF OPEN koocanusa_ca-b (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS koocanusa_ca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS koocanusa_ca-b: 30 passed; not applicable: rebuilt, levels, faults, record
 ```
 
-The run repeats run 18 and its ECO round exactly: the flow's checksum of
-every stage's database from the floorplan to detailed routing equals run
-18's, and every sign-off figure equals those of run 18's ECO database.
+Both steppings are signed off. B is A's ECO database with 27 spare cells
+reconnected (23 buffers, 3 mux2 and the flop `spare_203_flop`) and 74
+nets rerouted, no cell added, moved or removed; its frozen layers,
+placement, clock tree, pins and outline equal A's (frozen 7 of 7), its
+layout is equivalent to B's RTL, and its setup (+0.046 ns) and hold
+(+0.0048 ns at fast) are A's within 2 ps. Every own check passed on A,
+B's scan shift passed with the new flop on one chain, and the views of
+both steppings were built with every read-back passing.
 
-What is closed: the outline and utilization (51.1% against 50% to 54%),
-hold at every corner, capacitance and fanout, slew at typical and fast,
-the port-register clock spread, IR drop, LVS, DRC with the kit's main
-rules, antenna, the bench, coverage and mutants, every own check, B's
-frozen layers and its equivalence to B's RTL, and the views of both
-steppings with every read-back passing.
+Release 1.0 (commit 822ac78, runs/release.rst) stays on record with its
+misses: setup -1.952 ns, slew on 39 pins and clock-pin slew 224 ps. The
+ECO round mends them at their cause since then (runs/closure.rst, sections
+14, 17 and 18): slow clock sinks are split first on the extracted
+parasitics, and every weak driver on a long routed net, or with a slow
+stage on a path under 0.3 ns of slack, gets a strong buffer at its
+output, because the repair picks its buffers on Steiner trees that run
+straight across the macros while the routed nets go round them.
 
-What is open, in signoff/pending with figures and causes:
+Margins that are thin, and what was not done (runs/closure.rst, section
+20):
 
-- Setup at slow, -1.952 ns on 6 endpoints (TNS -2.693 ns), and slew at
-  slow on 39 pins. Linker 2's window loop runs round cell bank 3: the
-  evolution region covered the gaps under the cell banks where linkers 1
-  and 2 belong, because the global placer counted the channel blockages
-  inside the region (runs/closure.rst, section 11). The attempts after run
-  18 (a region in the band's lower part, a dense region in run 19, linker
-  fences at 55% and 45%, a second ECO round) are in sections 11, 14 and 15
-  of that record; none routed better.
-- Clock-pin slew at typical, 224 ps on 13 of 15,619 pins: three spare
-  flops hung on trunk nets and leaves whose buffer stands on the other side
-  of cell bank 1 from its registers (runs/closure.rst, section 14).
+- Hold at fast is +0.0048 ns on one scan input,
+  `u_sequencer.flag_saturation` to `u_builder2.current[62]` (SCD), and
+  setup at slow +0.044 ns. The flow's session and the sign-off command
+  time that scan input about 0.05 ns apart, and the cause was not found,
+  so the ECO round's hold margin does not reach it; a change in an earlier
+  step can turn it into a miss of a few picoseconds.
+- A second ECO round that repairs on the sign-off parasitics and routes
+  only the nets it changes (`make signoff ECO_ROUNDS=2`,
+  `flow/eco_touch.tcl`) took a trial database from -0.051 to +0.109 ns of
+  setup and passed every sign-off check, but did not move that hold
+  endpoint (section 19); release 1.1 was built without it.
 
-Since release 1.0 the ECO round has changed (runs/closure.rst, sections 14
-and 17). It splits clock sinks over 0.150 ns of slew at slow, first and on
-the extracted parasitics, and it gives every weak driver on a long routed
-net a strong buffer at its output: the repair chose its buffers on Steiner
-trees that run straight across the macros while the routed nets go round
-them, which is why linker 2's loop round cell bank 3 kept its drive-1
-gates on 0.16 to 0.18 pF. A trial round of commit fd513d2 on release 1.0's
-routed database, signed off but not recorded, gave setup +0.112 ns, no
-slew miss, every clock check passed (138.7 ps at most), and left two small
-misses: hold -0.0006 ns at fast on one scan input, and 304.6 fF against
-300 fF on one read register; B built on that database by its metal-only
-ECO gave `SIGNOFF OPEN` with 28 passed (frozen layers, equivalence, LVS,
-DRC and clocks among them), open only on those two. The commit after it sets the settings meant
-for those two (weak-driver limit 1.2 ns, hold margin 0.1 ns); their trial
-round routed clean and has no sign-off run, and no
-clean `make signoff` of these commits has been made. A clean run of commit 618d709 (run 21) was stopped without
-a verdict. The placement settings tried for linker 2 (section 15) stay out
-of the flow.
-
-The table gives each target against what was measured, and the run that
-gave the figure. "Release 1.0" is the release run of commit 822ac78
-(runs/release.rst), whose ECO database (variant `base_eco1`) equals run
-18's after its ECO round, DEF for DEF; figures marked with a probe were
-measured on run 18's copy of it. "Run 18" marks the stage figures before
-routing, which the release run repeats with the same database checksums.
+The table gives each target against what was measured for A and for B in
+run 22 (release 1.1), unless the source names another run. "Run 18" marks
+the stage figures before routing, which run 22 repeats: its database
+before the ECO round equals release 1.0's, which repeats run 18's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | `signoff` goals, release 1.0 |
-| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, release 1.0 (passes) |
-| Slice time, workload run | at most 2,560 cycles | 477 cycles | `signoff` bench, release 1.0 |
-| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `signoff` bench, release 1.0 |
-| Bench runs, mutants, coverage | pass | pass; the four surviving mutants proved equivalent | `signoff`, release 1.0; `tests/mutants/run.sh` |
-| B bench (lock, design, bench on B) | pass | pass, 16 of 16 | `make b-bench` |
+| Die area (goal) | at most 6,200,000 um2 | 6,180,429 um2 (4,939.68 x 1,251.18 um) | `signoff` goals, run 22 |
+| Cells (planned about 76,000, ceiling 62,000 x 1.5) | at most 93,000 | 75,900 logic cells | `signoff` size, run 22 (passes) |
+| Slice time, workload run | at most 2,560 cycles | 477 cycles | `signoff` bench, run 22 |
+| Slice time, stress runs (review rows R7, S2) | at most 2,560 cycles | 1,950 and 1,902 cycles | `signoff` bench, run 22 |
+| Bench runs, mutants, coverage | pass | pass (99.5% lines, 98.8% branches); the four surviving mutants proved equivalent | `signoff`, run 22; `tests/mutants/run.sh` |
+| B bench (lock, design, bench on B) | pass | pass, 16 of 16 | `signoff` (B), run 22 |
 | Setup at placement, slow corner (flow) | WNS no worse than -0.36 ns | TNS -0.01 ns, so WNS between -0.01 ns and 0 | run 18, closure record section 9 |
 | Setup after the tree, slow corner (flow) | 0 | +0.005 ns (TNS 0) | run 18 |
-| Hold cells | -- | 3,834 after the ECO round (run 18: 3,690; run 16: 6,147) | release 1.0, `scripts/probes/hold_cells.py` |
+| Hold cells | -- | 4,400 after the ECO round (release 1.0: 3,834; run 18 before its round: 3,690; run 16: 6,147) | run 22, `scripts/probes/hold_cells.py` |
 | Routed length of the lookup nets (neighbour queue head to registers) | -- | 4,051 nets, 248 mm, longest 1.00 mm (run 16: 4,137 nets, 340 mm, longest 2.10 mm) | run 18, `scripts/probes/lookup_length.py` |
 | Global routing overflow | none | none | run 18 |
-| Router violations, antenna | none | 0 and 0 | release 1.0, detailed routing |
-| Setup, routed, slow corner (func) | 0 | -1.952 ns on 6 endpoints in linkers 2 and 1 and builder 1 (TNS -2.693 ns); run 18 before the round: -4.057 ns on 36 | `signoff`, release 1.0 |
-| Hold, routed | 0 | +0.161 / +0.101 / +0.008 ns (slow, typical, fast) | `signoff`, release 1.0 |
-| Electrical | met | slew over on 39 pins at slow (worst 3.491 ns against 2.507 ns); typical, fast, capacitance and fanout met | `signoff`, release 1.0 |
-| Port-register clock spread | at most 0.5 ns (func) | met at every corner | `signoff`, release 1.0 |
-| Clock-pin slew | at most 150 ps | 224 ps at typical on 13 of 15,619 pins | `signoff`, release 1.0 |
-| LVS, DRC (main rules), antenna, routing | pass | pass | `signoff`, release 1.0 |
-| Static IR drop | 3% per rail | 0.090% (VDD), 0.133% (VSS) | `signoff`, release 1.0 |
-| Power, workload at typical | -- | 91.42 mW | `signoff`, release 1.0 |
-| Utilization with spares, routed | 50% to 54% | 51.1% | `check_floorplan` (own checks), release 1.0 |
-| Spare pool | at least 2% of instances | 2.93% (252 flops, 3,024 gates of 111,957 instances) | `check_floorplan` (own checks), release 1.0 |
-| TopMetal2 | nothing drawn | 0 shapes | own checks (`make own-checks`), release 1.0 |
-| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, release 1.0 |
-| B-stepping provisions, four-state reset | present; no X after reset | 79 of 79 provisions; X check passes | own checks, release 1.0 |
-| B: layers through Contact, placement, pins, outline | unchanged from A | frozen 7 of 7 | `signoff` (B), release 1.0 |
-| B: layout against B's RTL | equivalent | equiv passes | `signoff` (B), release 1.0 |
-| B: setup, hold, electrical, clocks | met | A's misses only (setup -1.953 ns on A's 6 endpoints, 39 slew pins, 13 clock pins); B paths +1.853 ns setup, +0.201 ns hold (flow extraction) | `signoff` (B), release 1.0; runs/eco_b.rst section 9 |
-| B: spare cells used | spares only | 24 of 3,276 (1 flop, 3 mux2, 20 buffers), 68 nets | `make b-eco`, release 1.0 |
-| B: LVS, DRC, antenna, IR | pass | pass | `signoff` (B), release 1.0 |
-| B: scan shift | every chain returns its pattern, the new flop on one | 15,368 flops on 8 chains, all pass | `tests/scan_shift/run.sh` on B, release 1.0 |
-| Views of A and B | built, each read back by a tool | built; every read-back passes | `make views`, release 1.0 |
+| Router violations, antenna | none | 0 and 0 | run 22, detailed routing of the ECO round |
+| Setup, routed, slow corner (func) | 0 | +0.044 ns (release 1.0: -1.952 ns on 6 endpoints) | `signoff`, run 22 |
+| Hold, routed | 0 | +0.157 / +0.095 / +0.0048 ns (slow, typical, fast) | `signoff`, run 22 |
+| Electrical | met | met at every corner in both modes (worst slew 0.544 ns against 0.595 ns; release 1.0: 39 slew pins over) | `signoff`, run 22 |
+| Port-register clock spread | at most 0.5 ns (func) | 0.271 ns at slow | `signoff`, run 22 |
+| Clock-pin slew | at most 150 ps | 140.9 ps at typical (release 1.0: 224 ps on 13 pins) | `signoff`, run 22 |
+| LVS, DRC (main rules), antenna, routing | pass | pass | `signoff`, run 22 |
+| Static IR drop | 3% per rail | 0.090% (VDD), 0.130% (VSS) | `signoff`, run 22 |
+| Power, workload at typical | -- | 91.78 mW | `signoff`, run 22 |
+| Utilization with spares, routed | 50% to 54% | 51.4% | `check_floorplan` (own checks), run 22 |
+| Spare pool | at least 2% of instances | 2.90% (252 flops, 3,024 gates of 113,142 instances) | `check_floorplan` (own checks), run 22 |
+| TopMetal2 | nothing drawn | 0 shapes | own checks (`make own-checks`), run 22 |
+| Scan | every flop on one of 8 chains, shift passes | 15,367 of 15,367 on chains; shift passes on all 8 | own checks, run 22 |
+| B-stepping provisions, four-state reset | present; no X after reset | 79 of 79 provisions; X check passes | own checks, run 22 |
+| B: layers through Contact, placement, clock tree, pins, outline | unchanged from A | frozen 7 of 7 | `signoff` (B), run 22 |
+| B: layout against B's RTL | equivalent | equiv passes | `signoff` (B), run 22 |
+| B: setup, hold, electrical, clocks | met | setup +0.046 ns, hold +0.157 / +0.095 / +0.0048 ns, electrical and clocks met (140.9 ps) | `signoff` (B), run 22 |
+| B: spare cells used | spares only | 27 of 3,276 (1 flop, 3 mux2, 23 buffers), 74 nets | `make b-eco`, run 22 |
+| B: LVS, DRC, antenna, IR | pass | pass (IR 0.130%) | `signoff` (B), run 22 |
+| B: scan shift | every chain returns its pattern, the new flop on one | 15,368 flops on 8 chains, all pass | `tests/scan_shift/run.sh` on B, run 22 |
+| Views of A and B | built, each read back by a tool | built; every read-back passes | `make views`, run 22 |
 
-Open items are listed in signoff/pending. The layout decks run the kit's
+No item is open: signoff/pending was removed for release 1.1, so a
+check that fails fails the run. The layout decks run the kit's
 main rules; the extra rules, which a release run over 10,000 cells also
 leaves out, are off (`[decks] extra_rules = false`).
 
@@ -189,11 +176,11 @@ chains at 40 ns (`tests/scan_shift`). Stages are rebuilt when the content
 of their inputs changes (`flow/stage_stamps.py`), and an ECO round when its
 source database or scripts change. Every stage runs with 8 threads
 (`NUM_CORES`, fixed in the Makefile). The figures above were made by one
-`make signoff` from a clean clone of commit 822ac78 (release 1.0, 4 h 30
-min; runs/release.rst). Commits after it change the ECO round (clock sinks
-over their slew limit and weak drivers on long routed nets get a buffer)
-and add the linker fences behind a switch that is off; no clean `make
-signoff` of those commits has given a verdict.
+`make signoff` from a clean clone of commit e7274b9 (release 1.1, run 22,
+5 h 43 min; runs/release_1_1.rst). `make signoff ECO_ROUNDS=2` adds a second
+ECO round that repairs on the first round's sign-off parasitics and routes
+only the nets it changes (`flow/eco_touch.tcl`); release 1.1 was built
+without it.
 
 ## Layout
 
@@ -205,7 +192,7 @@ signoff` of those commits has given a verdict.
 | constraints/ | SDC by mode (func, shift) and the flow's own |
 | flow/ | ORFS configuration and hooks |
 | scripts/ | Own checks |
-| signoff/ | Sign-off configuration, locked limits, open items |
+| signoff/ | Sign-off configuration and locked limits |
 | runs/ | Run records and the layout picture |
 
 `build/` holds every generated file and is never committed.
