@@ -4,7 +4,10 @@
 
 LANES     ?= 4
 VARIANT   ?= base
-override NUM_CORES := 8
+# Release runs use 8 threads, so that their results repeat. Trials that run
+# side by side may set THREADS lower, each in a build folder of its own.
+THREADS   ?= 8
+override NUM_CORES := $(THREADS)
 
 BUILD     := $(CURDIR)/build/flow
 RESULTS   := $(BUILD)/results/ihp-sg13g2/koocanusa_ca/$(VARIANT)
