@@ -124,9 +124,8 @@ proc kca_same_signal {net} {
 }
 
 # An input that joins a net already at the Liberty fanout limit of 8 takes
-# the nearest net of the same buffer tree that has room. Run 18's B put the
-# new register's reset on STATUS bit 7's reset net, whose buffer then drove
-# 9 loads (electrical miss at sign-off).
+# the nearest net of the same buffer tree that has room, because a ninth
+# load is an electrical miss at sign-off.
 set ::kca_fanout_limit 8
 proc kca_with_room {iterm net} {
   if {![$iterm isInputSignal] || [kca_is_tie $net] || [kca_loads $net] < $::kca_fanout_limit} {
@@ -247,8 +246,8 @@ proc kca_scan_next {flop} {
 }
 
 # The free spare flop nearest to a point whose clock leaf also clocks a scan
-# flop of a chain, which the new register joins. Run 18's nearest spare flop
-# sat on a leaf of spare flops only.
+# flop of a chain, which the new register joins. A leaf of spare flops
+# only has no chain to join.
 proc kca_take_scan_flop {x y} {
   set master sg13g2_sdfrbpq_1
   set candidates {}
@@ -432,9 +431,8 @@ global_route -start_incremental
 # up to 0.6 mm from the OR. Their output diffusion is too small to protect
 # a long wire from the antenna rule, so a spare buffer next to the driver
 # takes any split term longer than the reach.
-# The OR is symmetric, and A's timing repair may have swapped its inputs
-# (run 17's ECO round did on u_linker2 lane 1), so the tied input is taken,
-# whichever it is.
+# The OR is symmetric, and A's timing repair may have swapped its inputs,
+# so the tied input is taken, whichever it is.
 foreach entry $kept_ors {
   lassign $entry linker lane inst
   set pin ""
@@ -452,8 +450,8 @@ foreach entry $kept_ors {
 
 # New register on the spare flop nearest to the centroid of the three
 # linkers' links-over-four drivers. Beside STATUS bit 7 at the west edge
-# (run 17's trial) the path from linker 2 missed setup by 0.678 ns, while
-# the path from the register to STATUS bit 7 had 5.8 ns to spare.
+# the path from linker 2 misses setup, while the path from the register to
+# STATUS bit 7 has most of a period to spare.
 lassign [kca_centre $flag] fx fy
 set cx 0
 set cy 0
@@ -541,8 +539,7 @@ detailed_route {*}$route_args
 # Diodes would add cells. A net that still breaks the antenna rule is
 # mostly a buffer-to-buffer segment whose wire reaches its driver through a
 # higher layer than the gate. It is cut in two by another spare buffer.
-# Nets that broke the rule in A already are A's to mend and are left out
-# (run 17's ECO round left hit3_tdata[3], which a port drives).
+# Nets that broke the rule in A already are A's to mend and are left out.
 proc kca_b_violators {report a_violators} {
   set names {}
   foreach name [kca_antenna_nets $report] {

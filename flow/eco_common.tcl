@@ -17,9 +17,8 @@ proc kca_snapshot {} {
 # One repair step inside an incremental global route, so that the router
 # takes every net that the step creates or changes. Cells that the step
 # left alone are locked while new and resized cells are legalized, and
-# placed again afterwards. Round 2 on run 18 ran its repairs outside the
-# incremental route, and 8 of its new hold and rebuffer nets got no route
-# and stayed open after detailed routing.
+# placed again afterwards. Repairs outside an incremental route leave new
+# nets without a global route, and those stay open after detailed routing.
 proc kca_repair_step {before script} {
   global_route -start_incremental
   uplevel 1 $script
@@ -67,10 +66,9 @@ proc kca_destroy_touched {before} {
 }
 
 # Clock leaves whose buffer stands far from its sinks: the sinks beyond the
-# reach get a buffer of the tree's type at their centroid. The tree of run
-# 18 left leaf buffers on the other side of cell bank 1 from linker 1's slot
-# registers (1,495 um of routed leaf), and 43 register clock pins saw up to
-# 265 ps of slew at typical against 150 ps. Returns the number of buffers.
+# reach get a buffer of the tree's type at their centroid, because a leaf
+# routed round a macro breaks the clock-pin slew limit. Returns the number
+# of buffers.
 proc kca_split_far_clock_leaves {reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -136,18 +134,12 @@ proc kca_split_far_clock_leaves {reach} {
 }
 
 # Clock sinks whose slew is over the limit get a buffer of their driver's
-# type at their centroid, one buffer for each net. After run 18's first
-# ECO round (variant base_eco1), 13 register clock pins read over 150 ps at
-# typical (sign-off parasitics): three spare flops hung on trunk nets 400
-# um from the trunk buffer (spare_116_flop at (815, 804) on a buffer at
-# (790, 1208)), and leaves of linker 1's slot registers and of builder 1
-# whose buffer stands south of cell bank 1 and whose sinks lie north of it
-# (buffer at (2087, 505), sinks at (1969, 648)), so that the wire runs
-# round the macro. The distance rule of kca_split_far_clock_leaves takes
-# neither: a trunk net is no leaf, and those leaves span under 300 um. The
-# same pins read 188 to 276 ps at slow, about 1.2 times typical, so a limit
-# at slow of 0.150 ns keeps some 25 ps under the typical limit. The slew is
-# the largest over the loaded corners. Returns the number of buffers.
+# type at their centroid, one buffer for each net. This takes the sinks
+# that the distance rule misses: spare flops on trunk nets, and short
+# leaves whose wire runs round a macro. Slew at slow is about 1.2 times
+# that at typical, so a limit of 0.150 ns at slow keeps about 25 ps under
+# the typical limit. The slew is the largest over the loaded corners.
+# Returns the number of buffers.
 proc kca_split_slow_clock_sinks {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -206,16 +198,14 @@ proc kca_split_slow_clock_sinks {limit} {
 
 # Macro inputs over their slew limit get a buffer at the pin. Hold repair
 # puts delay cells in front of the SRAM inputs, and a delay cell's own
-# output ramp (1.8 ns at slow on run 18's cell bank 2 A_DIN[20], against
-# 0.595 ns) is more than repair_design mends on a net that short. The pins
-# are read once on the extracted parasitics, before any repair step, and
-# again when the buffers go in: each step's incremental global route can
-# put placement estimates on nets that it reroutes, and in a trial round
-# (6 threads) six pins of hit buffer 2 and neighbour bank 2 over the limit
-# read under it by then and kept their 1.46 ns. kca_slow_macro_inputs
-# returns the pin names; kca_buffer_slow_macro_inputs buffers those given
-# and those over the limit now, except a pin that a buffer of this step
-# already drives, and returns the number of buffers.
+# output ramp can exceed the macro's 0.595 ns, which repair_design does not
+# mend on a net that short. The pins are read once on the extracted
+# parasitics, before any repair step, and again when the buffers go in,
+# because each step's incremental global route can put placement estimates
+# on nets that it reroutes. kca_slow_macro_inputs returns the pin names;
+# kca_buffer_slow_macro_inputs buffers those given and those over the limit
+# now, except a pin that a buffer of this step already drives, and returns
+# the number of buffers.
 proc kca_slow_macro_inputs {} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
@@ -350,10 +340,9 @@ proc kca_buffer_weak_drivers {drivers} {
 
 # Every signal and clock net loses its detailed wires and keeps its global
 # route, so that the router lays the whole design again on the guides.
-# Routing only the changed nets stopped with DRT-0206 (checkConnectivity)
-# in run 17's second round and in run 18's round, on nets round the corner
-# of a cell bank, some of them untouched by the repair, and the retry with
-# the named nets stripped left 54 of them open. Returns the number of nets.
+# After a round that changes thousands of nets, routing only those stops
+# with DRT-0206 (checkConnectivity) on nets round the corner of a cell bank,
+# some of them untouched. Returns the number of nets.
 proc kca_destroy_all_wires {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -391,11 +380,10 @@ proc kca_route_fill_write {rounds} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
-# Detailed routing of an ECO stopped twice in its fourth pass with
-# DRT-0206 (checkConnectivity: a pin not visited) on about ten nets, some of
-# which the ECO had not touched (run 17's second round, run 18's round). The
-# router names them in the log; their wires are destroyed too and the
-# routing runs again, up to three times.
+# Detailed routing of an ECO can stop with DRT-0206 (checkConnectivity: a
+# pin not visited) on nets that the ECO did not touch. The router names
+# them in the log; their wires are destroyed too and the routing runs
+# again, up to three times.
 proc kca_detailed_route {route_args} {
   set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
   set log [file join $::env(LOG_DIR) "$stem.log"]
@@ -440,10 +428,9 @@ proc kca_eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Run 17's tree split left clock nets named like their buffers
-# (clksplit_*), and a Verilog netlist with an instance and a net of one name
-# does not read (Yosys). cts_post.tcl names them apart now; the nets of an
-# older database are renamed here. Only names change, no wire or pin.
+# A Verilog netlist with an instance and a net of one name does not read
+# in Yosys, so split clock nets named like their buffers (clksplit_*) are
+# renamed. Only names change, no wire or pin.
 proc kca_rename_split_nets {} {
   set block [ord::get_db_block]
   set renamed 0

@@ -2,18 +2,10 @@
 # eco_touch.tcl -- last repair on the sign-off parasitics of a routed round
 # ===========================================================================
 
-# The second ECO round. The first round (eco_spef.tcl) changes a few
-# thousand nets and routes the whole design again, so the layout that the
-# sign-off command extracts afterwards is not the one its repair saw: in the
-# trial rounds on release 1.0's routed database one scan input of builder 2
-# ended at -0.0006 and +0.0038 ns of hold at fast after repairs that had
-# left every endpoint at +0.05 and +0.10 ns on their own figures, and one
-# readout path ended at -0.051 ns of setup (closure record, sections 18 and 19).
-# This round reads the first round's routed database with the parasitics
-# that the sign-off command extracted from it, repairs setup and hold with
-# small margins, and routes only the nets whose pins changed; every other
-# wire stays as it is, so the sign-off command sees the layout that the
-# repair saw, except for those nets.
+# The first round routes the whole design again, so the sign-off command
+# extracts a layout that its repair never saw. This round repairs on that
+# extraction with small margins and routes only the nets whose pins change,
+# so that every other wire stays as the repair saw it.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(KCA_ECO_SOURCE)/6_1_fill.odb

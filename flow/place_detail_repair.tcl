@@ -3,10 +3,9 @@
 # ===========================================================================
 
 # Legalization moves cells away from where the repair after buffering sized
-# them: on run 10 the worst placed path went from -0.43 ns at the end of that
-# repair to -0.85 ns after legalization (readout_tready into the neighbour
-# queue). One more setup pass on the legal placement, and a second
-# legalization for the cells it changed. The stage script has sourced the
+# them, which can double the worst placed path's miss. One more setup pass
+# runs on the legal placement, and a second legalization for the cells it
+# changed. The stage script has sourced the
 # platform's wire parasitics, so the project's are read again first.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # The antenna repair after detailed routing puts diodes on any net, and
-# stopped run 17 with ODB-0373 on a spare cluster's tie net, which carries a
+# stops with ODB-0373 on a spare cluster's tie net, which carries a
 # don't-touch mark against logic repair. The marks are lifted on the tie
 # nets while antennas are repaired and set again afterwards.
 proc kca_spare_marks {value} {

@@ -119,9 +119,9 @@ proc snake {insts column_width eastward} {
 
 # Flops of one clock net follow each other, so that a shift hop crosses
 # from one gated branch of the tree to another only where the net changes.
-# Stitched by location alone, run 16 needed 3,346 hold buffers on scan
-# inputs, most between neighbours on different gated branches. The nets
-# are taken in order of their mean x.
+# Stitched by location alone, the chains need thousands of hold buffers on
+# scan inputs between neighbours on different gated branches. The nets are
+# taken in order of their mean x.
 proc grouped_snake {insts column_width eastward} {
   set groups [dict create]
   foreach inst $insts {

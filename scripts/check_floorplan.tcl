@@ -37,9 +37,9 @@ close $config
 
 # The routed design must lie within 2 points of 52%. After global
 # placement the tree, hold buffers, fanout trees and repair are still to
-# come: in run 16 they took the standard-cell area from 1.53 to 2.05 mm2,
-# so the content at global placement was 0.835 of the routed content and
-# that stage's band is the routed one scaled by it.
+# come. They took the standard-cell area from 1.53 to 2.05 mm2 (Floorplan
+# Derivation, section 2), so the content at global placement is 0.835 of the
+# routed content and that stage's band is the routed one scaled by it.
 if {[info exists ::env(KCA_UTILIZATION_STAGE)] && $::env(KCA_UTILIZATION_STAGE) eq "placement"} {
   set utilization_target  43.4
   set utilization_low     41.7

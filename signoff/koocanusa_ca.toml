@@ -25,8 +25,7 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # Layout decks: the kit's main rules. Over 10,000 cells a release run leaves
-# the extra rules out; a full run with them took over 100 minutes on the
-# routed layout of run 11 without finishing.
+# the extra rules out, which take hours on this layout.
 [decks]
 extra_rules = false
 

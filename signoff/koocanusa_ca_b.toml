@@ -15,7 +15,7 @@ variant = "b"
 bdir    = "build/b"
 flow    = "build/flow"
 source  = "build/flow/results/ihp-sg13g2/koocanusa_ca/base"
-spare   = "spare_104_flop"
+spare   = "spare_203_flop"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/koocanusa_ca/b_synth/1_2_yosys.v"
@@ -25,8 +25,8 @@ gds   = "$flow/results/ihp-sg13g2/koocanusa_ca/$variant/6_final.gds"
 # The layout is a metal-only change of A. The spare flop that becomes the
 # new register takes the register's name, so the spare's name leaves the
 # placement and the clock tree, and the register's name joins them. The
-# ECO log names the spare (make b-signoff passes it as spare), and
-# spare_104_flop is the one taken from run 16.
+# ECO log names the spare, and make b-signoff passes that name as spare.
+# The default is the spare that release 1.1's ECO took.
 [frozen]
 start  = "$source/6_final.odb"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
