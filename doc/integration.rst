@@ -344,7 +344,9 @@ Flow variant           ``base_eco1``                ``b``
 Views                  ``build/views/base_eco1``    ``build/views/b``
 Spare pool left        Section 6                    3,249 of 3,276 in run 22
                                                     (23 buffers, 3 mux2 and 1
-                                                    flop used, 74 nets)
+                                                    flop used, 74 nets with
+                                                    changed pins, 107 nets
+                                                    rerouted)
 =====================  ===========================  ================================
 
 8.2 Choosing a stepping

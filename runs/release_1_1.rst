@@ -121,8 +121,11 @@ holds 4,400 hold cells (``sg13g2_dlygate4sd3_1``, counted with
 
 B's metal-only ECO ran on A's ECO database (variant ``base_eco1``): 27
 spare cells reconnected (23 ``sg13g2_buf_2``, 3 ``sg13g2_mux2_1`` and the
-flop ``spare_203_flop`` for STATUS bit 7), 74 nets with changed pins, no
-cell added, moved or removed. On release 1.0's A database, B used 24
+flop ``spare_203_flop`` for STATUS bit 7), 74 nets with changed pins (the
+ECO's count), no cell added, moved or removed. The sign-off command's
+frozen check counts 107 nets rerouted (``nets_rerouted``), nets whose
+wiring differs from A's. The 33 nets between the two counts were not
+listed one by one. On release 1.0's A database, B used 24
 spare cells (20 buffers) and changed 68 nets. Free spares after B: 481 of 504 buffers, 249 of 252
 mux2 and 251 of 252 flops, every other kind untouched (3,249 of 3,276 in
 all).

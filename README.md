@@ -39,8 +39,11 @@ SIGNOFF PASS koocanusa_ca-b: 30 passed; not applicable: rebuilt, levels, faults,
 ```
 
 Both steppings are signed off. B is A's ECO database with 27 spare cells
-reconnected (23 buffers, 3 mux2 and the flop `spare_203_flop`) and 74
-nets rerouted, no cell added, moved or removed; its frozen layers,
+reconnected (23 buffers, 3 mux2 and the flop `spare_203_flop`), no cell
+added, moved or removed. The ECO changed the pins of 74 nets, and the
+sign-off command's frozen check counts 107 nets rerouted (`nets_rerouted`,
+nets whose wiring differs from A's; the 33 nets between the two counts were
+not listed one by one); its frozen layers,
 placement, clock tree, pins and outline equal A's (frozen 7 of 7), its
 layout is equivalent to B's RTL, and its setup (+0.046 ns) and hold
 (+0.0048 ns at fast) are A's within 2 ps. Every own check passed on A,
@@ -106,7 +109,7 @@ before the ECO round equals release 1.0's, which repeats run 18's.
 | B: layers through Contact, placement, clock tree, pins, outline | unchanged from A | frozen 7 of 7 | `signoff` (B), run 22 |
 | B: layout against B's RTL | equivalent | equiv passes | `signoff` (B), run 22 |
 | B: setup, hold, electrical, clocks | met | setup +0.046 ns, hold +0.157 / +0.095 / +0.0048 ns, electrical and clocks met (140.9 ps) | `signoff` (B), run 22 |
-| B: spare cells used | spares only | 27 of 3,276 (1 flop, 3 mux2, 23 buffers), 74 nets | `make b-eco`, run 22 |
+| B: spare cells used | spares only | 27 of 3,276 (1 flop, 3 mux2, 23 buffers); 74 nets with changed pins (ECO log), 107 nets rerouted (`signoff` frozen check) | `make b-eco`, run 22 |
 | B: LVS, DRC, antenna, IR | pass | pass (IR 0.130%) | `signoff` (B), run 22 |
 | B: scan shift | every chain returns its pattern, the new flop on one | 15,368 flops on 8 chains, all pass | `tests/scan_shift/run.sh` on B, run 22 |
 | Views of A and B | built, each read back by a tool | built; every read-back passes | `make views`, run 22 |
