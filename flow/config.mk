@@ -187,3 +187,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_spares_close.tcl
 # They go in after routing, because the antenna repair that follows the
 # router needs free sites for its diodes (filled rows stopped it, DPL-0036).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ---------------------------------------------------------------------------
+# ECO rounds
+# ---------------------------------------------------------------------------
+
+# The first round routes every net again on its global route (1), because
+# after thousands of changed nets the router stopped with DRT-0206 on nets
+# that the round had not touched. A layout that closes before the round
+# changes few nets, and those alone are routed again (0), which keeps the
+# round's routing to minutes.
+export KCA_ECO_ROUTE_ALL = 1

@@ -96,5 +96,7 @@ kca_eco_report "after repair (extracted parasitics on unchanged nets)"
 kca_rename_split_nets
 
 puts "eco: [kca_destroy_touched $before] nets touched by the repair"
-puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
+if {$::env(KCA_ECO_ROUTE_ALL)} {
+  puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
+}
 kca_route_fill_write 3
