@@ -33,6 +33,18 @@ SRAM_DIR    = $(KIT_DIR)/sg13g2_sram
 CELL_DIR    = $(KIT_DIR)/sg13g2_stdcell/lib
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
+# With KCA_SIGNOFF_TIMING = 1 the OpenROAD stages read the platform's
+# standard-cell views (revision 0.1.3), as the sign-off command does, in
+# place of the kit's (0.1.4). The kit's views give input pins a capacitance
+# range, which the timer takes as a lower early and a higher late load, so
+# the flow reads setup and hold more pessimistically than sign-off
+# (correlation record, section 2). The SRAM views are the same in both.
+export KCA_SIGNOFF_TIMING ?= 0
+TIMING_CELL_DIR = $(CELL_DIR)
+ifeq ($(KCA_SIGNOFF_TIMING),1)
+TIMING_CELL_DIR = $(PLATFORM_DIR)/lib
+endif
+
 # The 2P macro is not in the platform folder, so both come from the kit.
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
@@ -42,12 +54,14 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_ty
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
-export TYP_LIB_FILES  = $(CELL_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export SLOW_LIB_FILES = $(TIMING_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(TIMING_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(TIMING_CELL_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # Synthesis maps against the slow corner, where the period has to close.
-export LIB_FILES      = $(SLOW_LIB_FILES)
+# It keeps the kit's views under either setting, so that the netlist stays
+# the same.
+export LIB_FILES      = $(CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # ---------------------------------------------------------------------------
 # Synthesis

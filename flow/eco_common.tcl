@@ -5,6 +5,17 @@
 # Used by eco_spef.tcl, the ECO round on extracted parasitics, and for the
 # net names by eco_b.tcl.
 
+# One SPEF for each corner of the flow
+proc kca_read_spef {folder} {
+  foreach corner {slow fast} {
+    set files [glob -nocomplain -directory $folder ${corner}_*.spef]
+    if {[llength $files] != 1} {
+      utl::error FLW 960 "Expected one ${corner} SPEF in $folder, found [llength $files]."
+    }
+    read_spef -corner $corner [lindex $files 0]
+  }
+}
+
 # Name -> {master location} of every instance, taken before any repair.
 proc kca_snapshot {} {
   set before [dict create]

@@ -10,9 +10,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(KCA_ECO_SOURCE)/6_1_fill.odb
 
+# Port budgets count from the register whose clock arrival is nearest the
+# mean, which the constraints choose when they are read. With the sign-off
+# timing setting they are read on the extracted parasitics, and the SPEF
+# once more after them, as the sign-off command reads them.
 set ::clock_tree_built 1
-source $::env(KCA_FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {!$::env(KCA_SIGNOFF_TIMING)} {
+  source $::env(KCA_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -32,12 +38,11 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set files [glob -nocomplain -directory $::env(KCA_ECO_SPEF_DIR) ${corner}_*.spef]
-  if {[llength $files] != 1} {
-    utl::error FLW 960 "Expected one ${corner} SPEF in $::env(KCA_ECO_SPEF_DIR), found [llength $files]."
-  }
-  read_spef -corner $corner [lindex $files 0]
+kca_read_spef $::env(KCA_ECO_SPEF_DIR)
+if {$::env(KCA_SIGNOFF_TIMING)} {
+  source $::env(KCA_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  kca_read_spef $::env(KCA_ECO_SPEF_DIR)
 }
 kca_eco_report "before the last repair (sign-off parasitics)"
 

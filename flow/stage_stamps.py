@@ -36,7 +36,7 @@ INPUTS = {
 # one stage. Anything outside them counts for synthesis.
 SECTIONS = {"Floorplan": "floorplan", "Placement": "place",
             "Clock tree and repair": "cts", "Global routing": "grt",
-            "Detailed routing": "route", "Finish": "finish"}
+            "Detailed routing": "route", "Finish": "finish", "ECO rounds": "finish"}
 
 
 def config_sections(root):
