@@ -134,25 +134,86 @@ fast_1p32V_m40C  1.68 to 2.23        0.34 to 0.43        122 / 69
 4. Supply
 =========
 
-The supply pins VDD and VSS are the block's TopMetal1 straps. They run
-north to south over the full height, 4 um wide at a pitch of 100.8 um, with
-VDD and VSS straps 50.4 um apart, so their number follows the outline (50
-VDD and 50 VSS straps in run 22). The chip joins them from its TopMetal2
-grid through TopVia2. The block draws nothing on TopVia2 or TopMetal2.
+4.1 Supply pins
+---------------
 
-The drop inside the block, from its TopMetal1 pins to the cells, is given in
-the following table. The chip's own drop to the TopMetal1 pins comes on top
-of it.
+The supply pins VDD and VSS are the block's TopMetal1 straps. They run
+north to south over the full height, 4 um wide at a pitch of 100.8 um per
+net, with VDD and VSS straps 50.4 um apart. Their centrelines are at
+x = 85.68 + 100.8k um for VDD and x = 35.28 + 100.8k um for VSS, with k
+from 0 to 48, so each net has 49 straps in run 22. The block draws nothing
+on TopVia2 or TopMetal2, and release 1.1 contains no decap cells.
+
+4.2 TopMetal2 feed
+------------------
+
+The chip feeds the block from east-west TopMetal2 straps that cross every
+TopMetal1 strap of their net and join it through TopVia2. The required
+straps are listed in the following table, in block coordinates.
+
+===========================  ==========================================
+Item                         Requirement
+===========================  ==========================================
+Direction and length         East to west over the full 4,939.68 um,
+                             fed by the chip at both short edges
+Width                        20 um (at least 15 um)
+VDD centrelines              y = 52 + 208k um, k = 0 to 5
+VSS centrelines              y = 156 + 208k um, k = 0 to 5
+Pitch per net                208 um (at most), VDD to VSS 104 um
+TopVia2 at each crossing     2 by 10 cuts in the 4 by 20 um overlap
+                             (at least 1)
+Spacing to other TopMetal2   5 um to any line wider than 5 um that runs
+                             beside a strap for more than 50 um (TM2.bR)
+===========================  ==========================================
+
+The sizes follow from the block's supply current of 76.5 mA per net
+(91.78 mW at 1.2 V, workload run at typical, run 22). The drop along the
+straps is limited to half of the block's 3% (18 mV), and the other half is
+left to the crossings and the block's own grid. Each strap is taken to
+carry every cell of the 208 um band around it, which the TopMetal1 straps
+in fact share with the neighbouring straps. The worst band draws 25.8 mA
+(VSS, at y = 988 um), and a 20 um strap of 0.0145 ohm per square fed at
+both ends then drops 13.2 mV (1.10%) with at most 13.9 mA in it. The
+densities and drops are given in the following table. The TopMetal2 row is
+this estimate, and the other rows come from the sign-off current tables of
+trial feed_208 (section 4.3).
+
+=============================  ==============  ================  ==========
+Element                        Worst current   Limit             Drop
+=============================  ==============  ================  ==========
+TopMetal2 strap, 20 um         0.70 mA/um      16 mA/um          13.2 mV
+TopVia2, per crossing          0.64 mA         10 mA per cut     0.1 mV
+TopMetal1 strap, 4 um          0.09 mA/um      15 mA/um          (block)
+Metal1 rail, 0.44 um           0.24 mA/um      1 mA/um           (block)
+=============================  ==============  ================  ==========
+
+The VDD and VSS straps cover 19% of the block on TopMetal2, so the
+chip's fill must bring the layer to the kit's density.
+
+4.3 Static drop
+---------------
+
+The drop inside the block, from the TopVia2 crossings to the cells, is
+given in the following table. The sign-off figures are from the
+``ir`` check run on run 22's database after its ECO round
+(``base_eco1``) with the crossings of section 4.2 as the only feed points
+(trial feed_208). The chip's own drop to the straps' ends comes on top.
 
 =================================  ==============  ==========================
 Figure                             Value           Source
 =================================  ==============  ==========================
 Block's share of the static drop   3% (36 mV at    Specification
                                    1.2 V)
-Static drop, VDD                   0.090%          Run 22, sign-off
-Static drop, VSS                   0.130%          Run 22, sign-off
+Static drop, VDD                   0.096%          Trial feed_208, sign-off
+Static drop, VSS                   0.134%          Trial feed_208, sign-off
+TopMetal2 straps across the block  0.83% (VDD),    Section 4.2
+                                   1.10% (VSS)
+Sum, worst rail                    1.24% (VSS)     --
 Power at typical, workload run     91.78 mW        Run 22, sign-off
 =================================  ==============  ==========================
+
+Run 22's own sign-off fed every TopMetal1 strap over its whole length and
+read 0.090% (VDD) and 0.130% (VSS).
 
 5. Test
 =======

@@ -202,6 +202,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_spares_close.tcl
 # router needs free sites for its diodes (filled rows stopped it, DPL-0036).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Decap cells go in before the router (decap.tcl), clear of the three
+# sites beside every cell that the antenna repair needs. The target of
+# 2.3 nF is about half of what the free rows hold, so that the ECO round
+# still finds room for its buffers. It holds the clock network's charge
+# of one cycle to a 10% droop (power grid record, section 1).
+export KCA_DECAP    = 0
+export KCA_DECAP_PF = 2300
+
 # ---------------------------------------------------------------------------
 # ECO rounds
 # ---------------------------------------------------------------------------

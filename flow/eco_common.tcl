@@ -16,6 +16,24 @@ proc kca_read_spef {folder} {
   }
 }
 
+# Decap cells can't go back in once the design is routed, so with decap
+# only the filler cells are removed, and the decap cells stay locked like
+# every other unchanged cell.
+proc kca_remove_fillers {} {
+  if {!$::env(KCA_DECAP)} {
+    remove_fillers
+    return
+  }
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  utl::info FLW 986 "Removed $removed filler cells, decap cells kept."
+}
+
 # Name -> {master location} of every instance, taken before any repair.
 proc kca_snapshot {} {
   set before [dict create]

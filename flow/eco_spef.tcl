@@ -27,7 +27,7 @@ set here [file dirname [info script]]
 source [file join $here eco_common.tcl]
 source [file join $here route_spares.tcl]
 
-remove_fillers
+kca_remove_fillers
 
 # Every net gets a global route, which the repair asks for on each net that
 # it changes (RSZ-0074 without), with the reserves of grt_setup.tcl.

@@ -26,7 +26,7 @@ set here [file dirname [info script]]
 source [file join $here eco_common.tcl]
 source [file join $here route_spares.tcl]
 
-remove_fillers
+kca_remove_fillers
 
 # Global routes for the incremental steps, with the reserves of the first
 # round (eco_spef.tcl).

@@ -4,3 +4,7 @@
 
 source [file join [file dirname [info script]] route_spares.tcl]
 kca_spare_marks 0
+
+if {$::env(KCA_DECAP)} {
+  source [file join [file dirname [info script]] decap.tcl]
+}

@@ -27,7 +27,8 @@ INPUTS = {
               "flow/place_global_post.tcl"],
     "cts": ["flow/cts_sram_detach.tcl", "flow/cts_post.tcl"],
     "grt": ["flow/grt_setup.tcl", "flow/grt_antenna.tcl"],
-    "route": ["flow/route_spares.tcl", "flow/route_spares_open.tcl", "flow/route_spares_close.tcl"],
+    "route": ["flow/route_spares.tcl", "flow/route_spares_open.tcl", "flow/route_spares_close.tcl",
+              "flow/decap.tcl"],
     "finish": [],
 }
 
