@@ -158,6 +158,40 @@ export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 200
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 
+# Own clock trunk (clock_trunk.tcl), off in release 1.1. A balanced binary
+# trunk on double width and spacing runs from the west clock pin to 32 taps
+# across the strip, and the tree builder grows only the tap nets, the clock
+# gates' nets and pclk. The SRAM clock pins stay sinks of clk. CTS_ARGS
+# replaces the CTS_* settings above, so the fanout limit and the buffer
+# distance are repeated as flags. The trunk is built of inverters, whose
+# stage at 700 um takes 0.14 ns at the slow corner against 0.20 ns for
+# sg13g2_buf_16. Dummy loads are left out, since the gated branches are
+# not balanced against each other and the loads cost 1.8 mW in release
+# 1.1. Leaves whose sinks read over KCA_LEAF_SLEW (ns) after the tree get
+# the tap buffer (cts_post.tcl).
+export KCA_CLOCK_TRUNK    ?= 0
+export KCA_TRUNK_BUFFER   ?= sg13g2_inv_16
+export KCA_TAP_BUFFER     ?= sg13g2_buf_16
+export KCA_TRUNK_SPACING  ?= 700
+export KCA_TRUNK_COLUMNS  ?= 16
+export KCA_ROOT_BUFFER    ?= sg13g2_buf_8
+export KCA_TREE_BUFFERS   ?= sg13g2_buf_8
+export KCA_LEAF_BUFFER    ?= sg13g2_buf_8
+export KCA_GATE_BUFFER    ?= sg13g2_buf_16
+export KCA_GATE_CLUSTER   ?= 100
+export KCA_LEAF_SLEW      ?= 0.15
+ifeq ($(KCA_CLOCK_TRUNK),1)
+export PRE_CTS_TCL        = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                            -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                            -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                            -macro_clustering_size $(CTS_CLUSTER_SIZE) \
+                            -macro_clustering_max_diameter $(KCA_GATE_CLUSTER) \
+                            -root_buf $(KCA_ROOT_BUFFER) -tree_buf $(KCA_ROOT_BUFFER) \
+                            -buf_list {$(KCA_TREE_BUFFERS)} \
+                            -sink_clustering_buffer $(KCA_LEAF_BUFFER) -apply_ndr none
+endif
+
 # Repair waits for the SDC to be read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl

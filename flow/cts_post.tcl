@@ -4,6 +4,13 @@
 
 set block [ord::get_db_block]
 
+# Gate buffers of the own trunk (clock_trunk.tcl) move again.
+if {[info exists ::kca_gate_buffers]} {
+  foreach name $::kca_gate_buffers {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
+
 # ---------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ---------------------------------------------------------------------------
@@ -163,6 +170,41 @@ foreach net [$block getNets] {
 }
 global_connect
 utl::info FLW 972 "$kca_split_nets clock nets split to the fanout limit."
+
+# ---------------------------------------------------------------------------
+# Clock leaves over the slew target
+# ---------------------------------------------------------------------------
+
+# With the own trunk the leaves are sg13g2_buf_8. A leaf whose sink sees
+# more than KCA_LEAF_SLEW in the placement estimate gets the tap buffer's
+# drive, because the tree builder leaves a few leaf nets hundreds of
+# microns long for one far register.
+if {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set clock_pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend clock_pins {*}[get_pins -quiet "[$inst getName]/A_CLK [$inst getName]/B_CLK"]
+    }
+  }
+  set slow_leaves [dict create]
+  foreach pin $clock_pins {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::env(KCA_LEAF_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set leaf [$driver instance]
+      if {[get_property $leaf ref_name] eq $::env(KCA_LEAF_BUFFER)} {
+        dict set slow_leaves [get_full_name $leaf] $leaf
+      }
+    }
+  }
+  dict for {name leaf} $slow_leaves {
+    replace_cell $leaf [lindex [get_lib_cells */$::env(KCA_TAP_BUFFER)] 0]
+  }
+  utl::info FLW 997 "[dict size $slow_leaves] clock leaves resized to $::env(KCA_TAP_BUFFER) for slew."
+}
 
 # ---------------------------------------------------------------------------
 # Constraints against the built tree

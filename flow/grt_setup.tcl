@@ -24,14 +24,27 @@ set_global_routing_layer_adjustment Metal5 0.0
 # nets carried the tree builder's double-spacing rule. The rule is taken off
 # so that the repair can run. The clock nets then route at default width and
 # spacing, and their slew and skew are judged on the routed extraction.
+# With the own trunk (KCA_CLOCK_TRUNK), its nets keep their rule
+# (clock_trunk), since the trunk's delay across the strip rests on it.
 set kca_ndr_nets 0
+set kca_trunk_nets 0
+set kca_keep_trunk [expr {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1}]
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr kca_ndr_nets
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
   }
+  if {$kca_keep_trunk && [$rule getName] eq "clock_trunk"} {
+    incr kca_trunk_nets
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr kca_ndr_nets
 }
 utl::info FLW 971 "Non-default rule taken off $kca_ndr_nets clock nets."
+if {$kca_keep_trunk} {
+  utl::info FLW 973 "Non-default rule kept on $kca_trunk_nets trunk nets."
+}
 
 # Incremental routes with congestion
 # The stock stage reroutes incrementally after power recovery without

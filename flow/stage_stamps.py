@@ -25,7 +25,7 @@ INPUTS = {
     "place": ["flow/io_pins.tcl", "flow/place_buffers.tcl", "flow/place_repair.tcl",
               "flow/scan_stitch.tcl", "flow/spares.tcl", "flow/place_detail_repair.tcl",
               "flow/place_global_post.tcl"],
-    "cts": ["flow/cts_sram_detach.tcl", "flow/cts_post.tcl"],
+    "cts": ["flow/cts_sram_detach.tcl", "flow/cts_post.tcl", "flow/clock_trunk.tcl"],
     "grt": ["flow/grt_setup.tcl", "flow/grt_antenna.tcl"],
     "route": ["flow/route_spares.tcl", "flow/route_spares_open.tcl", "flow/route_spares_close.tcl",
               "flow/decap.tcl"],
