@@ -32,7 +32,9 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 # The flow reruns a stage by file dates only. Stages whose inputs changed
 # in content since the last build are cleaned first, with every later one.
 STAMPS         := $(BUILD)/stage_stamps_$(VARIANT).json
-STAMP_SETTINGS := LANES=$(LANES) VARIANT=$(VARIANT) MATCH_CELL_FOOTPRINT=0
+# Flow settings given on make's command line count as well.
+STAMP_SETTINGS := $(strip LANES=$(LANES) VARIANT=$(VARIANT) MATCH_CELL_FOOTPRINT=0 \
+                  $(sort $(filter KCA_%,$(MAKEOVERRIDES))))
 
 CHECK_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR) \
             MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5

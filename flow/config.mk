@@ -12,6 +12,17 @@ export DESIGN_NICKNAME = koocanusa_ca
 export NUM_CORES = 8
 
 # ---------------------------------------------------------------------------
+# Revision
+# ---------------------------------------------------------------------------
+
+# KCA_REVISION = 1 builds the release 1.2 revision: the floorplan from the
+# units' areas, the own clock trunk, decap before routing, the sign-off's
+# cell views in every timing step, and an ECO round that routes only the
+# nets it changes. At 0 the flow builds release 1.1. Each part has a
+# setting of its own below, which follows this one unless it is given.
+export KCA_REVISION ?= 0
+
+# ---------------------------------------------------------------------------
 # Sources and constraints
 # ---------------------------------------------------------------------------
 
@@ -39,7 +50,7 @@ SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 # range, which the timer takes as a lower early and a higher late load, so
 # the flow reads setup and hold more pessimistically than sign-off
 # (correlation record, section 2). The SRAM views are the same in both.
-export KCA_SIGNOFF_TIMING ?= 0
+export KCA_SIGNOFF_TIMING ?= $(KCA_REVISION)
 TIMING_CELL_DIR = $(CELL_DIR)
 ifeq ($(KCA_SIGNOFF_TIMING),1)
 TIMING_CELL_DIR = $(PLATFORM_DIR)/lib
@@ -169,7 +180,7 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 # not balanced against each other and the loads cost 1.8 mW in release
 # 1.1. Leaves whose sinks read over KCA_LEAF_SLEW (ns) after the tree get
 # the tap buffer (cts_post.tcl).
-export KCA_CLOCK_TRUNK    ?= 0
+export KCA_CLOCK_TRUNK    ?= $(KCA_REVISION)
 export KCA_TRUNK_BUFFER   ?= sg13g2_inv_16
 export KCA_TAP_BUFFER     ?= sg13g2_buf_16
 export KCA_TRUNK_SPACING  ?= 700
@@ -241,7 +252,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # 2.3 nF is about half of what the free rows hold, so that the ECO round
 # still finds room for its buffers. It holds the clock network's charge
 # of one cycle to a 10% droop (power grid record, section 1).
-export KCA_DECAP    = 0
+export KCA_DECAP    ?= $(KCA_REVISION)
 export KCA_DECAP_PF = 2300
 
 # ---------------------------------------------------------------------------
@@ -253,4 +264,8 @@ export KCA_DECAP_PF = 2300
 # that the round had not touched. A layout that closes before the round
 # changes few nets, and those alone are routed again (0), which keeps the
 # round's routing to minutes.
-export KCA_ECO_ROUTE_ALL = 1
+ifeq ($(KCA_REVISION),1)
+export KCA_ECO_ROUTE_ALL ?= 0
+else
+export KCA_ECO_ROUTE_ALL ?= 1
+endif
