@@ -24,7 +24,9 @@ place_timing_fix  place        Placement after the linker and control
 .rst                           timing changes
 place.png         place        Placed design, coloured by unit
 clock_tree.rst    cts          Placement with the builder change, the
-                               first trees and their repair (runs 7-10)
+                               first trees and their repair (runs 7-10),
+                               release 1.1's clock power by group, the
+                               own trunk and its trials
 route.rst         route        Global and detailed routing, antenna
                                repair, the repair after routing
 parasitics.rst    place, cts   Wire capacitance fitted to the routed
@@ -47,6 +49,11 @@ release_1_1.rst   all          Release 1.1: make signoff from a clean
                                clone of commit e7274b9 (run 22), A and B
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
+correlation.rst   all          Flow and sign-off timing on one database:
+                               the cell views' capacitance ranges and the
+                               port reference register
+power_grid.rst    route        Decap before routing, TopMetal2 feed points
+                               and the static drop at them
 final.png         finish       Routed design, coloured by unit
 congestion.png    finish       Routed track usage by 20 um tile
 ================  ===========  ===========================================
