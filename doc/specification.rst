@@ -528,6 +528,74 @@ Signals use Metal1 to Metal5. The grid uses Metal5 horizontal straps, which
 cross every SRAM to reach its Metal4 supply pins, and TopMetal1 vertical
 straps, which are the block's supply pins. Nothing is drawn on TopMetal2.
 
+10.1 Unit Areas and Regions
+---------------------------
+
+In the unit plan of the flow (setting ``KCA_UNIT_PLAN``), rows 2 and 3 and
+the placement regions are derived from the cell area of each unit. Flops
+keep their unit's name through flat synthesis, and a logic cell is counted
+by the unit whose flop, macro or port it reaches in the fewest stages. The
+synthesis figure is taken after the floorplan's removal of ABC buffers and
+the scan swap, and the routed figure on release 1.1's ECO database (clock
+tree, fillers and diodes left out). The units, their regions and the result
+of trial ``up_mid2`` at global placement are given in the following table.
+
+=================  ==========  ==========  ==============================  =========  ===========================
+Unit               Synthesis   Routed      Region (band, x in um)          Density    Result, trial ``up_mid2``
+                   (um2)       (um2)
+=================  ==========  ==========  ==============================  =========  ===========================
+Builder 0 to 3     178,717 to  198,129 to  rows 1 to 2, under the channel  --         centroids x 1015, 1881,
+(each)             179,773     200,478     between hit buffers p and p+1              3044 and 3890 um
+Linker 0           145,910     160,475     rows 2 to 3, 464.0 to 1527.1    0.45       1,536 of 1,536 registers
+                                                                                      south of row 2
+Linker 1           146,785     162,278     rows 2 to 3, 1547.1 to 2616.6   0.45       1,536 of 1,536
+Readout            162,997     184,593     rows 2 to 3 and down to the     0.48       1,531 of 1,531
+                                           south band, 2636.6 to 3386.5
+Linker 2           146,604     163,802     rows 2 to 3, 3406.5 to 4475.7   0.45       1,536 of 1,536
+Control            87,577      103,827     free                            --         centroid x 1023 um
+Sequencer          25,784      35,328      free                            --         centroid x 2506 um
+Ingress (each)     8,716 to    10,429 to   free                            --         north band
+                   8,765       10,763
+=================  ==========  ==========  ==============================  =========  ===========================
+
+A region holds a unit's registers and the logic that feeds only them, and
+it holds only during global placement. The planned density is that cell
+area over the region. The column widths are set from those members, which
+come to 145,734, 146,613, 162,478 and 146,565 um2 for linkers 0, 1, the
+readout and linker 2.
+
+10.2 Macro Positions
+--------------------
+
+Row 1 and the three row heights are those of release 1.1. Between rows 2
+and 3 the free height is 304.6 um (y = 199.7 to 504.3 um, each macro's pin
+halo of 9.78 um left out), so a linker column at 0.45 is 146,600 / 0.45 /
+304.6 = 1,069 um wide. No neighbour bank lies under the readout, so its
+column reaches down to row 3's bottom edge (451.4 um) and is 162,478 /
+0.48 / 451.4 = 750 um wide. With 20 um between columns, linker 0, linker
+1, the readout and linker 2 take 4,012 um, which are centred in the core
+from x = 464.0 um. Neighbour bank j is centred under linker j's column.
+Cell banks 1 and 2 are centred between the linker columns on either side
+of them, so the gap between cell banks j and j+1 lies over linker j. Cell
+banks 0 and 3 would lie half a linker pitch (544.6 um) beyond linkers 0
+and 2. Every cell bank must also lie between the centres of hit buffers p
+and p+1, where builder p sits, so a bank is held 20 um inside those
+centres. That moves cell bank 0 to 615.6 um, cell bank 1 to 1552.9 um and
+cell bank 3 to 4324.0 um (centres). The macro positions are given in the
+following table (lower-left corners, trial ``up_mid2``).
+
+=====  =============================  ====================================
+Row    Macros                         x (um)
+=====  =============================  ====================================
+2      u_cell_bank0..3 (R0)           317.3, 1254.7, 2713.4, 4025.8
+3      u_neighbour_bank0..2 (MX)      644.2, 1730.4, 3589.9
+=====  =============================  ====================================
+
+Builder p still lies between hit buffers p and p+1 and cell bank p, and
+linker j between cell banks j and j+1 over neighbour bank j. The readout's
+paths to cell bank 0 are about 2.4 mm long (1.9 mm in release 1.1). The
+readout stream pins are centred under the readout column.
+
 11. Review Findings
 ===================
 

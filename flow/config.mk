@@ -122,6 +122,15 @@ export KCA_LINKER_FENCES   = 0
 export KCA_LINKER_DENSITY  = 0.45
 export KCA_LINKER_NORTH    = 300
 
+# Unit plan (unit_plan.tcl): rows 2 and 3 and a region for each linker and
+# the readout from the units' cell areas, with the repair at global routing.
+# The order names the columns of the band between
+# rows 2 and 3 from west to east.
+export KCA_UNIT_PLAN       ?= $(KCA_REVISION)
+export KCA_UNIT_ORDER      = linker0 linker1 readout linker2
+export KCA_UNIT_SPACING    = 20
+export KCA_READOUT_DENSITY = 0.48
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -231,7 +240,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # are repaired after detailed routing, on the routed wires, as in run 16.
 export SKIP_ANTENNA_REPAIR    = 1
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+
+# The unit plan (KCA_UNIT_PLAN) repairs on the global routes in this stage
+# again. The tree's non-default rule, on which the repair stopped with
+# GRT-0183, is taken off before global routing (grt_setup.tcl).
+export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(KCA_UNIT_PLAN)),0,1)
 
 # ---------------------------------------------------------------------------
 # Detailed routing

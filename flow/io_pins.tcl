@@ -60,7 +60,17 @@ foreach layer {0 1 2 3 4} {
 # South edge, readout stream
 # ---------------------------------------------------------------------------
 
-set interval [edge_interval [expr {($die_x0 + $die_x1) / 2.0}] $readout_span $die_x0 $die_x1]
+# With KCA_UNIT_PLAN the stream leaves under the readout's column.
+set readout_centre [expr {($die_x0 + $die_x1) / 2.0}]
+if {$::env(KCA_UNIT_PLAN)} {
+  set region [$block findRegion evolution]
+  if {$region eq "NULL"} {
+    utl::error FLW 923 "Readout region not found for the stream pins."
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set readout_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set interval [edge_interval $readout_centre $readout_span $die_x0 $die_x1]
 set_io_pin_constraint -region bottom:$interval -pin_names [ports_matching {^readout_}]
 
 # ---------------------------------------------------------------------------

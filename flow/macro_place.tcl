@@ -109,6 +109,17 @@ foreach j {0 1 2} {
 
 # Pins face south in rows 1 and 2 and north in row 3 (mirrored about x).
 place_row $hit_buffers     $hit_centres  $hit_row_y  R0 $core_x0 $site_w
+
+# Rows 2 and 3 and the regions from unit areas (unit_plan.tcl). The plan
+# sets no channel blockage, because the global placer counts each partial
+# blockage as fixed area inside every region (GPL-0017).
+if {$::env(KCA_UNIT_PLAN)} {
+  source [file join [file dirname [info script]] unit_plan.tcl]
+  utl::info FLW 903 [format "Macro rows at y = %.2f, %.2f, %.2f um; row 1 channels %.1f um." \
+    $hit_row_y $cell_row_y $nbr_row_y $channel]
+  return
+}
+
 place_row $cell_banks      $cell_centres $cell_row_y R0 $core_x0 $site_w
 place_row $neighbour_banks $nbr_centres  $nbr_row_y  MX $core_x0 $site_w
 

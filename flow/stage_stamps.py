@@ -21,7 +21,7 @@ INPUTS = {
     "floorplan": ["flow/keep_provisions.tcl", "flow/make_tracks.tcl", "flow/fastroute.tcl",
                   "flow/macro_place.tcl", "flow/tapcell.tcl", "flow/pdn.tcl",
                   "flow/scan_replace.tcl", "flow/set_rc.tcl", "flow/evolution_region.tcl",
-                  "flow/linker_regions.tcl"],
+                  "flow/linker_regions.tcl", "flow/unit_plan.tcl"],
     "place": ["flow/io_pins.tcl", "flow/place_buffers.tcl", "flow/place_repair.tcl",
               "flow/scan_stitch.tcl", "flow/spares.tcl", "flow/place_detail_repair.tcl",
               "flow/place_global_post.tcl"],
