@@ -320,6 +320,10 @@ foreach inst [$block getInsts] {
   lappend ::kca_gate_buffers [$buffer getName]
 }
 
+# Trunk and gate buffers made here join the supplies, which the grid's
+# connection rules gave only to the cells that existed then.
+global_connect
+
 # The tree builder gets the tap nets, the gate buffers' nets and pclk by
 # name. Without the list it would buffer the trunk again.
 set pclk_net [[$block findBTerm pclk] getNet]
