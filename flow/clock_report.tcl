@@ -103,6 +103,30 @@ while {[llength $pending] > 0} {
   }
 }
 
+# Every register and SRAM clock pin must be reached from a clock port. A
+# tree that has dropped some (a disconnected clock pin) would otherwise
+# give figures for the rest only.
+set reached [dict create]
+foreach iterm $sinks {
+  dict set reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+}
+set unreached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    set pin [$mterm getName]
+    if {[$master isBlock] ? $pin in {A_CLK B_CLK} : ($pin eq "CLK" && ![kca_is_gate $inst])} {
+      if {![dict exists $reached "[$inst getName]/$pin"]} {
+        lappend unreached "[$inst getName]/$pin"
+      }
+    }
+  }
+}
+if {[llength $unreached] > 0} {
+  error "clock_report: [llength $unreached] clock pins not reached from clk or pclk, first [lrange $unreached 0 2]"
+}
+puts "clock_report: [dict size $reached] clock pins, every one reached from clk or pclk"
+
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
@@ -193,6 +217,64 @@ foreach iterm $sinks {
   }
 }
 puts "clock_report: spare flops $spares_total, on a leaf of the tree $spares, on a leaf of 8 loads [llength $spare_full]"
+
+# Leaf nets that are wide or run round a macro are the ones that collect
+# antenna diodes after detailed routing, each of which is one more load.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set leaf_count 0
+set leaf_wide 0
+set leaf_round 0
+set leaf_full 0
+foreach net $clock_nets {
+  set points {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![kca_is_sink $iterm] && ![kca_is_gate [$iterm getInst]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  if {!$leaf || [llength $points] == 0} {
+    continue
+  }
+  incr leaf_count
+  if {[llength $points] >= 8} {
+    incr leaf_full
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  if {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) > 250} {
+    incr leaf_wide
+  }
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set sides {}
+    foreach point $points {
+      lassign $point x y
+      if {$x > $x0 && $x < $x1} {
+        dict set sides [expr {$y <= $y0 ? "south" : ($y >= $y1 ? "north" : "inside")}] 1
+      } elseif {$y > $y0 && $y < $y1} {
+        dict set sides [expr {$x <= $x0 ? "west" : "east"}] 1
+      }
+    }
+    if {([dict exists $sides south] && [dict exists $sides north]) || ([dict exists $sides west] && [dict exists $sides east])} {
+      incr leaf_round
+      break
+    }
+  }
+}
+puts "clock_report: leaf nets $leaf_count, of 8 loads $leaf_full, sinks over 250 um apart $leaf_wide, sinks on both sides of a macro $leaf_round"
 
 # ---------------------------------------------------------------------------
 # Insertion and spread

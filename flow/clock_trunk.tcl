@@ -228,6 +228,86 @@ foreach inst $::kca_trunk_buffers {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gates at their sinks
+# ---------------------------------------------------------------------------
+
+# With KCA_GATE_AT_SINKS each clock gate moves to the centre of its own
+# sinks before it gets its buffer, because the tree builder roots a gated
+# tree there and the gate would otherwise drive a few hundred microns of
+# wire to that root at every gated level. With KCA_INNER_GATES at "outer",
+# a gate under another gate is placed near that outer gate instead, so
+# that the outer tree reaches them in a few short clusters, and its own
+# buffer drives the wire to its registers. Legalization after the repair
+# settles the moved gates.
+proc kca_sink_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+if {[info exists ::env(KCA_GATE_AT_SINKS)] && $::env(KCA_GATE_AT_SINKS) == 1} {
+  set inner_at_outer [expr {[info exists ::env(KCA_INNER_GATES)] && $::env(KCA_INNER_GATES) eq "outer"}]
+  set inner {}
+  set outer {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set parent ""
+    if {$clock_net ne "NULL"} {
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+          set parent [$iterm getInst]
+        }
+      }
+    }
+    if {$parent ne ""} {
+      lappend inner [list $inst $parent]
+    } else {
+      lappend outer [list $inst ""]
+    }
+  }
+  set order [expr {$inner_at_outer ? [concat $outer $inner] : [concat $inner $outer]}]
+  set moved 0
+  foreach entry $order {
+    lassign $entry inst parent
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+      continue
+    }
+    set centre [kca_sink_centre $net]
+    if {$centre eq ""} {
+      continue
+    }
+    # The tree builder drops sinks that share one point, so an inner gate
+    # goes a third of the way from its outer gate to its own sinks.
+    if {$inner_at_outer && $parent ne ""} {
+      lassign [$parent getLocation] outer_x outer_y
+      set centre [list [expr {$outer_x + ([lindex $centre 0] - $outer_x) / 3.0}] \
+                       [expr {$outer_y + ([lindex $centre 1] - $outer_y) / 3.0}]]
+    }
+    lassign [kca_trunk_clear [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]] x y
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock_trunk: [llength $inner] gates under a gate, $moved gates moved"
+}
+
+# ---------------------------------------------------------------------------
 # Sinks to taps
 # ---------------------------------------------------------------------------
 

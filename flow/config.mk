@@ -187,8 +187,16 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 # stage at 700 um takes 0.14 ns at the slow corner against 0.20 ns for
 # sg13g2_buf_16. Dummy loads are left out, since the gated branches are
 # not balanced against each other and the loads cost 1.8 mW in release
-# 1.1. Leaves whose sinks read over KCA_LEAF_SLEW (ns) after the tree get
-# the tap buffer (cts_post.tcl).
+# 1.1. Tree cells that drive a clock pin over KCA_LEAF_SLEW (ns) after the
+# tree get the tap buffer (cts_post.tcl).
+
+# Clock leaves whose sinks lie more than KCA_LEAF_SPAN (um, half-perimeter)
+# apart or on both sides of a macro are split after the tree, because such
+# a leaf is routed round the macro, misses the slew limit on its route and
+# collects antenna diodes, which count as loads. With KCA_GATE_AT_SINKS the
+# clock gates move to the centre of their sinks before the tree, and with
+# KCA_INNER_GATES = outer a gate under another gate sits beside that gate.
+# KCA_TREE_DISTANCE is the tree builder's buffer distance under the trunk.
 export KCA_CLOCK_TRUNK    ?= $(KCA_REVISION)
 export KCA_TRUNK_BUFFER   ?= sg13g2_inv_16
 export KCA_TAP_BUFFER     ?= sg13g2_buf_16
@@ -200,10 +208,14 @@ export KCA_LEAF_BUFFER    ?= sg13g2_buf_8
 export KCA_GATE_BUFFER    ?= sg13g2_buf_16
 export KCA_GATE_CLUSTER   ?= 100
 export KCA_LEAF_SLEW      ?= 0.15
+export KCA_LEAF_SPAN      ?= 250
+export KCA_TREE_DISTANCE  ?= $(CTS_BUF_DISTANCE)
+export KCA_GATE_AT_SINKS  ?= 1
+export KCA_INNER_GATES    ?= outer
 ifeq ($(KCA_CLOCK_TRUNK),1)
 export PRE_CTS_TCL        = $(FLOW_DIR)/clock_trunk.tcl
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-                            -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                            -distance_between_buffers $(KCA_TREE_DISTANCE) \
                             -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                             -macro_clustering_size $(CTS_CLUSTER_SIZE) \
                             -macro_clustering_max_diameter $(KCA_GATE_CLUSTER) \

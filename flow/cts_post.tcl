@@ -109,6 +109,221 @@ foreach entry $::kca_sram_clock_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Clock pins left without a driver
+# ---------------------------------------------------------------------------
+
+# The tree builder drops sinks that share one point without a message, so
+# every register, clock gate and SRAM clock pin must still be driven.
+if {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1} {
+  set floating {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach pin [expr {[$master isBlock] ? {A_CLK B_CLK} : {CLK}}] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driven 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driven 1
+          }
+        }
+      }
+      if {!$driven} {
+        lappend floating "[$inst getName]/$pin"
+      }
+    }
+  }
+  if {[llength $floating] > 0} {
+    utl::error FLW 989 "[llength $floating] clock pins without a driver after the tree, first [lrange $floating 0 2]."
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Wide clock leaves
+# ---------------------------------------------------------------------------
+
+# A leaf net whose sinks span more than KCA_LEAF_SPAN, or lie on both sides
+# of a macro, is cut at the widest gap between its sinks until every part
+# is narrow enough. Each part gets a leaf of the same cell at its centre,
+# fed from the old leaf's input net, so that no leaf wire runs round a
+# macro and needs antenna diodes, which would count as loads.
+proc kca_leaf_sinks {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [list $driver $sinks]
+}
+
+proc kca_leaf_box {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# A macro lies between two sinks when it overlaps their span in one axis
+# and separates them in the other.
+proc kca_leaf_blocked {sinks} {
+  foreach box $::kca_trunk_keepouts {
+    lassign $box mx0 my0 mx1 my1
+    set below 0
+    set above 0
+    set left 0
+    set right 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if {$x > $mx0 && $x < $mx1} {
+        if {$y <= $my0} { incr below }
+        if {$y >= $my1} { incr above }
+      }
+      if {$y > $my0 && $y < $my1} {
+        if {$x <= $mx0} { incr left }
+        if {$x >= $mx1} { incr right }
+      }
+    }
+    if {($below && $above) || ($left && $right)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc kca_leaf_parts {sinks span} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  lassign [kca_leaf_box $sinks] x0 y0 x1 y1
+  if {$x1 - $x0 + $y1 - $y0 <= $span && ![kca_leaf_blocked $sinks]} {
+    return [list $sinks]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut 1
+  set gap -1.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  return [concat [kca_leaf_parts [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+                 [kca_leaf_parts [lrange $sorted $cut end] $span]]
+}
+
+if {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1
+    && [info exists ::env(KCA_LEAF_SPAN)] && $::env(KCA_LEAF_SPAN) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend leaf_nets $net
+    }
+  }
+  set split_leaves 0
+  set added_leaves 0
+  foreach net $leaf_nets {
+    set leaf [kca_leaf_sinks $net]
+    if {$leaf eq "" || [llength [lindex $leaf 1]] < 2} {
+      continue
+    }
+    lassign $leaf driver sinks
+    set parts [kca_leaf_parts $sinks $::env(KCA_LEAF_SPAN)]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set old_leaf [$driver getInst]
+    set master [$old_leaf getMaster]
+    set input [[$old_leaf findITerm A] getNet]
+    if {$input eq "NULL"} {
+      continue
+    }
+
+    # Trunk taps and gate buffers stay where they are and keep the part
+    # nearest to them. A tree builder's leaf moves to its part's centre.
+    set fixed [expr {[string match clktrunk_* [$old_leaf getName]] || [string match clkgate_* [$old_leaf getName]]}]
+    lassign [$old_leaf getLocation] driver_x driver_y
+    set centres {}
+    foreach part $parts {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $part {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    }
+    set kept 0
+    if {$fixed} {
+      set nearest 1e12
+      for {set index 0} {$index < [llength $centres]} {incr index} {
+        lassign [lindex $centres $index] x y
+        set distance [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set kept $index
+        }
+      }
+    }
+
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      lassign [kca_trunk_clear {*}[lindex $centres $index]] x y
+      if {$index == $kept && $fixed} {
+        continue
+      }
+      if {$index == $kept} {
+        set buffer $old_leaf
+      } else {
+        set name "clkleaf_${index}_[$net getName]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block "${name}_net"]
+        $branch setSigType CLOCK
+        # A full input net would be split again below, one level more for
+        # every sink under it, so the part then hangs below the old leaf.
+        if {[kca_net_loads $input] < $fanout_limit} {
+          [$buffer findITerm A] connect $input
+        } else {
+          [$buffer findITerm A] connect $net
+        }
+        [$buffer findITerm X] connect $branch
+        foreach sink [lindex $parts $index] {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $branch
+        }
+        incr added_leaves
+      }
+      $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split_leaves
+  }
+  utl::info FLW 987 "$split_leaves clock leaves split, $added_leaves leaves added (span $::env(KCA_LEAF_SPAN) um)."
+}
+
+# ---------------------------------------------------------------------------
 # Clock fanout limit
 # ---------------------------------------------------------------------------
 
@@ -175,35 +390,54 @@ utl::info FLW 972 "$kca_split_nets clock nets split to the fanout limit."
 # Clock leaves over the slew target
 # ---------------------------------------------------------------------------
 
-# With the own trunk the leaves are sg13g2_buf_8. A leaf whose sink sees
-# more than KCA_LEAF_SLEW in the placement estimate gets the tap buffer's
-# drive, because the tree builder leaves a few leaf nets hundreds of
-# microns long for one far register.
+# With the own trunk the tree builder's cells are sg13g2_buf_8. A cell
+# that drives any clock pin over KCA_LEAF_SLEW in the placement estimate
+# gets the tap buffer's drive, because the tree builder leaves a few nets
+# hundreds of microns long for one far register. A second pass takes the
+# parents of the cells that the first one resized.
 if {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set clock_pins [all_registers -clock_pins]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend clock_pins {*}[get_pins -quiet "[$inst getName]/A_CLK [$inst getName]/B_CLK"]
-    }
-  }
-  set slow_leaves [dict create]
-  foreach pin $clock_pins {
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::env(KCA_LEAF_SLEW)} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      set leaf [$driver instance]
-      if {[get_property $leaf ref_name] eq $::env(KCA_LEAF_BUFFER)} {
-        dict set slow_leaves [get_full_name $leaf] $leaf
+  set tree_cells [list $::env(KCA_LEAF_BUFFER) $::env(KCA_ROOT_BUFFER) {*}$::env(KCA_TREE_BUFFERS)]
+  set tap_cell [lindex [get_lib_cells */$::env(KCA_TAP_BUFFER)] 0]
+  set resized 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set slow_cells [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $tree_cells
+          || [string match clktrunk_* [$driver getName]] || [string match clkgate_* [$driver getName]]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] == 1 && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(KCA_LEAF_SLEW)} {
+          dict set slow_cells [$driver getName] 1
+          break
+        }
       }
     }
+    dict for {name flag} $slow_cells {
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] != 1} {
+        utl::error FLW 988 "Clock cell $name not found in the timer."
+      }
+      replace_cell $cell $tap_cell
+    }
+    incr resized [dict size $slow_cells]
   }
-  dict for {name leaf} $slow_leaves {
-    replace_cell $leaf [lindex [get_lib_cells */$::env(KCA_TAP_BUFFER)] 0]
-  }
-  utl::info FLW 997 "[dict size $slow_leaves] clock leaves resized to $::env(KCA_TAP_BUFFER) for slew."
+  utl::info FLW 997 "$resized clock tree cells resized to $::env(KCA_TAP_BUFFER) for slew."
 }
 
 # ---------------------------------------------------------------------------
