@@ -54,7 +54,13 @@ correlation.rst   all          Flow and sign-off timing on one database:
                                port reference register
 power_grid.rst    route        Decap before routing, TopMetal2 feed points
                                and the static drop at them
+unit_plan.rst     floorplan    Unit areas, a column for each linker and
+                               the readout, candidate plans compared at
+                               global placement and global routing
+revision.rst      all          Release 1.2 revision: its parts and the
+                               routed trials r12a and r12b
 final.png         finish       Routed design, coloured by unit
+r12b.png          finish       Routed design of the revision's trial r12b
 congestion.png    finish       Routed track usage by 20 um tile
 ================  ===========  ===========================================
 
@@ -97,6 +103,9 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 18i    eco         -0.051    -0.07     +0.004     none      0      2,050,744    --
 18j    eco         +0.044    0         +0.005     none      0      2,050,762    --
 1.1    eco         +0.044    0         +0.005     none      0      2,050,762    4,400
+up2    grt         -0.011    -0.02     +0.081     none      --     --           --
+r12a   route       -4.262    -22.2     -0.152     none      0      1,899,125    934
+r12b   route       -0.053    -0.19     -0.016     none      0      1,900,426    2,012
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -142,6 +151,14 @@ release run, ``make signoff`` from a clean clone of commit e7274b9
 1.0's and whose ECO database equals run 18j's. Hold cells are counted as
 ``hold*`` instances in the database after the tree, because the repair's
 own message counts only its last pass.
+
+Run up2 is the unit plan's trial ``up_mid2`` (unit plan record), with the
+flow's figures after the repair at global routing and its hold after the
+tree. Runs r12a and r12b are the routed trials of the release 1.2
+revision (revision record), r12a without the unit plan, with the figures
+of part of the sign-off command on their final databases before any ECO
+round; their hold cells are those that the repair after the tree
+inserted.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in

@@ -64,10 +64,11 @@ Margins that are thin, and what was not done (runs/closure.rst, section
 
 - Hold at fast is +0.0048 ns on one scan input,
   `u_sequencer.flag_saturation` to `u_builder2.current[62]` (SCD), and
-  setup at slow +0.044 ns. The flow's session and the sign-off command
-  time that scan input about 0.05 ns apart, and the cause was not found,
-  so the ECO round's hold margin does not reach it; a change in an earlier
-  step can turn it into a miss of a few picoseconds.
+  setup at slow +0.044 ns. The flow's ECO session read that scan input
+  0.05 ns worse than the sign-off command, so its hold margin went
+  elsewhere. The cause is the kit's cell views, whose input pins carry
+  capacitance ranges that the sign-off command's views do not
+  (runs/correlation.rst); release 1.1 keeps them.
 - A second ECO round that repairs on the sign-off parasitics and routes
   only the nets it changes (`make signoff ECO_ROUNDS=2`,
   `flow/eco_touch.tcl`) took a trial database from -0.051 to +0.109 ns of
@@ -125,6 +126,41 @@ lanes, and `LANES` stays at 4, because at 3 the count stays above 60,000,
 the link window falls to 12 slots (design review row R1) and the stress
 slices lose most of their margin. The estimate and the measured count are
 side by side in the table.
+
+## Release 1.2 revision
+
+Work toward release 1.2 (less power and real margin before the ECO
+round) is in the flow behind `KCA_REVISION`, which is off, so every make
+target still builds release 1.1. With `make final KCA_REVISION=1` the
+flow gives each linker and the readout a column of its own between the
+cell-bank and neighbour-bank rows (runs/unit_plan.rst), builds its own
+clock trunk with the SRAM clock pins as sinks (runs/clock_tree.rst,
+sections 6 to 12), places 2.3 nF of decap before detailed routing
+(runs/power_grid.rst), times with the sign-off command's cell views
+(runs/correlation.rst), and routes only changed nets in its ECO round.
+Two trials of it were routed and judged by part of the sign-off command,
+without an ECO round (runs/revision.rst). They are not releases.
+
+| Figure | Release 1.1 (run 22) | Best trial | Target |
+|---|---|---|---|
+| Setup at slow, before the ECO round | -4.06 ns | -0.053 ns (r12b) | -0.30 ns |
+| Power at typical, workload run | 91.78 mW | 70.33 mW (r12b) | 84 mW |
+| Clock network power | 44.9 mW | 24.0 mW (r12b) | 36 mW |
+| Mean clock insertion, port registers, slow | 4.33 ns | 2.65 ns (r12b) | 3.0 ns |
+| Clock-pin slew | 140.9 ps | 172.5 ps (r12b) | 150 ps |
+| Port-register clock spread | 0.271 ns | 1.038 ns (r12a) | 0.5 ns |
+| Decap cells | none | 67,618, DRC passes (r12a) | reported, DRC clean |
+| Utilization, routed | 51.4% | 48.9% (r12a, r12b) | 50% to 54% |
+
+The unit plan brings setup before the ECO round from -4.06 to -0.053 ns,
+and the own trunk cuts the clock power by 20 mW. The trunk's gated
+branches are not yet balanced against each other (the reset synchronizer
+and a few port registers sit over 0.5 ns from the mean), a few leaves
+still miss the clock-pin slew, the trunk buffers of both trials were left
+off the supply nets (fixed since, not yet rerun), and the smaller clock
+network leaves the routed design under the 50% utilization that the
+outline was sized for. No ECO round, B stepping or full sign-off has run
+on the revision.
 
 ## RTL freeze
 
