@@ -88,9 +88,19 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272
 # ---------------------------------------------------------------------------
 
 # Outline for 52% utilization of the routed content, derived in the
-# floorplan record
+# floorplan record (section 2 for release 1.1). The revision's own trunk
+# takes clock cells off the routed content, which then fills 48.9% of that
+# outline, so with KCA_OUTLINE = 1 the outline is derived again from the
+# revision's routed content (section 8): 9,900 sites by 318 rows, about
+# 3.9:1.
+export KCA_OUTLINE ?= $(KCA_REVISION)
+ifeq ($(KCA_OUTLINE),1)
+export DIE_AREA  = 0 0 4772.16 1224.72
+export CORE_AREA = 10.08 11.34 4762.08 1213.38
+else
 export DIE_AREA  = 0 0 4939.68 1251.18
 export CORE_AREA = 10.08 11.34 4929.60 1239.84
+endif
 
 # Signals stay on Metal2 to Metal5 from the first track and route estimate.
 export MIN_ROUTING_LAYER   = Metal2
@@ -197,6 +207,13 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 # clock gates move to the centre of their sinks before the tree, and with
 # KCA_INNER_GATES = outer a gate under another gate sits beside that gate.
 # KCA_TREE_DISTANCE is the tree builder's buffer distance under the trunk.
+
+# The ungated leaves arrive about 1 ns before the mean of all registers,
+# most of which sit behind a clock gate. Port registers of clk more than
+# KCA_PORT_SPREAD (ns, slow, placement estimate) before the mean get a
+# chain of delay stages on their clock pins: KCA_PORT_DELAY_CELL while more
+# than KCA_PORT_DELAY_NS is missing, else KCA_PORT_BUFFER (cts_post.tcl).
+# Sign-off allows 0.5 ns; the setting leaves room for routing.
 export KCA_CLOCK_TRUNK    ?= $(KCA_REVISION)
 export KCA_TRUNK_BUFFER   ?= sg13g2_inv_16
 export KCA_TAP_BUFFER     ?= sg13g2_buf_16
@@ -208,6 +225,10 @@ export KCA_LEAF_BUFFER    ?= sg13g2_buf_8
 export KCA_GATE_BUFFER    ?= sg13g2_buf_16
 export KCA_GATE_CLUSTER   ?= 100
 export KCA_LEAF_SLEW      ?= 0.15
+export KCA_PORT_SPREAD    ?= 0.30
+export KCA_PORT_DELAY_CELL ?= sg13g2_dlygate4sd3_1
+export KCA_PORT_DELAY_NS  ?= 0.5
+export KCA_PORT_BUFFER    ?= sg13g2_buf_4
 export KCA_LEAF_SPAN      ?= 250
 export KCA_TREE_DISTANCE  ?= $(CTS_BUF_DISTANCE)
 export KCA_GATE_AT_SINKS  ?= 1

@@ -387,6 +387,186 @@ global_connect
 utl::info FLW 972 "$kca_split_nets clock nets split to the fanout limit."
 
 # ---------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ---------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock
+# arrival of all registers, at every corner. The own trunk does not balance
+# its branches against each other, and most registers sit behind a clock
+# gate, whose cell and buffers come on top of the trunk, so the ungated
+# leaves (the reset synchronizers among them) arrive about 1 ns before the
+# mean. Port registers of clk that arrive more than KCA_PORT_SPREAD before
+# the mean get a chain of delay stages on their own clock pins, grown one
+# stage at a time until they arrive within a third of it, so that each stays
+# in its own gate's domain. Registers of one leaf share a chain. Scan and
+# test ports are left out: sign-off holds them to the shift mode's 1.2 ns.
+proc kca_is_gate_inst {inst} {
+  string match *lgcp* [[$inst getMaster] getName]
+}
+
+proc kca_pin_arrival {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# The database instances of the registers on paths from or to the ports
+# that are not skipped, clocked by the clock named.
+proc kca_port_registers {clock_name skip_ports} {
+  set ins {}
+  foreach port [all_inputs] {
+    set skip 0
+    foreach pattern $skip_ports {
+      if {[string match $pattern [get_name $port]]} { set skip 1 }
+    }
+    if {!$skip} { lappend ins $port }
+  }
+  set outs {}
+  foreach port [all_outputs] {
+    set skip 0
+    foreach pattern $skip_ports {
+      if {[string match $pattern [get_name $port]]} { set skip 1 }
+    }
+    if {!$skip} { lappend outs $port }
+  }
+  # Each search frees the paths of the one before, so the pins are taken
+  # before the next search.
+  set pins {}
+  foreach path [find_timing_paths -from $ins -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outs -group_path_count 100000 -endpoint_path_count 1000] {
+    lappend pins [get_property $path startpoint]
+  }
+  set found [dict create]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match *lgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] $clock_name] >= 0} {
+      dict set found [sta::sta_to_db_inst $cell] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+if {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1
+    && [info exists ::env(KCA_PORT_SPREAD)] && $::env(KCA_PORT_SPREAD) > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set spread $::env(KCA_PORT_SPREAD)
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Mean late arrival of the registers of clk at the slow corner, clock
+  # gates left out as sign-off does.
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "name == CLK"] {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 942 "No register of clk found for the port-register balance."
+  }
+  set mean [expr {$sum / $count}]
+
+  # Early port registers, grouped by leaf net.
+  set groups [dict create]
+  set late {}
+  foreach inst [kca_port_registers clk {clk pclk scan_en test_mode scan_in* scan_out*}] {
+    set name [$inst getName]
+    set iterm [$inst findITerm CLK]
+    set arrival [kca_pin_arrival $iterm]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival > $mean + $spread} {
+      lappend late $name
+    } elseif {$arrival < $mean - $spread} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+
+  # One chain for each group: a new net under the old leaf carries the
+  # group's clock pins, and each pass puts one more stage in front of them.
+  set chains [dict create]
+  dict for {leaf iterms} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set tail [odb::dbNet_create $block "clkport_[dict size $chains]_net"]
+    $tail setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    # The chain's head is its last stage: a buffer that drives the pins.
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $::env(KCA_PORT_BUFFER)] "clkport_[dict size $chains]_0"]
+    [$head findITerm A] connect [$block findNet $leaf]
+    [$head findITerm X] connect $tail
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+    dict set chains [dict size $chains] [list $head $iterms $x $y 1]
+  }
+  set stages 0
+  for {set pass 0} {$pass < 12 && [dict size $chains] > 0} {incr pass} {
+    estimate_parasitics -placement
+    set open [dict create]
+    dict for {index chain} $chains {
+      lassign $chain head iterms x y count
+      set worst 1e9
+      foreach iterm $iterms {
+        set worst [expr {min($worst, [kca_pin_arrival $iterm])}]
+      }
+      set short [expr {$mean - $worst}]
+      if {$short <= $spread / 3} {
+        continue
+      }
+      # A delay cell while more than its delay is missing, else a buffer.
+      set master [expr {$short > $::env(KCA_PORT_DELAY_NS) ? $::env(KCA_PORT_DELAY_CELL) : $::env(KCA_PORT_BUFFER)}]
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkport_${index}_$count"]
+      set input [[$head findITerm A] getNet]
+      set link [odb::dbNet_create $block "clkport_${index}_${count}_net"]
+      $link setSigType CLOCK
+      [$head findITerm A] disconnect
+      [$stage findITerm A] connect $input
+      [$stage findITerm X] connect $link
+      [$head findITerm A] connect $link
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      incr stages
+      dict set open $index [list $stage $iterms $x $y [expr {$count + 1}]]
+    }
+    set chains $open
+  }
+  global_connect
+  utl::info FLW 943 [format "Port registers: mean arrival %.3f ns (slow, late), %d early groups given %d delay stages, %d still short, %d late: %s" \
+    $mean [dict size $groups] $stages [dict size $chains] [llength $late] [lrange $late 0 4]]
+  foreach {index chain} $chains {
+    puts "cts_post: chain $index still short after 12 passes"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Clock leaves over the slew target
 # ---------------------------------------------------------------------------
 
