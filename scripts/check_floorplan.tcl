@@ -37,13 +37,23 @@ close $config
 
 # The routed design must lie within 2 points of 52%. After global
 # placement the tree, hold buffers, fanout trees and repair are still to
-# come. They took the standard-cell area from 1.53 to 2.05 mm2 (Floorplan
-# Derivation, section 2), so the content at global placement is 0.835 of the
-# routed content and that stage's band is the routed one scaled by it.
+# come, so that stage's band is the routed one scaled by the ratio of the
+# content at global placement to the routed content. Release 1.1's tree and
+# repairs took the standard-cell area from 1.53 to 2.05 mm2, a ratio of
+# 0.835 (Floorplan Derivation, section 2). The revision's outline
+# (KCA_OUTLINE) comes with its own trunk, which adds less: 0.892
+# (section 8). The setting is read through make, so that it follows
+# KCA_REVISION and make's command line.
+set outline [string trim [exec make --no-print-directory -s -f [file join $project_dir flow config.mk] \
+  --eval {kca-print-outline: ; @echo $(KCA_OUTLINE)} kca-print-outline]]
+if {$outline ni {0 1}} {
+  fail "KCA_OUTLINE reads '$outline', not 0 or 1"
+}
+set placement_ratio [expr {$outline == 1 ? 0.892 : 0.835}]
 if {[info exists ::env(KCA_UTILIZATION_STAGE)] && $::env(KCA_UTILIZATION_STAGE) eq "placement"} {
-  set utilization_target  43.4
-  set utilization_low     41.7
-  set utilization_high    45.1
+  set utilization_target  [expr {52.0 * $placement_ratio}]
+  set utilization_low     [expr {50.0 * $placement_ratio}]
+  set utilization_high    [expr {54.0 * $placement_ratio}]
 } else {
   set utilization_target  52.0
   set utilization_low     50.0
