@@ -279,6 +279,14 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 # GRT-0183, is taken off before global routing (grt_setup.tcl).
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(KCA_UNIT_PLAN)),0,1)
 
+# In the revision, SRAM inputs over KCA_GRT_MACRO_SLEW (ns, slow) on the
+# first global route get a buffer beside their pins, a fifth under the
+# macro's limit of 0.595 ns, and the repair here keeps KCA_GRT_SETUP_MARGIN
+# (ns) of setup in hand for the detailed routes (grt_setup.tcl). Empty
+# leaves the stock stage.
+export KCA_GRT_MACRO_SLEW   ?= $(if $(filter 1,$(KCA_REVISION)),0.476,)
+export KCA_GRT_SETUP_MARGIN ?= $(if $(filter 1,$(KCA_REVISION)),0.30,)
+
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------

@@ -16,6 +16,59 @@ proc kca_read_spef {folder} {
   }
 }
 
+# Nets whose extracted parasitics reach only some of their pins. A routed
+# wire can branch from a junction that the extraction does not join (run
+# record of the revision, section 6), and the sign-off's parasitics check
+# then fails on a net that is routed. Read on the sign-off SPEF before any
+# repair, such nets lose their wires with the touched ones and are routed
+# again. Returns the net names.
+proc kca_partial_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  set partial 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+      continue
+    }
+    if {[regexp {^Found } $line]} {
+      set partial 0
+      continue
+    }
+    if {$partial && [regexp {^ (\S+)$} $line -> pin_name]} {
+      # By exact name: a pattern's brackets match differently once an SDC
+      # is read.
+      set pin [sta::find_pin $pin_name]
+      set net [expr {$pin eq "" || $pin eq "NULL" ? "" : [get_nets -quiet -of_objects $pin]}]
+      if {[llength $net] != 1} {
+        utl::error FLW 944 "No net found for the partly annotated driver $pin_name."
+      }
+      dict set nets [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Wires of the nets named are destroyed, so that the round routes them
+# again. Returns the number of nets that still had wires.
+proc kca_destroy_nets {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # Decap cells can't go back in once the design is routed, so with decap
 # only the filler cells are removed, and the decap cells stay locked like
 # every other unchanged cell.

@@ -49,6 +49,8 @@ if {$::env(KCA_SIGNOFF_TIMING)} {
   kca_read_spef $::env(KCA_ECO_SPEF_DIR)
 }
 kca_eco_report "before repair (extracted parasitics)"
+set partial_nets [kca_partial_nets]
+puts "eco: [llength $partial_nets] nets with partial parasitics: $partial_nets"
 # Weak drivers get a buffer at 1.2 ns of slew, a fifth under the limit as
 # SLEW_MARGIN keeps, because a net can grow when the design is routed
 # again. Stages over 0.8 ns are taken on every path under 0.3 ns of setup
@@ -101,6 +103,7 @@ kca_eco_report "after repair (extracted parasitics on unchanged nets)"
 kca_rename_split_nets
 
 puts "eco: [kca_destroy_touched $before] nets touched by the repair"
+puts "eco: [kca_destroy_nets $partial_nets] nets with partial parasitics routed again"
 if {$::env(KCA_ECO_ROUTE_ALL)} {
   puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
 }
