@@ -399,7 +399,9 @@ utl::info FLW 972 "$kca_split_nets clock nets split to the fanout limit."
 # the mean get a chain of delay stages on their own clock pins, grown one
 # stage at a time until they arrive within a third of it, so that each stays
 # in its own gate's domain. Registers of one leaf share a chain. Scan and
-# test ports are left out: sign-off holds them to the shift mode's 1.2 ns.
+# test ports are left out here; the ECO round balances the scan chains'
+# first and last registers, and any late port register, on the extraction
+# (kca_eco_port_registers in eco_common.tcl).
 proc kca_is_gate_inst {inst} {
   string match *lgcp* [[$inst getMaster] getName]
 }

@@ -278,6 +278,172 @@ proc kca_split_slow_clock_sinks {limit} {
   return $count
 }
 
+# Registers on port paths within the sign-off's 0.5 ns of the mean clock
+# arrival of all registers of clk. The tree step delays early port
+# registers on placement estimates and leaves scan ports out, while the
+# sign-off's functional mode times the scan chains' first and last
+# registers at the scan ports too, and those that sit behind two clock
+# gates in builder 0 arrive over 0.5 ns late on the extraction (run
+# record of the revision, section 6). Timed here on the sign-off
+# extraction at slow (late arrivals), a port register more than spread
+# late moves its clock pin up its own branch, across buffers only, to the
+# first net that arrives within a third of spread after the mean and has
+# a load to spare. One more than spread early gets a delay stage, a
+# sg13g2_dlygate4sd3_1 while more than 0.5 ns is missing and a
+# sg13g2_buf_4 after that. Ports held constant by the test pins are left
+# out. The nets that a moved pin leaves or joins are added to
+# ::kca_port_nets, to be routed again. Returns the number of registers
+# changed.
+proc kca_eco_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc kca_eco_port_registers {spread} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "name == CLK"] {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 948 "No register of clk found for the port-register balance."
+  }
+  set mean [expr {$sum / $count}]
+
+  set ins {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk pclk scan_en test_mode}} {
+      lappend ins $port
+    }
+  }
+  set pins {}
+  foreach path [find_timing_paths -from $ins -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1000] {
+    lappend pins [get_property $path startpoint]
+  }
+  set registers [dict create]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+    if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    dict set registers [$inst getName] $iterm
+  }
+
+  # Decide on the extraction first: late registers and their target nets,
+  # early registers by leaf.
+  set late_moves {}
+  set late_left {}
+  set early [dict create]
+  dict for {name iterm} $registers {
+    set arrival [get_property [sta::find_pin "$name/CLK"] arrival_max_rise]
+    if {$arrival < $mean - $spread} {
+      dict lappend early [[$iterm getNet] getName] $iterm
+      continue
+    }
+    if {$arrival <= $mean + $spread} {
+      continue
+    }
+    # Up the branch, across buffers only, so that the register stays
+    # under its own clock gate.
+    set net [$iterm getNet]
+    set target ""
+    for {set level 0} {$level < 16} {incr level} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      set at [get_property [sta::find_pin "[$driver getName]/A"] arrival_max_rise]
+      if {$at < $mean - $spread} {
+        break
+      }
+      if {$at <= $mean + $spread / 3 && [kca_eco_loads $net] < 7} {
+        set target $net
+        break
+      }
+    }
+    if {$target eq ""} {
+      lappend late_left $name
+    } else {
+      lappend late_moves [list $name $iterm $arrival $target]
+    }
+  }
+
+  # Early registers get delay stages through the resizer, before any
+  # netlist edit of the timer's own.
+  set changed 0
+  dict for {leaf iterms} $early {
+    set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/CLK"}]
+    set cx 0
+    set cy 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      incr cx $x
+      incr cy $y
+    }
+    set location [list [expr {double($cx) / [llength $iterms] / $dbu}] [expr {double($cy) / [llength $iterms] / $dbu}]]
+    set loads $pins
+    for {set stage 0} {$stage < 8} {incr stage} {
+      set worst [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      set short [expr {$mean - $worst}]
+      if {$short <= $spread / 3} {
+        break
+      }
+      set type [expr {$short > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $type -load_pins $loads \
+        -location $location -buffer_name clkport -net_name clkport_net]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      set loads [list [sta::find_pin "[$buffer getName]/A"]]
+    }
+    puts [format "eco: %d early port registers on %s, %d delay stages" [llength $iterms] $leaf $stage]
+    incr changed [llength $iterms]
+  }
+
+  # Late registers move their clock pins. The resizer's parasitics are
+  # then out of step with the netlist, so the caller estimates and reads
+  # the extraction again before the next repair.
+  foreach move $late_moves {
+    lassign $move name iterm arrival target
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $target
+    lappend ::kca_port_nets [$old getName] [$target getName]
+    puts [format "eco: %s at %.3f ns (mean %.3f) moved from %s to %s" $name $arrival $mean \
+      [$old getName] [$target getName]]
+    incr changed
+  }
+  utl::info FLW 949 [format "Port registers: mean %.3f ns (slow, late), %d early, %d late moved, %d late left: %s" \
+    $mean [dict size $early] [llength $late_moves] [llength $late_left] [lrange $late_left 0 4]]
+  return $changed
+}
+
 # Macro inputs over their slew limit get a buffer at the pin. Hold repair
 # puts delay cells in front of the SRAM inputs, and a delay cell's own
 # output ramp can exceed the macro's 0.595 ns, which repair_design does not

@@ -51,6 +51,26 @@ if {$::env(KCA_SIGNOFF_TIMING)} {
 kca_eco_report "before repair (extracted parasitics)"
 set partial_nets [kca_partial_nets]
 puts "eco: [llength $partial_nets] nets with partial parasitics: $partial_nets"
+
+set before [kca_snapshot]
+set ::kca_port_nets {}
+
+# Port registers first, on the extraction. Moving a clock pin leaves the
+# resizer's parasitics out of step with the netlist, so they are estimated
+# and the extraction is read again, as above, before the other repairs.
+if {$::env(KCA_CLOCK_TRUNK)} {
+  kca_repair_step $before {
+    puts "eco: [kca_eco_port_registers $::env(KCA_PORT_SPREAD)] port registers moved or delayed"
+  }
+  estimate_parasitics -placement
+  kca_read_spef $::env(KCA_ECO_SPEF_DIR)
+  if {$::env(KCA_SIGNOFF_TIMING)} {
+    source $::env(KCA_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    kca_read_spef $::env(KCA_ECO_SPEF_DIR)
+  }
+  kca_eco_report "after the port registers"
+}
 # Weak drivers get a buffer at 1.2 ns of slew, a fifth under the limit as
 # SLEW_MARGIN keeps, because a net can grow when the design is routed
 # again. Stages over 0.8 ns are taken on every path under 0.3 ns of setup
@@ -59,7 +79,6 @@ puts "eco: [llength $partial_nets] nets with partial parasitics: $partial_nets"
 set weak_drivers [kca_weak_drivers 1.2 0.8 0.3]
 set slow_macro_inputs [kca_slow_macro_inputs]
 
-set before [kca_snapshot]
 
 # Slow clock sinks are read first, while every clock net still has its
 # extracted parasitics, because after the leaf split's incremental route
@@ -104,6 +123,7 @@ kca_rename_split_nets
 
 puts "eco: [kca_destroy_touched $before] nets touched by the repair"
 puts "eco: [kca_destroy_nets $partial_nets] nets with partial parasitics routed again"
+puts "eco: [kca_destroy_nets [lsort -unique $::kca_port_nets]] clock nets of moved port registers routed again"
 if {$::env(KCA_ECO_ROUTE_ALL)} {
   puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
 }
