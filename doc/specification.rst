@@ -596,6 +596,25 @@ linker j between cell banks j and j+1 over neighbour bank j. The readout's
 paths to cell bank 0 are about 2.4 mm long (1.9 mm in release 1.1). The
 readout stream pins are centred under the readout column.
 
+The revision (``KCA_REVISION``) has its own outline, derived for 52% of
+its routed content: die 4,772.16 x 1,224.72 um (5.84 mm2), core 4,752.00
+x 1,202.04 um. The same rules then give row 1 at y = 1,035.72 um with
+channels of 206.3 um, row 2 at 502.74 um and row 3 at 52.92 um, a free
+height of 293.3 um between rows 2 and 3 (y = 199.7 to 493.0 um), and the
+columns and macros of the following table (lower-left corners, trials
+r12c and r12d).
+
+=====  =============================  ====================================
+Row    Macros or columns              x (um)
+=====  =============================  ====================================
+1      u_hit_buffer0..4 (R0)          216.5, 1125.6, 2034.7, 2943.8, 3853.0
+2      u_cell_bank0..3 (R0)           289.4, 1198.6, 2650.1, 3886.1
+3      u_neighbour_bank0..2 (MX)      509.3, 1636.8, 3556.8
+--     linker 0, linker 1, readout,   308.7, 1432.9, 2563.7, 3353.0
+       linker 2 columns (west edges)  (widths 1104.2, 1110.8, 769.3,
+                                      1110.5)
+=====  =============================  ====================================
+
 11. Review Findings
 ===================
 

@@ -58,9 +58,11 @@ unit_plan.rst     floorplan    Unit areas, a column for each linker and
                                the readout, candidate plans compared at
                                global placement and global routing
 revision.rst      all          Release 1.2 revision: its parts and the
-                               routed trials r12a and r12b
+                               routed trials r12a to r12d
 final.png         finish       Routed design, coloured by unit
 r12b.png          finish       Routed design of the revision's trial r12b
+r12d.png          eco          Routed design of the revision's trial r12d
+                               after its ECO round, on its own outline
 congestion.png    finish       Routed track usage by 20 um tile
 ================  ===========  ===========================================
 
@@ -106,6 +108,9 @@ Run    Stage       WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area (um2)   
 up2    grt         -0.011    -0.02     +0.081     none      --     --           --
 r12a   route       -4.262    -22.2     -0.152     none      0      1,899,125    934
 r12b   route       -0.053    -0.19     -0.016     none      0      1,900,426    2,012
+r12c   route       -0.299    -3.56     -0.001     none      0      --           --
+r12d   route       -0.234    -1.01     -0.000     none      0      --           1,778
+r12d1  eco         +0.171    0         +0.009     none      0      1,910,683    1,951
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -158,7 +163,14 @@ tree. Runs r12a and r12b are the routed trials of the release 1.2
 revision (revision record), r12a without the unit plan, with the figures
 of part of the sign-off command on their final databases before any ECO
 round; their hold cells are those that the repair after the tree
-inserted.
+inserted. Runs r12c and r12d are the revision on its own outline, with
+the sign-off command's timing group on their final databases before the
+ECO round (r12c's cell area was not read, and its database is gone);
+r12d's hold cells are the delay cells of its final database. Run r12d1 is
+r12d after its ECO round, with its whole sign-off run, which failed (the
+trunk's supply pins and 50 trunk nets opened by the round's routing,
+revision record, section 6); its setup and hold were read with those nets
+partly annotated.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in

@@ -202,3 +202,53 @@ standard cells about 1.45 mm2 at placement, a mean density near 0.4.
 ``PLACE_DENSITY = 0.60`` lets the builders and linkers crowd toward their
 macro pins, and still leaves 40% of each bin for the clock tree and the
 hold buffers that follow.
+
+8. Outline of the Revision
+==========================
+
+The release 1.2 revision (``KCA_REVISION = 1``) replaces the tree
+builder's trunk with its own (clock tree record, sections 6 to 18), which
+takes about 0.15 mm2 of clock cells off the routed content. Trial r12b,
+the revision on release 1.1's outline, filled 48.9% of that outline, below
+the band of 50% to 54% (run record of the revision, section 3). The
+requirement sets 52% utilization of the routed content, spares included,
+so the outline of the revision is derived again from r12b's routed
+content, as given in the following table.
+
+=================================  ==============
+Item (um2)                         Routed (r12b)
+=================================  ==============
+Standard cells and spares          1,900,426
+SRAM macros                        1,053,533
+Total                              2,953,959
+Core at 52%                        5,680,690
+=================================  ==============
+
+The ECO round and its hold repair add some area after the final database,
+so the core is rounded up. At about 4:1 it is snapped to 9,900 sites of
+0.48 um and 318 rows of 3.78 um, with the same margins for the pins as
+before. The outline (setting ``KCA_OUTLINE``, which follows
+``KCA_REVISION``) is given in the following table.
+
+=========  ============  ============  ===========================
+Box        Width (um)    Height (um)   Corners (um)
+=========  ============  ============  ===========================
+Die        4,772.16      1,224.72      (0, 0) to (4772.16, 1224.72)
+Core       4,752.00      1,202.04      (10.08, 11.34) to (4762.08, 1213.38)
+=========  ============  ============  ===========================
+
+The die is 5,844,560 um2 (3.90:1), below the goal of 6,200,000 um2, and
+r12b's routed content fills 51.7% of the core. The strip is 167.5 um
+narrower than release 1.1's, which the picture of r12b shows nearly empty
+at both ends, and 26.5 um lower, 7 rows. The macro rows, columns, pins,
+grid and spares follow it by query. The TopMetal1 grid then has 47 straps
+of each net in place of 49, and the sign-off's feed points are generated
+for it (``scripts/power_sources.py 208 --die 4772.16 1224.72``).
+
+At global placement r12b held 43.6% of release 1.1's core against 48.9%
+routed, a ratio of 0.892, so ``check_floorplan`` holds a revision's global
+placement to 44.6% to 48.2% (0.892 of 50% to 54%). The first build on this
+outline, trial r12c, read 46.1% there, and the release 1.1 band of 41.7% to
+45.1% fails it. Trial r12d's database after its ECO round reads 51.9% in
+the sign-off command (cell area 1.911 mm2 with the macros' 1.054 mm2 on
+the core of 5.712 mm2), inside the band of 50% to 54%.

@@ -177,3 +177,157 @@ round were not measured, and neither was the round's run time. The bench,
 function, logic, LVS and record checks of the sign-off were left out of
 both runs. B was not built on either trial. The trials ran side by side
 with other jobs, so their run times are not those of a release run.
+
+6. Trials r12c and r12d
+=======================
+
+Trial r12c is the first build on the revision's own outline (Floorplan
+Derivation, section 8) with the port-register balance of the tree step
+(clock tree record, section 19). It ran from synthesis to the final
+database at 8 threads, alone but for short probes, in 1 h 15 min from the
+tree step (placement 11 min, tree 3 min 46 s, global routing 5 min 53 s,
+detailed routing with two antenna rounds 59 min, final report 6 min).
+
+=====================================  ====================================
+Figure                                 r12c
+=====================================  ====================================
+Utilization at global placement        46.1% (band 44.6% to 48.2%)
+Unit rows (``unit_rows.py --check``)   PASS, every linker and readout
+                                       register on one side of every row
+Port registers after the tree          48 early groups, 48 delay stages
+Setup at global routing, after the     +0.002 ns (flow), no overflow
+stage's repair
+Port registers on the global route     293, -0.313 to +0.140 ns off the
+                                       mean of 2.994 ns, none over 0.5 ns
+Routing: first pass, antenna rounds    0 violations; 165 and 6 antenna
+                                       violations, then 0
+Decap                                  67,698 cells, 0.828 mm2, 2,300 pF
+=====================================  ====================================
+
+The sign-off command's timing of r12c's final database, before any ECO
+round (``signoff run --only timing``, 7 min at 4 threads), read setup
+-0.299 ns at slow on 22 endpoints (TNS -3.563 ns), the flow's own figure
+on the same extraction to the picosecond. The worst endpoints are the
+clock-gate enables of linker 1's slots (``u_linker1.outer_fresh`` to
+``g_slot[15].u_slot_gate``) and builder 2's ``scale_dphi[11]``, whose
+launching register is doubly gated and drives 224 fF with 1.41 ns of
+slew. Hold read -0.0014 ns at fast on one endpoint. Two SRAM inputs were
+over their slew limit (``u_cell_bank2`` ``A_ADDR[3]`` at 0.789 ns and
+``A_ADDR[0]`` at 0.681 ns against 0.595 ns), three cell-bank read
+registers over 300 fF (328.8 fF at most), and the parasitics check found
+one spare tie net, ``spare_8_low0``, with partial parasitics.
+
+Causes and changes:
+
+* The two address pins are driven by a ``sg13g2_nand2_1`` from
+  placement on, 0.76 and 0.84 ns already on the global route after the
+  stage's repair: ``repair_design`` judges the driver's limits, not the
+  macro pin's. With ``KCA_GRT_MACRO_SLEW`` (0.476 ns, a fifth under the
+  limit) every SRAM input over it on the first global route now gets a
+  ``sg13g2_buf_2`` beside its pin (``flow/grt_setup.tcl``), as the ECO
+  round does on the extraction.
+* On the global routes the repair left +0.002 ns, and the routed design
+  read 0.30 ns less. ``KCA_GRT_SETUP_MARGIN`` (0.30 ns) makes that
+  stage's repair keep the difference in hand.
+* ``spare_8_low0`` is routed: its DEF wires join at (1510.56, 100.38)
+  um, where a branch starts from the end of another segment on a via,
+  and the extraction leaves the two parts unjoined. The ECO round now
+  reads the partly annotated nets off the sign-off SPEF
+  (``report_parasitic_annotation``) and routes them again
+  (``kca_partial_nets`` in ``flow/eco_common.tcl``); on r12c's database
+  it finds this net and no other.
+
+r12c's ECO round ran its repair (420 weak drivers, 3 slow clock sinks, 8
+far leaves, 2 macro inputs; 1,286 nets touched) and its routing, and then
+stopped on an error: the round's script had been edited while it ran,
+and OpenROAD reads a script as it goes. A later ``make eco`` on r12c
+found its global-routing stage stale after those changes and cleaned it
+before it was stopped, so r12c's routed database is gone. Its figures
+above come from its logs and from the sign-off run on it.
+
+Trial r12d is r12c's tree database (copied, with stage stamps for
+synthesis to the tree computed on the same inputs and checked against
+r12c's) taken through the new global-routing stage, detailed routing, the
+ECO round of commit 0165a5b and the whole sign-off, at 8 threads. Its
+stage figures are given in the following table.
+
+=====================================  ====================================
+Figure                                 r12d
+=====================================  ====================================
+SRAM inputs buffered on the first      99 (cell banks 91, hit buffers 3,
+global route                           neighbour banks 5)
+Setup at global routing, after the     +0.241 ns against the margin of
+stage's repair (flow)                  0.30 ns, 3 endpoints under it
+Global routing stage                   5 min 57 s, no overflow
+Detailed routing stage                 about 52 min: first pass 0
+                                       violations, antenna rounds 160 and
+                                       3, then 0
+Final report                           5 min 21 s
+=====================================  ====================================
+
+The sign-off command's timing of the final database before the ECO round
+(``signoff run --only timing``, 4 threads) reads setup -0.234 ns at slow
+on 7 endpoints (TNS -1.01 ns; target -0.30 ns, met) with no SRAM input
+over its slew limit (target met), hold -0.0004 ns at fast on one
+endpoint, a mean clock arrival of 2.632 ns at slow (target 3.0 ns, met),
+clock-pin slew 129.2 ps (150 ps, met), and two flop outputs over 300 fF.
+The port-register spread misses at slow: 4 of 305 port registers lie
+over 0.5 ns from the mean, the latest ``u_builder0.u_cell_queue``
+entry registers at +0.616 ns. They are the first and last registers of
+scan chains 3 to 6, which the sign-off's functional mode times at the
+scan ports and which sit behind two clock gates in builder 0. The tree
+step's balance had left scan ports out. The ECO round now balances the
+port registers on the extraction before its other repairs
+(``kca_eco_port_registers``, clock tree record, section 19): on r12d it
+moved 6 late registers up their branches to their inner gate's buffer
+net and gave 6 early groups 2 or 3 delay stages.
+
+The ECO round (``make eco``: extraction, repair, routing of the 1,237
+nets it touched and of ``spare_8_low0``, two antenna rounds of 25 and 1
+violations, final report and GDS) took 51 min 8 s at 8 threads (target
+under 1 h, met). Before its repair it read -0.234 ns and after it +0.207
+ns of setup and +0.100 ns of hold on its own estimates. It buffered 392
+weak drivers and split 2 clock nets with slow sinks and 8 far leaves.
+
+The whole sign-off of the round's database (22 min 52 s at 8 threads)
+ended ``SIGNOFF FAIL``: 24 checks passed (among them bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, structure, placement, macros,
+antenna, DRC, slack, clocks, electrical, power and goals), and grid,
+routing, IR, LVS, parasitics and record failed:
+
+* Grid and IR: 86 supply pins of 43 trunk cells are on no supply net.
+  ``flow/clock_trunk.tcl`` marks the trunk inverters dont_touch before
+  its ``global_connect``, and ``global_connect`` skips dont_touch
+  instances (ODB-0383 in every later stage's log). The connection of
+  commit 14f7786 therefore never took effect. The IR check cannot count
+  those cells' current.
+* Routing, LVS and parasitics: 50 of the trunk's nets on the
+  ``clock_trunk`` rule are open after the ECO round (``clktrunk_*_tap_net``
+  and others, each in 2 pieces), with 95 minimum-area markers on the
+  same nets, and 51 nets have partial parasitics. Before the round the
+  same nets were whole (the timing run on r12d found only
+  ``spare_8_low0`` partial). The round's router rerouted parts of the
+  trunk's wide nets next to the changed nets and left them in pieces
+  without a connectivity error; ``clktrunk_entry_net`` lost its Metal3
+  run from the entry inverter and kept a point segment at its end. The
+  B stepping's ECO on this database stopped on the same nets
+  (DRT-0206, pins not visited).
+* Record: cell area, core, die and power differ from release 1.1's
+  record, as a new outline and trunk must; the release run's
+  ``--record`` writes the new figures.
+
+Figures of the round's database that do not rest on the trunk: power
+71.85 mW at typical (sequential 24.39, macros 16.35, combinational 5.83),
+clock network 25.27 mW, utilization 51.9% (cell area 1.911 mm2), routed
+wire 7.33 m, 1,951 hold cells (sg13g2_dlygate4sd3_1 less the 4 of the
+port-register stages), and the decap of r12c's table. Its setup (+0.171
+ns), hold (+0.0092 ns at fast), mean clock arrival (2.131 ns) and the
+clocks check were taken with the 51 trunk nets partly annotated and are
+not counted.
+
+Still to do before the release run: connect the trunk cells' supply pins
+before they are marked dont_touch, and keep the ECO round's routing from
+breaking the trunk's wide nets (route them afresh in the round, or find
+and reroute open nets after it); then a trial through the ECO round and
+the sign-off, and B on it.
+

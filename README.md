@@ -132,42 +132,55 @@ side by side in the table.
 Work toward release 1.2 (less power and real margin before the ECO
 round) is in the flow behind `KCA_REVISION`, which is off, so every make
 target still builds release 1.1. With `make final KCA_REVISION=1` the
-flow gives each linker and the readout a column of its own between the
+flow takes the revision's own outline, 4,772.16 x 1,224.72 um, derived
+for 52% of the revision's routed content (runs/floorplan.rst, section 8),
+gives each linker and the readout a column of its own between the
 cell-bank and neighbour-bank rows (runs/unit_plan.rst), builds its own
-clock trunk with the SRAM clock pins as sinks (runs/clock_tree.rst,
-sections 6 to 12), places 2.3 nF of decap before detailed routing
-(runs/power_grid.rst), times with the sign-off command's cell views
-(runs/correlation.rst), and routes only changed nets in its ECO round.
-Two trials of it were routed and judged by part of the sign-off command,
-without an ECO round (runs/revision.rst). They are not releases.
+clock trunk with the SRAM clock pins as sinks and delays the early port
+registers (runs/clock_tree.rst, sections 6 to 19), buffers SRAM inputs
+and keeps 0.3 ns of setup in hand at global routing, places 2.3 nF of
+decap before detailed routing (runs/power_grid.rst), times with the
+sign-off command's cell views (runs/correlation.rst), and in its ECO
+round balances the port registers on the extraction and routes only the
+nets it changes. Four trials were routed (runs/revision.rst). They are
+not releases, and no release run of the revision has been made.
+
+The following table sets the trials against the targets of release 1.2.
+r12d's figures before its ECO round are the sign-off command's timing
+group on its final database; after the round, its whole sign-off failed
+on the trunk (below), so the timing figures that rest on the trunk are
+left out.
 
 | Figure | Release 1.1 (run 22) | Best trial | Target |
 |---|---|---|---|
-| Setup at slow, before the ECO round | -4.06 ns | -0.053 ns (r12b) | -0.30 ns |
-| Power at typical, workload run | 91.78 mW | 70.33 mW (r12b) | 84 mW |
-| Clock network power | 44.9 mW | 24.0 mW (r12b) | 36 mW |
-| Mean clock insertion, port registers, slow | 4.33 ns | 2.65 ns (r12b) | 3.0 ns |
-| Clock-pin slew | 140.9 ps | 172.5 ps (r12b) | 150 ps |
-| Port-register clock spread | 0.271 ns | 1.038 ns (r12a) | 0.5 ns |
-| Decap cells | none | 67,618, DRC passes (r12a) | reported, DRC clean |
-| Utilization, routed | 51.4% | 48.9% (r12a, r12b) | 50% to 54% |
+| Setup at slow, before the ECO round | -4.06 ns | -0.234 ns, no SRAM input over its limit (r12d) | -0.30 ns, none over |
+| ECO round run time (`make eco`) | 2 h 12 min | 51 min (r12d, 8 threads) | under 1 h |
+| Power at typical, workload run | 91.78 mW | 71.85 mW (r12d after its round) | 84 mW |
+| Clock network power | 44.9 mW | 25.27 mW (r12d after its round) | 36 mW |
+| Mean clock insertion, slow | 4.33 ns | 2.632 ns (r12d before its round) | 3.0 ns |
+| Clock-pin slew | 140.9 ps | 129.2 ps (r12d before its round) | 150 ps |
+| Port-register clock spread | 0.271 ns | 0.616 ns before the round (r12d); the round's balance not yet measured on a whole trunk | 0.5 ns |
+| Utilization, routed | 51.4% | 51.9% (r12d after its round) | 50% to 54% |
+| Decap cells | none | 67,698, 0.828 mm2, 2.3 nF; DRC passes (r12d) | reported, DRC clean |
+| Hold cells | 4,400 | 1,951 (r12d after its round) | reported |
+| Setup and hold after the ECO round | +0.044 / +0.0048 ns | not measured on a whole trunk | +0.10 / +0.02 ns |
 
-The unit plan brings setup before the ECO round from -4.06 to -0.053 ns,
-and the own trunk cuts the clock power by 20 mW. The trunk's gated
-branches are not yet balanced against each other (the reset synchronizer
-and a few port registers sit over 0.5 ns from the mean), a few leaves
-still miss the clock-pin slew, the trunk buffers of both trials were left
-off the supply nets (fixed since, not yet rerun), and the smaller clock
-network leaves the routed design under the 50% utilization that the
-outline was sized for. No ECO round, B stepping or full sign-off has run
-on the revision.
+r12d's whole sign-off after its ECO round passed 24 checks (bench,
+coverage, mutants, gatesim, equivalence, DRC, slack, clocks, electrical,
+power among them) and failed on the trunk: its cells' supply pins were
+never connected, because the trunk script marks them dont_touch before
+`global_connect`, which then skips them, and the ECO round's router left
+50 of the trunk's wide nets open. Both are open items of the revision,
+with the release run after them.
 
-## RTL freeze
+## RTL freeze## RTL freeze
 
 The RTL is frozen at commit 416697c. From there an RTL change needs a
 reason from a report, a review finding or a failing test; none was made
 since. The outline was derived again from run 16's routed content after
-the freeze (runs/floorplan.rst, section 2).
+the freeze (runs/floorplan.rst, section 2), and the revision derives its
+own from its smaller routed content (section 8), since the requirements
+set the outline by 52% utilization of the routed content.
 
 ## Tools
 
