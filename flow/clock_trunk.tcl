@@ -221,11 +221,6 @@ if {[kca_trunk_inversions [lindex $taps 0 0]] % 2 == 1} {
   set pair [kca_trunk_buffer $root_net [expr {$core_x0 + 5}] $port_y entry_pair]
   $entry_inst connect $pair
 }
-foreach inst $::kca_trunk_buffers {
-  if {[string match *inv* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
 
 # ---------------------------------------------------------------------------
 # Clock gates at their sinks
@@ -401,8 +396,16 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk and gate buffers made here join the supplies, which the grid's
-# connection rules gave only to the cells that existed then.
+# connection rules gave only to the cells that existed then. The trunk's
+# inverters are marked dont_touch only after that, since global_connect
+# skips dont_touch instances (ODB-0383), which left their supply pins on
+# no net (run record of the revision, section 6).
 global_connect
+foreach inst $::kca_trunk_buffers {
+  if {[string match *inv* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # The tree builder gets the tap nets, the gate buffers' nets and pclk by
 # name. Without the list it would buffer the trunk again.

@@ -602,6 +602,40 @@ proc kca_destroy_all_wires {} {
   return $count
 }
 
+# global_connect skips dont_touch instances (ODB-0383), such as the own
+# trunk's inverters, so their marks are lifted while it runs. Returns the
+# number of instances whose marks were lifted.
+proc kca_global_connect {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  return [llength $held]
+}
+
+# Nets on the own trunk's non-default rule. The round's router, given
+# their routed wires, rerouted parts of them next to the changed nets and
+# left 50 of them in pieces without an error (run record of the revision,
+# section 6); routed afresh with the changed nets they are laid as in the
+# flow's detailed routing.
+proc kca_trunk_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # Detailed routing of the changed nets, antenna repair with the spare tie
 # nets opened to diodes, fill and supplies; the database and its SDC are
 # written as the flow's 6_1_fill.
@@ -622,7 +656,7 @@ proc kca_route_fill_write {rounds} {
   }
   kca_spare_marks 1
   filler_placement $::env(FILL_CELLS)
-  global_connect
+  kca_global_connect
   check_placement -verbose
   write_db  $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -124,6 +124,9 @@ kca_rename_split_nets
 puts "eco: [kca_destroy_touched $before] nets touched by the repair"
 puts "eco: [kca_destroy_nets $partial_nets] nets with partial parasitics routed again"
 puts "eco: [kca_destroy_nets [lsort -unique $::kca_port_nets]] clock nets of moved port registers routed again"
+if {$::env(KCA_CLOCK_TRUNK)} {
+  puts "eco: [kca_destroy_nets [kca_trunk_net_names]] trunk nets routed afresh"
+}
 if {$::env(KCA_ECO_ROUTE_ALL)} {
   puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
 }

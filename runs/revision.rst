@@ -325,9 +325,23 @@ ns), hold (+0.0092 ns at fast), mean clock arrival (2.131 ns) and the
 clocks check were taken with the 51 trunk nets partly annotated and are
 not counted.
 
-Still to do before the release run: connect the trunk cells' supply pins
-before they are marked dont_touch, and keep the ECO round's routing from
-breaking the trunk's wide nets (route them afresh in the round, or find
-and reroute open nets after it); then a trial through the ECO round and
-the sign-off, and B on it.
+Changes after r12d (commit after ca9237c):
+
+* ``flow/clock_trunk.tcl`` marks the trunk inverters dont_touch after its
+  ``global_connect``. The tree step run again on r12d's placement
+  (variant r12e, tree step only) leaves no trunk supply pin on no net,
+  keeps the 43 inverters dont_touch, and prints the same tree-stage
+  figures as r12c and r12d.
+* The ECO round's supply connection lifts the dont_touch marks while
+  ``global_connect`` runs (``kca_global_connect``); on r12d's ECO
+  database it connects the 86 open supply pins and restores the marks.
+* The ECO round destroys the wires of the 75 nets on the trunk's rule
+  before its routing, so that they are routed afresh with the changed
+  nets (``kca_trunk_net_names``). This has not been run: whether the
+  round's router then leaves them whole is the first thing to read in the
+  next trial.
+
+Still to do before the release run: a trial of the ECO round with these
+changes on r12d's final database (about 51 minutes) and its sign-off
+(about 23 minutes), B on it, and then the release run.
 
