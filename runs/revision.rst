@@ -325,7 +325,7 @@ ns), hold (+0.0092 ns at fast), mean clock arrival (2.131 ns) and the
 clocks check were taken with the 51 trunk nets partly annotated and are
 not counted.
 
-Changes after r12d (commit after ca9237c):
+Changes after r12d (commit 9169dfd):
 
 * ``flow/clock_trunk.tcl`` marks the trunk inverters dont_touch after its
   ``global_connect``. The tree step run again on r12d's placement

@@ -170,8 +170,11 @@ coverage, mutants, gatesim, equivalence, DRC, slack, clocks, electrical,
 power among them) and failed on the trunk: its cells' supply pins were
 never connected, because the trunk script marks them dont_touch before
 `global_connect`, which then skips them, and the ECO round's router left
-50 of the trunk's wide nets open. Both are open items of the revision,
-with the release run after them.
+50 of the trunk's wide nets open. The flow now connects the trunk's
+supply pins before marking them, which a rerun of the tree step
+confirmed, and the ECO round routes the trunk's nets afresh
+(runs/revision.rst, section 6). A trial of that round and the release
+run come next.
 
 ## RTL freeze## RTL freeze
 
