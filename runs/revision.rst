@@ -337,11 +337,21 @@ Changes after r12d (commit 9169dfd):
   database it connects the 86 open supply pins and restores the marks.
 * The ECO round destroys the wires of the 75 nets on the trunk's rule
   before its routing, so that they are routed afresh with the changed
-  nets (``kca_trunk_net_names``). This has not been run: whether the
-  round's router then leaves them whole is the first thing to read in the
-  next trial.
+  nets (``kca_trunk_net_names``).
 
-Still to do before the release run: a trial of the ECO round with these
-changes on r12d's final database (about 51 minutes) and its sign-off
-(about 23 minutes), B on it, and then the release run.
+The round of commit 9169dfd was run again on r12d's final database with
+the same extraction (variant r12d_eco2, the round's script alone, 41 min
+26 s at 8 threads, without the final report and GDS). It touched the same
+1,237 nets, routed the 75 trunk nets afresh with them (0 router
+violations, antenna rounds of 25 and 1), and left no trunk supply pin on
+no net. The sign-off's parasitics check on its database (the round's
+``6_1_fill.odb`` taken as the final one) finds no trunk net partial any
+more, and one net still: ``spare_8_low0``, which the round had routed
+again and which comes out in the same pieces. It was not among the 50
+opens of r12d's LVS check, so the extraction, not the layout, parts it.
+Its cause is open. The routing, LVS and whole sign-off of r12d_eco2 were
+not run.
+
+Still to do before the release run: ``spare_8_low0``, the whole
+sign-off of a round of 9169dfd, B on it, and then the release run.
 

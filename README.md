@@ -171,9 +171,11 @@ power among them) and failed on the trunk: its cells' supply pins were
 never connected, because the trunk script marks them dont_touch before
 `global_connect`, which then skips them, and the ECO round's router left
 50 of the trunk's wide nets open. The flow now connects the trunk's
-supply pins before marking them, which a rerun of the tree step
-confirmed, and the ECO round routes the trunk's nets afresh
-(runs/revision.rst, section 6). A trial of that round and the release
+supply pins before marking them, and the ECO round routes the trunk's
+nets afresh: run again on r12d, the round leaves no trunk net partly
+extracted and no supply pin open, while one spare tie net,
+`spare_8_low0`, still reads partly extracted (runs/revision.rst,
+section 6). That net, a whole sign-off of the round, B and the release
 run come next.
 
 ## RTL freeze## RTL freeze
