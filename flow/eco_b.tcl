@@ -565,6 +565,9 @@ while {[llength $violators] > 0 && $round < 2} {
 puts "eco_b: [llength $violators] nets break the antenna rule after $round rounds: $violators"
 puts "eco_b: [llength $a_violators] nets broke it in A already: $a_violators"
 
+# Wires that the extraction would split (eco_common.tcl)
+kca_join_junctions {}
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 set source_sdc [open $::env(KCA_ECO_SOURCE)/6_final.sdc]
 set eco_sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]

@@ -636,10 +636,205 @@ proc kca_trunk_net_names {} {
   return $names
 }
 
+# ---------------------------------------------------------------------------
+# Collinear segments joined
+# ---------------------------------------------------------------------------
+
+# The detailed router writes each wire segment as a path of its own, and
+# the extraction joins them where their ends meet. Where four or more
+# segment ends of one layer meet at one point, a branch can come out of the
+# extraction on its own, though the metal is joined (spare_8_low0 of the
+# revision's trials: LVS clean, partly annotated in the sign-off's
+# parasitics check; run record of the revision, section 6). Such a net is
+# written again with each straight run of collinear segments as one path.
+# The shapes stay the same; the extraction counts the overlap at the joined
+# ends once instead of twice.
+
+# A net's wire as a list of paths {layer type items}; an item is
+# {P x y}, {B via}, {V techvia} or {R dx1 dy1 dx2 dy2}. Returns an empty
+# list for a wire with any other part (junctions, rules, virtual wires),
+# which is left as it is.
+proc kca_wire_paths {net} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  set known 1
+  while {$known} {
+    set op [$decoder next]
+    switch $op {
+      0 {
+        if {$path ne {}} {
+          lappend paths $path
+        }
+        set path [list [[$decoder getLayer] getName] [$decoder getWireType] {}]
+      }
+      4 {
+        lset path 2 [linsert [lindex $path 2] end [list P {*}[$decoder getPoint]]]
+      }
+      6 {
+        lset path 2 [linsert [lindex $path 2] end [list B [[$decoder getVia] getName]]]
+      }
+      7 {
+        lset path 2 [linsert [lindex $path 2] end [list V [[$decoder getTechVia] getName]]]
+      }
+      8 {
+        # The decoder's getRect takes references that Tcl can't pass; a
+        # rectangle's four offsets are the data at its junction id.
+        set id [$decoder getJunctionId]
+        set rect [list R]
+        foreach k {0 1 2 3} {
+          lappend rect [$wire getData [expr {$id + $k}]]
+        }
+        lset path 2 [linsert [lindex $path 2] end $rect]
+      }
+      12 {
+        break
+      }
+      default {
+        set known 0
+      }
+    }
+  }
+  rename $decoder ""
+  if {!$known} {
+    return {}
+  }
+  if {$path ne {}} {
+    lappend paths $path
+  }
+  return $paths
+}
+
+proc kca_is_segment {path} {
+  set items [lindex $path 2]
+  return [expr {[llength $items] == 2 && [lindex $items 0 0] eq "P" \
+    && [lindex $items 1 0] eq "P"}]
+}
+
+# The highest count of same-layer segment ends at one point
+proc kca_segment_ends {paths} {
+  set ends [dict create]
+  foreach path $paths {
+    if {[kca_is_segment $path]} {
+      foreach item [lindex $path 2] {
+        dict incr ends [list [lindex $path 0] {*}[lrange $item 1 2]]
+      }
+    }
+  }
+  set most 0
+  foreach count [dict values $ends] {
+    set most [expr {max($most, $count)}]
+  }
+  return $most
+}
+
+# Returns {joined paths}: segments of one layer and type that continue
+# each other in a straight line become one.
+proc kca_join_collinear {paths} {
+  set segments {}
+  set others {}
+  foreach path $paths {
+    if {![kca_is_segment $path]} {
+      lappend others $path
+      continue
+    }
+    lassign $path layer type items
+    lassign [lindex $items 0] - ax ay
+    lassign [lindex $items 1] - bx by
+    if {$ax > $bx || ($ax == $bx && $ay > $by)} {
+      lassign [list $bx $by $ax $ay] ax ay bx by
+    }
+    lappend segments [list $layer $type $ax $ay $bx $by]
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set count [llength $segments]
+    for {set i 0} {$i < $count && !$changed} {incr i} {
+      lassign [lindex $segments $i] li ti ax ay bx by
+      for {set j 0} {$j < $count && !$changed} {incr j} {
+        lassign [lindex $segments $j] lj tj cx cy dx dy
+        if {$i == $j || $li ne $lj || $ti ne $tj || $bx != $cx || $by != $cy} {
+          continue
+        }
+        # Ends are ordered, so d lies beyond b: the joined run covers both.
+        if {($ax == $bx && $cx == $dx) || ($ay == $by && $cy == $dy)} {
+          set segments [lreplace $segments $i $i [list $li $ti $ax $ay $dx $dy]]
+          set segments [lreplace $segments $j $j]
+          incr joined
+          set changed 1
+        }
+      }
+    }
+  }
+  set result {}
+  foreach segment $segments {
+    lassign $segment layer type ax ay bx by
+    lappend result [list $layer $type [list [list P $ax $ay] [list P $bx $by]]]
+  }
+  return [list $joined [concat $result $others]]
+}
+
+proc kca_write_paths {net paths} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  foreach path $paths {
+    lassign $path layer type items
+    $encoder newPath [$tech findLayer $layer] $type
+    foreach item $items {
+      switch [lindex $item 0] {
+        P { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+        B { $encoder addVia [$block findVia [lindex $item 1]] }
+        V { $encoder addTechVia [$tech findVia [lindex $item 1]] }
+        R { $encoder addRect {*}[lrange $item 1 4] }
+      }
+    }
+  }
+  $encoder end
+  rename $encoder ""
+}
+
+# Joins the segments of every routed net with four or more segment ends at
+# one point, and of the nets named. Returns the number of nets written.
+proc kca_join_junctions {names} {
+  set nets 0
+  set pairs 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set named [expr {[$net getName] in $names}]
+    set paths [kca_wire_paths $net]
+    if {$paths eq {}} {
+      if {$named} {
+        utl::warn FLW 952 "[$net getName]: wire not of plain paths, left as routed."
+      }
+      continue
+    }
+    if {!$named && [kca_segment_ends $paths] < 4} {
+      continue
+    }
+    lassign [kca_join_collinear $paths] joined paths
+    if {$joined > 0} {
+      kca_write_paths $net $paths
+      incr nets
+      incr pairs $joined
+    }
+  }
+  utl::info FLW 950 "Collinear segments joined: $pairs joins on $nets nets."
+  return $nets
+}
+
 # Detailed routing of the changed nets, antenna repair with the spare tie
 # nets opened to diodes, fill and supplies; the database and its SDC are
-# written as the flow's 6_1_fill.
-proc kca_route_fill_write {rounds} {
+# written as the flow's 6_1_fill. The nets named have their collinear
+# segments joined along with those found by kca_join_junctions.
+proc kca_route_fill_write {rounds {joined_names {}}} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
   kca_detailed_route $route_args
@@ -655,6 +850,7 @@ proc kca_route_fill_write {rounds} {
     utl::error FLW 974 "Nets left unrouted after the ECO's detailed routing."
   }
   kca_spare_marks 1
+  kca_join_junctions $joined_names
   filler_placement $::env(FILL_CELLS)
   kca_global_connect
   check_placement -verbose

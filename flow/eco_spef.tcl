@@ -130,4 +130,4 @@ if {$::env(KCA_CLOCK_TRUNK)} {
 if {$::env(KCA_ECO_ROUTE_ALL)} {
   puts "eco: [kca_destroy_all_wires] nets routed again on their global routes"
 }
-kca_route_fill_write 3
+kca_route_fill_write 3 $partial_nets
