@@ -18,9 +18,10 @@ export NUM_CORES = 8
 # KCA_REVISION = 1 builds the release 1.2 revision: the floorplan from the
 # units' areas, the own clock trunk, decap before routing, the sign-off's
 # cell views in every timing step, and an ECO round that routes only the
-# nets it changes. At 0 the flow builds release 1.1. Each part has a
-# setting of its own below, which follows this one unless it is given.
-export KCA_REVISION ?= 0
+# nets it changes. It is on by default; at 0 the flow builds release 1.1.
+# Each part has a setting of its own below, which follows this one unless
+# it is given.
+export KCA_REVISION ?= 1
 
 # ---------------------------------------------------------------------------
 # Sources and constraints

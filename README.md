@@ -130,10 +130,10 @@ side by side in the table.
 ## Release 1.2 revision
 
 Work toward release 1.2 (less power and real margin before the ECO
-round) is in the flow behind `KCA_REVISION`, which is off, so every make
-target still builds release 1.1. With `make final KCA_REVISION=1` the
-flow takes the revision's own outline, 4,772.16 x 1,224.72 um, derived
-for 52% of the revision's routed content (runs/floorplan.rst, section 8),
+round) is in the flow behind `KCA_REVISION`, which is on by default since
+the release 1.2 commit; `KCA_REVISION=0` on make's command line builds
+release 1.1. With the revision the flow takes the revision's own
+outline, 4,772.16 x 1,224.72 um, derived for 52% of the revision's routed content (runs/floorplan.rst, section 8),
 gives each linker and the readout a column of its own between the
 cell-bank and neighbour-bank rows (runs/unit_plan.rst), builds its own
 clock trunk with the SRAM clock pins as sinks and delays the early port
