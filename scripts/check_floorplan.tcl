@@ -419,7 +419,8 @@ proc clock_port {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {gcp} $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {_(buf|inv)_} $master]} {
+    } elseif {[regexp {_(buf|inv|dlygate)} $master]} {
+      # Delay stages on a clock pin balance early port registers.
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
