@@ -324,3 +324,10 @@ export KCA_ECO_ROUTE_ALL ?= 0
 else
 export KCA_ECO_ROUTE_ALL ?= 1
 endif
+
+# With KCA_ECO_REFRESH = 1 the round reads the extraction again on the nets
+# that its repair tried and left unchanged, then repairs setup and hold
+# once more (kca_refresh_parasitics in eco_common.tcl). It is off: the nets
+# whose pins changed are not all found yet (run record of the revision,
+# section 7).
+export KCA_ECO_REFRESH ?= 0

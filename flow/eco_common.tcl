@@ -5,6 +5,8 @@
 # Used by eco_spef.tcl, the ECO round on extracted parasitics, and for the
 # net names by eco_b.tcl.
 
+set ::kca_flow_dir [file dirname [file normalize [info script]]]
+
 # One SPEF for each corner of the flow
 proc kca_read_spef {folder} {
   foreach corner {slow fast} {
@@ -120,10 +122,8 @@ proc kca_repair_step {before script} {
   global_route -end_incremental -allow_congestion
 }
 
-# Every signal or clock net on a new, resized or moved cell loses its
-# detailed wires, so that the router lays it again against the changed pins.
-# Returns the number of nets.
-proc kca_destroy_touched {before} {
+# Signal and clock nets on a new, resized or moved cell, as name -> net
+proc kca_touched_nets {before} {
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -138,12 +138,48 @@ proc kca_destroy_touched {before} {
       }
     }
   }
+  return $touched
+}
+
+# Every signal or clock net on a new, resized or moved cell loses its
+# detailed wires, so that the router lays it again against the changed pins.
+# Returns the number of nets.
+proc kca_destroy_touched {before} {
+  set touched [kca_touched_nets $before]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  return [dict size $touched]
+}
+
+# The repair estimates every net that it tries, and the estimate stays
+# where it takes the change back. A long net so left on its placement
+# estimate read twice its extracted load, which hid a hold miss on a path
+# through it (run record of the revision, section 7). All nets are
+# estimated again, and the extraction is read once more without the nets
+# on new, resized or moved cells, which keep their estimates.
+proc kca_refresh_parasitics {before spef_folder} {
+  set touched [kca_touched_nets $before]
+  set folder [file join $::env(RESULTS_DIR) eco_refresh_spef]
+  file mkdir $folder
+  set names_file [file join $folder touched_nets.txt]
+  set handle [open $names_file w]
+  puts $handle [join [dict keys $touched] "\n"]
+  close $handle
+  foreach corner {slow fast} {
+    set files [glob -nocomplain -directory $spef_folder ${corner}_*.spef]
+    if {[llength $files] != 1} {
+      utl::error FLW 953 "Expected one ${corner} SPEF in $spef_folder, found [llength $files]."
+    }
+    set source [lindex $files 0]
+    puts [exec python3 [file join $::kca_flow_dir spef_drop_nets.py] $source \
+      [file join $folder [file tail $source]] $names_file]
+  }
+  estimate_parasitics -placement
+  kca_read_spef $folder
   return [dict size $touched]
 }
 

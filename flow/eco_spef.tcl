@@ -114,6 +114,23 @@ kca_repair_step $before {
 kca_repair_step $before {
   repair_timing -hold -hold_margin 0.1 -verbose
 }
+
+# Estimates that the repair left on unchanged nets
+if {$::env(KCA_ECO_REFRESH)} {
+  puts "eco: [kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)] touched nets keep their estimates"
+  kca_eco_report "extraction again on unchanged nets"
+  kca_repair_step $before {
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
+  }
+  kca_repair_step $before {
+    repair_timing -hold -hold_margin 0.1 -verbose
+  }
+  puts "eco: [kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)] touched nets keep their estimates"
+  kca_repair_step $before {
+    repair_timing -hold -hold_margin 0.1 -verbose
+  }
+  kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)
+}
 check_placement -verbose
 kca_eco_report "after repair (extracted parasitics on unchanged nets)"
 
