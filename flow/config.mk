@@ -158,17 +158,17 @@ export PLACE_PINS_ARGS                = -min_distance 4 -min_distance_in_tracks
 
 # The readout and evolution engine are held between the cell-bank and
 # neighbour-bank rows during global placement (evolution_region.tcl).
-# Timing-driven placement stopped run 17 in its first kept resizing pass
-# (RSZ-2008, "wire step options empty" while rebuffering a net), so
-# placement stays wirelength driven and the one-cycle loops are left to the
-# region and to the repairs.
+# Timing-driven placement stops in its first kept resizing pass (RSZ-2008,
+# "wire step options empty" while rebuffering a net), so placement stays
+# wirelength driven and the one-cycle loops are left to the region and to
+# the repairs (closure record, sections 2 and 9).
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair buffers long nets a fifth before their slew or load reaches the
-# Liberty limit: run 11's routed misses (212 pins, up to 5.1 ns) were on
-# nets whose estimate had stayed just under it.
+# Liberty limit, because routed slew misses (up to 5.1 ns) fall on nets
+# whose estimate stayed just under it (parasitics record, section 2).
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 
@@ -180,11 +180,11 @@ export KCA_SPARE_SHARE        = 0.025
 # ---------------------------------------------------------------------------
 
 # The Liberty fanout limit of 8 binds the tree too. The trunk runs from the
-# west clock pin along the 4.9 mm strip. At 100 um between buffers, run 16
-# reached the port registers at 4.43 ns (mean, slow corner), and their
-# spread (0.708 ns) scales with that depth. A buffer every 200 um halves
-# the trunk's stages, and a sg13g2_buf_16 still drives 200 um of wire
-# (about 30 fF) with a slew far below the 150 ps limit.
+# west clock pin along the 4.9 mm strip, and the spread of the port
+# registers about their mean arrival grows with its depth (clock tree
+# record, section 4). A buffer every 200 um halves the stages of a 100 um
+# spacing, and a sg13g2_buf_16 still drives 200 um of wire (about 30 fF)
+# with a slew far below the 150 ps limit.
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 200
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
@@ -197,9 +197,9 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/cts_sram_detach.tcl
 # distance are repeated as flags. The trunk is built of inverters, whose
 # stage at 700 um takes 0.14 ns at the slow corner against 0.20 ns for
 # sg13g2_buf_16. Dummy loads are left out, since the gated branches are
-# not balanced against each other and the loads cost 1.8 mW in release
-# 1.1. Tree cells that drive a clock pin over KCA_LEAF_SLEW (ns) after the
-# tree get the tap buffer (cts_post.tcl).
+# not balanced against each other and the loads draw clock power of their
+# own (clock tree record, section 6). Tree cells that drive a clock pin over
+# KCA_LEAF_SLEW (ns) after the tree get the tap buffer (cts_post.tcl).
 
 # Clock leaves whose sinks lie more than KCA_LEAF_SPAN (um, half-perimeter)
 # apart or on both sides of a macro are split after the tree, because such
@@ -250,8 +250,10 @@ endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export KCA_FLOW_SDC           = $(PROJECT_DIR)/constraints/flow.sdc
-# The estimate carries slow-corner capacitance; the fast corner's is about
-# a fifth lower, so hold gets 0.1 ns (run 11 missed by up to 0.083 at 0.05).
+# The estimate carries slow-corner capacitance and the fast corner's is
+# about a fifth lower, so hold gets 0.1 ns. Half that margin left hold
+# misses after routing (parasitics record, section 2; routing record,
+# section 3).
 export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.0
 
@@ -263,15 +265,15 @@ export SKIP_REPORT_METRICS = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 
-# Run 17's global route ended with one overflowing edge at the north-west
-# corner of hit buffer 1 (Metal3, 27 wires for 26 tracks) after the
-# capacity changes in grt_setup.tcl. That edge is left to the detailed
-# router. The repair on global routes runs in the ECO stage after detailed
-# routing, so that this stage keeps to the first route and the power
-# recovery's incremental update.
-# The antenna repair at this stage reroutes inside the router, which
-# stopped on the same edge (GRT-0232) after two rounds of diodes. Antennas
-# are repaired after detailed routing, on the routed wires, as in run 16.
+# The first global route can end with one overflowing Metal3 edge at the
+# north-west corner of hit buffer 1, even after the capacity changes in
+# grt_setup.tcl. That edge is left to the detailed router. The repair on
+# global routes runs in the ECO stage after detailed routing, so that this
+# stage keeps to the first route and the power recovery's incremental
+# update (closure record, section 5).
+# The antenna repair at this stage reroutes inside the router, which stops
+# on the same edge (GRT-0232) after two rounds of diodes. Antennas are
+# repaired after detailed routing, on the routed wires.
 export SKIP_ANTENNA_REPAIR    = 1
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 

@@ -327,10 +327,10 @@ if {[info exists ::env(KCA_CLOCK_TRUNK)] && $::env(KCA_CLOCK_TRUNK) == 1
 # Clock fanout limit
 # ---------------------------------------------------------------------------
 
-# The tree builder left the root of u_linker2's window gate driving its 16
-# branch buffers in run 16 against the Liberty limit of 8. Any clock net over
-# the limit gets its loads split by x among new buffers of the driver's own
-# kind, each at the centre of its loads.
+# The tree builder can leave a gated subtree's root driving more branch
+# buffers than the Liberty limit of 8 (sign-off record, section 4). Any clock
+# net over the limit gets its loads split by x among new buffers of the
+# driver's own kind, each at the centre of its loads.
 set kca_split_nets 0
 foreach net [$block getNets] {
   set loads {}
@@ -360,7 +360,8 @@ foreach net [$block getNets] {
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     # Buffer and branch net get names of their own: a Verilog netlist with
-    # an instance and a net of one name does not read (Yosys, run 17).
+    # an instance and a net of one name does not read in Yosys (closure
+    # record, section 6).
     set name "clksplit_${group}_[$net getName]"
     set buffer [odb::dbInst_create $block $master $name]
     set branch [odb::dbNet_create $block "${name}_net"]
@@ -653,12 +654,11 @@ report_worst_slack -min -digits 3
 # Setup again on the legal placement
 # ---------------------------------------------------------------------------
 
-# Legalizing the hold buffers moves cells round them: in run 14 by up to
-# 169 um, which took setup from 0.000 at the end of the repair to -2.41 ns
-# (u_builder2's window start, a chain of drive-1 gates pulled apart). One
-# setup pass on the legal placement, then legalization of what it changed:
-# on the same placement (run 15) the pass reached +0.006 ns and the design
-# read -0.613 ns after legalization.
+# Legalizing the hold buffers moves cells round them far enough to pull a
+# chain of drive-1 gates apart and lose most of the setup that the repair
+# reached. One setup pass runs on the legal placement, then legalization of
+# what it changed. The pass meets setup, and its own legalization loses a
+# part of it again (parasitics record, section 3).
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose

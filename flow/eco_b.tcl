@@ -15,7 +15,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Split clock nets of a database from before the naming fix get names of
+# Split clock nets that still share a name with their buffer get names of
 # their own, so that B's layout netlist reads (eco_common.tcl).
 source [file join [file dirname [info script]] eco_common.tcl]
 kca_rename_split_nets

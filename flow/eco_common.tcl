@@ -502,11 +502,10 @@ proc kca_buffer_slow_macro_inputs {early} {
 
 # Weak drivers on long routed nets get a strong buffer beside them. The
 # repair's own buffering works on a Steiner tree of the pin locations, which
-# runs straight across a macro, while the routed net goes round it: in
-# release 1.0 a sg13g2_nand4_1 at (2140, 677) drove a register 196 um south
-# of it across cell bank 1 on 0.197 pF of extracted wire (3.49 ns of slew
-# at slow), which repair_design left, and linker 2's worst path spent 4.7
-# ns in two drive-1 gates on 0.18 and 0.16 pF round cell bank 3.
+# runs straight across a macro, while the routed net goes round it. A
+# drive-1 gate whose net runs round a cell bank is then left with several
+# nanoseconds of slew, which neither repair_design nor setup repair mends
+# (closure record, section 17).
 # kca_weak_drivers reads the extracted parasitics before any repair step
 # (for the reason given at kca_slow_macro_inputs) and returns the driver
 # pins (name -> pin) whose output slew at slow is over slew_limit, or over
@@ -643,10 +642,10 @@ proc kca_trunk_net_names {} {
 # The detailed router writes each wire segment as a path of its own, and
 # the extraction joins them where their ends meet. Where four or more
 # segment ends of one layer meet at one point, a branch can come out of the
-# extraction on its own, though the metal is joined (spare_8_low0 of the
-# revision's trials: LVS clean, partly annotated in the sign-off's
-# parasitics check; run record of the revision, section 6). Such a net is
-# written again with each straight run of collinear segments as one path.
+# extraction on its own, though the metal is joined (LVS clean, yet partly
+# annotated in the sign-off's parasitics check; run record of the revision,
+# section 6). Such a net is written again with each straight run of
+# collinear segments as one path.
 # The shapes stay the same; the extraction counts the overlap at the joined
 # ends once instead of twice.
 

@@ -108,9 +108,9 @@ dict for {name inst} $own {
 
 # Between the neighbour-bank row and the cell-bank row in y, less the macro
 # halos, centred between neighbour banks 1 and 2 in x, and wide enough to
-# hold its cells at a density of 0.48, as in the first placement of run 17.
-# Global placement diverged (GPL-0305) twice with the region beside partial
-# blockages in the edge bands, so the edge bands carry none.
+# hold its cells at a density of 0.48. Global placement diverges (GPL-0305)
+# with the region beside partial blockages in the edge bands, so the edge
+# bands carry none (closure record, section 2).
 foreach inst [$block getInsts] {
   if {[regexp {^u_(cell_bank2|neighbour_bank1|neighbour_bank2)[./]u_macro$} [$inst getName] -> unit]} {
     set macro_box($unit) [$inst getBBox]

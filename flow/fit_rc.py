@@ -7,8 +7,8 @@
 # Reads the routed length of every signal net by layer from the DEF and the
 # total capacitance of the same net from the SPEF (scaled by its C_UNIT),
 # and fits capacitance = sum(length_layer * c_layer) + pin term by least
-# squares over nets of 50 um and more. The figures in flow/set_rc.tcl came
-# from this script on run 11.
+# squares over nets of 50 um and more. The figures in flow/set_rc.tcl come
+# from this script (parasitics record, section 2).
 import re
 import sys
 

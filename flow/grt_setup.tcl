@@ -3,27 +3,26 @@
 # ===========================================================================
 
 # Metal3 and Metal5 capacity
-# Run 16 ended global routing with 3 overflowing tiles at the macro-edge
-# strips, which a Metal5 reserve of 0.10 cleared. Run 17's taller core
-# ended with 127 overflowing edges, nearly all horizontal, in the 40 um
-# bands between the outer macro rows and the core edge (Metal3 37, Metal5
-# 67), where the hit pins, port registers and spares share a few tracks.
-# Metal3 is 43% and Metal5 24% used over the core, so both give up less.
-# A smaller reserve set for the bands alone (region adjustment) raised
-# Metal5's resources eightfold in the router's report and overflowed on
-# 1,392 edges, so the layer-wide setting is used. At 0.40 and 0.05, two
-# edges still overflowed at the north-west corner of hit buffer 1, and the
-# incremental router asked for less Metal4 reserve (GRT-0704).
+# Global routing overflows on horizontal edges in the 40 um bands between
+# the outer macro rows and the core edge, where the hit pins, port
+# registers and spares share a few tracks. Metal3 is 43% and Metal5 24%
+# used over the core, so both give up less capacity than fastroute.tcl
+# sets. A smaller reserve for the bands alone (region adjustment) inflates
+# Metal5's resources in the router's report and overflows far more, so the
+# setting is layer-wide. Metal4 gives up less as well, since the
+# incremental router asks for less Metal4 reserve with GRT-0704 (closure
+# record, sections 2 and 5; sign-off record, section 1).
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.0
 
 # Clock nets on default rules
-# The repair at global routing stopped run 16 inside the router's
-# incremental maze routing (GRT-0183, heap underflow) while the tree's 869
-# nets carried the tree builder's double-spacing rule. The rule is taken off
-# so that the repair can run. The clock nets then route at default width and
-# spacing, and their slew and skew are judged on the routed extraction.
+# The repair at global routing stopped inside the router's incremental maze
+# routing (GRT-0183, heap underflow) while the tree's nets carried the tree
+# builder's double-spacing rule (clock tree record, section 10). The rule is
+# taken off so that the repair can run. The clock nets then route at
+# default width and spacing, and their slew and skew are judged on the
+# routed extraction.
 # With the own trunk (KCA_CLOCK_TRUNK), its nets keep their rule
 # (clock_trunk), since the trunk's delay across the strip rests on it.
 set kca_ndr_nets 0

@@ -3,16 +3,16 @@
 # ===========================================================================
 
 # Sourced by macro_place.tcl after evolution_region.tcl, only with
-# KCA_LINKER_FENCES = 1, which is off in the flow. In run 18 linker 2's
-# registers lay on both sides of cell bank 3 and its window loop ran round
-# the macro (closure record, section 11). Each fence holds a linker's
-# registers and the logic that feeds only them during global placement:
-# linker 1 in the gap between cell banks 1 and 2 and a box north of the
-# row, linker 2 in the gap between cell banks 2 and 3 and a box south of
-# the row, east of the readout region, which evolution_region.tcl then
-# places west of that gap. Each box is sized for KCA_LINKER_DENSITY of the
-# linker's own cells, less the gap's area. The trial of this setting reached
-# global routing only (closure record, section 15). place_global_post.tcl
+# KCA_LINKER_FENCES = 1, which is off in the flow. Without a fence, linker
+# 2's registers can lie on both sides of cell bank 3, and its window loop
+# then runs round the macro (closure record, section 11). Each fence holds
+# a linker's registers and the logic that feeds only them during global
+# placement: linker 1 in the gap between cell banks 1 and 2 and a box north
+# of the row, linker 2 in the gap between cell banks 2 and 3 and a box
+# south of the row, east of the readout region, which evolution_region.tcl
+# then places west of that gap. Each box is sized for KCA_LINKER_DENSITY of
+# the linker's own cells, less the gap's area. The setting has been taken
+# to global routing only (closure record, section 15). place_global_post.tcl
 # removes the fences with the readout region.
 
 set block [ord::get_db_block]

@@ -59,11 +59,11 @@ set bank_h  [expr {[[[lindex $cell_banks 0] getMaster] getHeight] / double($dbu)
 
 # Row 1 hangs below the north band and row 3 sits on the south band. Row 2
 # splits the space between them so that both bands are about equally full.
-# Split evenly (run 17), the band above held 931,000 um2 of cells and the
-# band below 720,000 um2 with the readout region in its middle: linker 1
-# spilled above the cell banks, builder 1 was pushed over its hit buffers
-# into the north band, and global routing overflowed on 1,414 edges there.
-# With 0.43 of the height below, both bands come to about 45%.
+# An even split leaves the band above fuller than the band below, which
+# holds the readout region. Linker 1 then spills above the cell banks,
+# builder 1 is pushed over its hit buffers into the north band, and global
+# routing overflows there (closure record, section 2). With 0.43 of the
+# height below, both bands come to about 45%.
 set lower_share 0.43
 set hit_row_y  [expr {$core_y0 + floor(($core_y1 - $band - $wide_h - $core_y0) / $row_h) * $row_h}]
 set nbr_row_y  [expr {$core_y0 + ceil($band / $row_h) * $row_h}]

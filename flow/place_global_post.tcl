@@ -32,11 +32,12 @@ foreach region [$block getRegions] {
 # ---------------------------------------------------------------------------
 
 # The partial blockages keep global placement at half density in the gaps
-# between macros of one row. The detailed placer takes any blockage as full:
-# in run 17 the channels held 17% to 34% of their area in cells before
-# detailed placement and none after, so builder 1's channel logic went into
-# the north band over the hit buffers, where the routers took 167 nets round
-# the hit buffers. The blockages end with global placement, like the region.
+# between macros of one row. The detailed placer takes any blockage as full
+# and empties the channels, which held 17% to 34% of their area in cells
+# after global placement. Builder 1's channel logic then goes into the north
+# band over the hit buffers, and the routers take its nets round the hit
+# buffers (closure record, section 8). The blockages end with global
+# placement, like the region.
 set released 0
 foreach blockage [$block getBlockages] {
   if {abs([$blockage getMaxDensity] - $::env(KCA_CHANNEL_DENSITY)) < 0.01} {

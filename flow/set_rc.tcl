@@ -3,12 +3,13 @@
 # ===========================================================================
 
 # Capacitance per unit length of each routing layer, fitted by
-# flow/fit_rc.py to the sign-off extraction of the routed run 11 at the slow
-# corner (23,984 signal nets over 50 um, routed length by layer from the
-# final DEF). The platform's figures are a fit to other designs; its Metal5
-# value (0.086 fF/um) is half of what the extraction gives here (0.204 fF/um)
-# where Metal5 carries the long horizontal runs round the macro rows, and
-# global-route repair stopped at -1.3 ns on nets that read -4.9 ns routed.
+# flow/fit_rc.py to the sign-off extraction of a routed build at the slow
+# corner (signal nets over 50 um, routed length by layer from the final
+# DEF). The platform's figures are a fit to other designs. Its Metal5 value
+# is less than half of what the extraction gives here, where Metal5 carries
+# the long horizontal runs round the macro rows, so the repair at global
+# routing saw only part of the routed setup miss on those nets (parasitics
+# record, sections 1 and 2).
 # The slow corner's values are used because setup at slow binds; the fast
 # corner reads about a fifth less capacitance, which the hold margin covers.
 # Resistance stays the platform's; vias take the sign-off extraction's cut
