@@ -421,9 +421,15 @@ set register [lindex $register 0]
 # Connections
 # ---------------------------------------------------------------------------
 
-# Global routing follows every change from here on
+# Global routing follows every change from here on. With the own trunk,
+# every net first gets a global route, so that the trunk's nets have
+# guides when they are routed afresh below.
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal5 0.10
+if {$::env(KCA_CLOCK_TRUNK)} {
+  global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_b_congestion.rpt
+}
 global_route -start_incremental
 
 # Split-half link: each kept OR's tied input moves to its lane's split term.
@@ -531,6 +537,13 @@ kca_route_dirty
 
 # A's own antenna violations, before B's routing
 set a_violators [kca_antenna_nets $::env(REPORTS_DIR)/eco_b_antennas_a.log]
+
+# The own trunk's nets are routed afresh. Given their wires, the router
+# reroutes parts of them beside the changed nets and leaves them in pieces
+# without an error (run record of the revision, section 7).
+if {$::env(KCA_CLOCK_TRUNK)} {
+  puts "eco_b: [kca_destroy_nets [kca_trunk_net_names]] trunk nets routed afresh"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_b_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_b_maze.log -droute_end_iter 64 -verbose 1]
