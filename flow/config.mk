@@ -328,8 +328,9 @@ export KCA_ECO_ROUTE_ALL ?= 1
 endif
 
 # With KCA_ECO_REFRESH = 1 the round reads the extraction again on the nets
-# that its repair tried and left unchanged, then repairs setup and hold
-# once more (kca_refresh_parasitics in eco_common.tcl). It is off: the nets
-# whose pins changed are not all found yet (run record of the revision,
-# section 7).
-export KCA_ECO_REFRESH ?= 0
+# that its repair tried and left unchanged, repairs setup and hold once
+# more, and puts delay cells at the hold endpoints that are still short
+# (kca_refresh_parasitics and kca_hold_delay_cells in eco_common.tcl). The
+# repair's own hold figure rests on estimates that it leaves on nets it
+# tried, and read 0.1 ns more than the sign-off on one endpoint.
+export KCA_ECO_REFRESH ?= $(KCA_REVISION)

@@ -155,12 +155,70 @@ proc kca_destroy_touched {before} {
   return [dict size $touched]
 }
 
+# Hold endpoints that the repair leaves under its margin on the extraction
+# get a delay cell at the pin, where setup at the same pin has room for it.
+# The repair's own moves on such endpoints were taken back, and only the
+# estimates on the nets that it tried read as mended. Returns the number of
+# cells.
+proc kca_hold_delay_cells {margin setup_floor} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Endpoints first: another timing query or a netlist change leaves the
+  # paths found unusable.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+      -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+  set count 0
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    set pin [sta::find_pin $name]
+    set iterm [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_floor} {
+      puts [format "eco: hold at %s left at %.3f ns, setup %.3f ns" $name $slack $setup]
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name holddly -net_name holddly_net
+    puts [format "eco: hold at %s %.3f ns, delay cell" $name $slack]
+    incr count
+  }
+  return $count
+}
+
+# Each signal and clock net with its pins, one line a net, tab-separated
+proc kca_write_net_pins {path} {
+  set handle [open $path w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set fields [list [$net getName]]
+    foreach iterm [$net getITerms] {
+      lappend fields "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend fields "P:[$bterm getName]"
+    }
+    puts $handle [join $fields "\t"]
+  }
+  close $handle
+}
+
 # The repair estimates every net that it tries, and the estimate stays
 # where it takes the change back. A long net so left on its placement
 # estimate read twice its extracted load, which hid a hold miss on a path
 # through it (run record of the revision, section 7). All nets are
 # estimated again, and the extraction is read once more without the nets
-# on new, resized or moved cells, which keep their estimates.
+# on new, resized or moved cells and without the nets whose pins differ
+# from the extraction's, which keep their estimates.
 proc kca_refresh_parasitics {before spef_folder} {
   set touched [kca_touched_nets $before]
   set folder [file join $::env(RESULTS_DIR) eco_refresh_spef]
@@ -169,6 +227,8 @@ proc kca_refresh_parasitics {before spef_folder} {
   set handle [open $names_file w]
   puts $handle [join [dict keys $touched] "\n"]
   close $handle
+  set pins_file [file join $folder pins.txt]
+  kca_write_net_pins $pins_file
   foreach corner {slow fast} {
     set files [glob -nocomplain -directory $spef_folder ${corner}_*.spef]
     if {[llength $files] != 1} {
@@ -176,7 +236,7 @@ proc kca_refresh_parasitics {before spef_folder} {
     }
     set source [lindex $files 0]
     puts [exec python3 [file join $::kca_flow_dir spef_drop_nets.py] $source \
-      [file join $folder [file tail $source]] $names_file]
+      [file join $folder [file tail $source]] $names_file $pins_file]
   }
   estimate_parasitics -placement
   kca_read_spef $folder

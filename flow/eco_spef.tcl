@@ -130,6 +130,11 @@ if {$::env(KCA_ECO_REFRESH)} {
     repair_timing -hold -hold_margin 0.1 -verbose
   }
   kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)
+  kca_eco_report "after hold repair, extraction on unchanged nets"
+  kca_repair_step $before {
+    puts "eco: [kca_hold_delay_cells 0.05 1.5] hold delay cells"
+  }
+  kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)
 }
 check_placement -verbose
 kca_eco_report "after repair (extracted parasitics on unchanged nets)"
