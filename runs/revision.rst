@@ -352,6 +352,109 @@ opens of r12d's LVS check, so the extraction, not the layout, parts it.
 Its cause is open. The routing, LVS and whole sign-off of r12d_eco2 were
 not run.
 
-Still to do before the release run: ``spare_8_low0``, the whole
-sign-off of a round of 9169dfd, B on it, and then the release run.
+7. Trial r12d_eco3
+==================
 
+``spare_8_low0`` is split by the extraction at one point. The detailed
+router writes every wire segment as a path of its own, and the extraction
+joins the paths where their ends meet. At (1510.56, 100.38) um four Metal2
+segment ends and a Via1 meet, and the branch from there to the two
+``nand2`` spares came out of the extraction on its own, with a dangling
+node at the junction (1.57 ohm from the first spare pin). Fourteen nets of
+r12d_eco2's database have a point where four or more segment ends of one
+layer meet; only this one was split. The ECO rounds now write such nets
+again with each straight run of collinear segments as one path
+(``kca_join_junctions`` in ``flow/eco_common.tcl``, also in B's ECO). The
+shapes do not change. On r12d_eco2's database it rewrote 14 nets (62
+joins, 11 s), and an extraction with the sign-off's rules file and via
+resistances found no partly extracted net (1 before). Twelve of the 14
+nets read the same resistance and capacitance, and two read up to 0.15%
+less, since the overlap at a joined end is counted once.
+
+Trial r12d_eco3 is r12d_eco2's round database with that step, then the
+flow's final report and GDS, and the whole sign-off (26 min at 6
+threads). It ended ``SIGNOFF FAIL`` with 29 checks passed and only
+``record`` failed, whose figures are release 1.1's (die area and power
+differ, as the revision intends). The figures are given in the following
+table.
+
+=====================================  ====================================
+Figure                                 r12d_eco3
+=====================================  ====================================
+Setup at slow (func)                   +0.173 ns,
+                                       ``u_builder2.u_cell_queue.successor``
+Hold, slow / typical / fast            +0.195 / +0.066 / +0.0047 ns
+Power at typical, workload run         72.39 mW (sequential 24.40, macros
+                                       16.35, combinational 5.84)
+Clock network power                    25.81 mW
+Mean clock arrival of clk, slow        2.660 ns
+Port registers from their mean         0.272 ns at slow, 0 of 305 over
+                                       0.5 ns
+Static IR drop                         0.356% (VDD), 0.059% (VSS)
+Utilization (own check)                51.9%
+Die, cell area, wire length            5,844,600 um2, 1,910,700 um2,
+                                       7.333 m
+Parasitics, grid, LVS, DRC             pass
+=====================================  ====================================
+
+The flow's timing of the same database on the sign-off's extraction
+(``scripts/probes/flow_timing.tcl`` and ``compare_timing.py``, correlation
+record, section 4) equals the sign-off's ten worst setup and hold
+endpoints at slow and fast within 0.0014 ns.
+
+The own checks passed but for the scan check of ``check_floorplan``,
+which read 4 flops of chain 3 as off ``clk``: the ECO round's port
+balance puts ``sg13g2_dlygate4sd3_1`` stages on early port registers'
+clock pins, and the check's clock trace went through buffers, inverters
+and gates only. It now goes through delay cells too. It passes on
+r12d_eco3 and still fails when one flop's clock pin of chain 3 is moved
+to ``pclk`` (1 flop off ``clk``).
+
+B on r12d_eco3 (``make b-eco``) failed the parasitics check on 50 trunk
+nets left in pieces, as A's round did before its trunk nets were routed
+afresh (section 6). B's ECO now gives every net a global route and routes
+the trunk's 75 nets afresh. Run again so on r12d_eco3 (B's synthesis and
+ECO 32 min, sign-off 38 min, 4 threads), B ended ``SIGNOFF PASS`` with 30
+checks passed (frozen 7 of 7, parasitics, LVS, DRC, IR among them),
+setup +0.173 ns and hold +0.0096 ns. It used 24 spare cells with
+``spare_204_flop`` as STATUS bit 7, changed the pins of 71 nets, and the
+frozen check counts 145 nets rerouted, the 75 trunk nets among them. B's
+scan shift passed on all eight chains.
+
+Hold at fast misses the target by 0.015 ns on one endpoint,
+``u_control.u_core_regs.slope_cut[17]`` to ``u_linker1.slope_limit[7]``
+(D). The sign-off read it at -0.0004 ns before the round. The round's
+hold repair read it at +0.107 ns after its first pass, with no cell added
+on the path: the launching net ``slope_cut[17]``, which the repair had
+tried and left, was timed on its placement estimate of 0.121 pF against
+0.053 pF extracted. A second round on the sign-off extraction
+(``flow/eco_touch.tcl``, margin 0.03 ns) read the worst hold at +0.005
+ns before and +0.050 ns after its repair, and changed no cell at all.
+``KCA_ECO_REFRESH`` makes the round read the extraction again on every
+net that no new, resized or moved cell touches and whose pins match the
+extraction's (``kca_refresh_parasitics``, which writes the SPEF without the
+other nets by ``flow/spef_drop_nets.py``), repair once more, and put a
+``sg13g2_dlygate4sd3_1`` at each hold endpoint still under 0.05 ns whose
+setup slack at the pin is at least 1.5 ns (``kca_hold_delay_cells``).
+With the extraction read again, r12d's round reads its worst hold at
+-0.196 ns where its repair had reported +0.100 ns, and two more passes of
+the repair's hold step inserted 4 buffers and left that figure as it was.
+On r12d_eco3's final database and sign-off extraction, the delay-cell
+step alone put one cell on ``slope_limit[7]`` (+0.244 ns after), and the
+worst hold read +0.050 ns. The results are given in the following table.
+
+=====================================  ==================  ==================
+Figure                                 r12d_eco3           r12d_eco4
+=====================================  ==================  ==================
+``KCA_ECO_REFRESH``                    0                   1
+Hold delay cells                       0                   91
+Nets touched by the round              1,237               1,414
+Round's script, threads                41 min 26 s, 8      57 min 36 s, 4
+Setup at slow (sign-off)               +0.173 ns           +0.145 ns
+Hold at fast (sign-off)                +0.0047 ns          +0.058 ns
+Parasitics, electrical, clocks         pass                pass
+=====================================  ==================  ==================
+
+r12d_eco4's figures are the sign-off command's timing group
+(``--only timing``) on the round's database; its other checks were not
+run. The setting follows ``KCA_REVISION``.
