@@ -458,3 +458,38 @@ Parasitics, electrical, clocks         pass                pass
 r12d_eco4's figures are the sign-off command's timing group
 (``--only timing``) on the round's database; its other checks were not
 run. The setting follows ``KCA_REVISION``.
+
+8. Rehearsal Run of Commit 61bf519
+==================================
+
+One ``make signoff`` ran in a fresh clone of commit 61bf519 beside the
+project's folder, with an empty build folder and an empty home folder, 8
+threads for each flow stage. That commit has the revision on by default,
+the joined segments and the scan check's trace through delay cells, but
+neither the hold step of the ECO round nor B's fresh trunk routing. It is
+not a release run. Its B part was stopped in B's ECO, because B's ECO of
+that commit leaves the trunk's nets in pieces (section 7), so the target
+ended with an error. The stages took the times given in the following
+table, from the logs' file times.
+
+=====================================  ===========  ==========================
+Stage                                  Time         Result
+=====================================  ===========  ==========================
+Synthesis to final database and GDS    1 h 24 min   --
+ECO round (``make eco``): sign-off     53 min       1,245 nets touched, 75
+extraction, repair, routing, report                 trunk nets routed afresh,
+and GDS                                             14 nets joined
+A: sign-off with ``--record``          21 min       SIGNOFF PASS, 29 passed
+A: own checks, views                   9 min        every own check and
+                                                    read-back passes
+=====================================  ===========  ==========================
+
+A's figures are close to r12d_eco3's, whose tree database was copied
+from another trial: setup +0.169 ns at slow (``u_linker1`` candidate
+tally), hold +0.191 / +0.063 / +0.0037 ns at slow, typical and fast, the
+last on ``slope_cut[17]`` to ``slope_limit[7]`` as in r12d_eco3, power
+72.40 mW with 25.81 mW in the clock network, a mean clock arrival of
+2.670 ns at slow, port registers 0.275 ns from their mean, clock-pin
+slew 97.6 ps, utilization 51.9%, die 5,844,560 um2. Hold at fast misses
+the target of +0.02 ns, which the ECO round's hold step (section 7)
+addresses. The record that the run wrote stays in its clone.

@@ -130,55 +130,57 @@ side by side in the table.
 ## Release 1.2 revision
 
 Work toward release 1.2 (less power and real margin before the ECO
-round) is in the flow behind `KCA_REVISION`, which is on by default since
-the release 1.2 commit; `KCA_REVISION=0` on make's command line builds
-release 1.1. With the revision the flow takes the revision's own
-outline, 4,772.16 x 1,224.72 um, derived for 52% of the revision's routed content (runs/floorplan.rst, section 8),
-gives each linker and the readout a column of its own between the
-cell-bank and neighbour-bank rows (runs/unit_plan.rst), builds its own
-clock trunk with the SRAM clock pins as sinks and delays the early port
-registers (runs/clock_tree.rst, sections 6 to 19), buffers SRAM inputs
-and keeps 0.3 ns of setup in hand at global routing, places 2.3 nF of
-decap before detailed routing (runs/power_grid.rst), times with the
-sign-off command's cell views (runs/correlation.rst), and in its ECO
-round balances the port registers on the extraction and routes only the
-nets it changes. Four trials were routed (runs/revision.rst). They are
-not releases, and no release run of the revision has been made.
+round) is in the flow behind `KCA_REVISION`, which is on by default, so
+every make target now builds the revision. It is not signed off yet, and
+release 1.1 above remains the signed-off release; `KCA_REVISION=0` on
+make's command line builds it. With the revision the flow takes its own
+outline, 4,772.16 x 1,224.72 um, derived for 52% of the revision's routed
+content (runs/floorplan.rst, section 8), gives each linker and the readout
+a column of its own between the cell-bank and neighbour-bank rows
+(runs/unit_plan.rst), builds its own clock trunk with the SRAM clock pins
+as sinks and delays the early port registers (runs/clock_tree.rst,
+sections 6 to 19), buffers SRAM inputs and keeps 0.3 ns of setup in hand
+at global routing, places 2.3 nF of decap before detailed routing
+(runs/power_grid.rst), and times with the sign-off command's cell views
+(runs/correlation.rst). Its ECO round balances the port registers on the
+extraction, routes only the nets it changes and the trunk's nets afresh,
+reads the extraction again where its repair left estimates and puts
+delay cells at the hold endpoints that are still short. B's ECO routes
+the trunk's nets afresh too.
 
-The following table sets the trials against the targets of release 1.2.
-r12d's figures before its ECO round are the sign-off command's timing
-group on its final database; after the round, its whole sign-off failed
-on the trunk (below), so the timing figures that rest on the trunk are
-left out.
+The following table sets the trials against the targets of release 1.2
+(runs/revision.rst, sections 6 and 7). r12d is one build to the final
+database; r12d_eco3 is its ECO round without the hold step, r12d_eco4
+its round with it. They are trials, not releases.
 
-| Figure | Release 1.1 (run 22) | Best trial | Target |
+| Figure | Release 1.1 (run 22) | Trials | Target |
 |---|---|---|---|
 | Setup at slow, before the ECO round | -4.06 ns | -0.234 ns, no SRAM input over its limit (r12d) | -0.30 ns, none over |
-| ECO round run time (`make eco`) | 2 h 12 min | 51 min (r12d, 8 threads) | under 1 h |
-| Power at typical, workload run | 91.78 mW | 71.85 mW (r12d after its round) | 84 mW |
-| Clock network power | 44.9 mW | 25.27 mW (r12d after its round) | 36 mW |
-| Mean clock insertion, slow | 4.33 ns | 2.632 ns (r12d before its round) | 3.0 ns |
-| Clock-pin slew | 140.9 ps | 129.2 ps (r12d before its round) | 150 ps |
-| Port-register clock spread | 0.271 ns | 0.616 ns before the round (r12d); the round's balance not yet measured on a whole trunk | 0.5 ns |
-| Utilization, routed | 51.4% | 51.9% (r12d after its round) | 50% to 54% |
-| Decap cells | none | 67,698, 0.828 mm2, 2.3 nF; DRC passes (r12d) | reported, DRC clean |
-| Hold cells | 4,400 | 1,951 (r12d after its round) | reported |
-| Setup and hold after the ECO round | +0.044 / +0.0048 ns | not measured on a whole trunk | +0.10 / +0.02 ns |
+| Setup at slow after the ECO round | +0.044 ns | +0.173 ns (r12d_eco3), +0.145 ns (r12d_eco4) | +0.10 ns |
+| Hold after the ECO round, every corner | +0.0048 ns | +0.0047 ns at fast (r12d_eco3), +0.058 ns (r12d_eco4) | +0.02 ns |
+| Power at typical, workload run | 91.78 mW | 72.39 mW (r12d_eco3) | 84 mW |
+| Clock network power | 44.9 mW | 25.81 mW (r12d_eco3) | 36 mW |
+| Mean clock insertion of clk, slow | 4.33 ns | 2.660 ns (r12d_eco3) | 3.0 ns |
+| ECO round run time (`make eco`) | 2 h 12 min | 51 min at 8 threads (r12d, without the hold step); the round's script with it 57 min at 4 threads beside other runs (r12d_eco4) | under 1 h |
+| Clock-pin slew | 140.9 ps | 94.2 ps (r12d_eco3) | 150 ps |
+| Port-register clock spread | 0.271 ns | 0.272 ns at slow (r12d_eco3) | 0.5 ns |
+| Utilization, routed | 51.4% | 51.9% (r12d_eco3) | 50% to 54% |
+| Decap cells | none | 67,698, 0.828 mm2, 2.3 nF; DRC passes (r12d_eco3) | reported, DRC clean |
+| Hold cells | 4,400 | 1,955 (r12d_eco3), 2,083 (r12d_eco4) | reported |
 
-r12d's whole sign-off after its ECO round passed 24 checks (bench,
-coverage, mutants, gatesim, equivalence, DRC, slack, clocks, electrical,
-power among them) and failed on the trunk: its cells' supply pins were
-never connected, because the trunk script marks them dont_touch before
-`global_connect`, which then skips them, and the ECO round's router left
-50 of the trunk's wide nets open. The flow now connects the trunk's
-supply pins before marking them, and the ECO round routes the trunk's
-nets afresh: run again on r12d, the round leaves no trunk net partly
-extracted and no supply pin open, while one spare tie net,
-`spare_8_low0`, still reads partly extracted (runs/revision.rst,
-section 6). That net, a whole sign-off of the round, B and the release
-run come next.
+r12d_eco3's whole sign-off passed every check but its record, whose
+figures are release 1.1's (die area and power differ), and its own checks
+passed once the scan check traced clock pins through delay cells. B on
+r12d_eco3 signed off (`SIGNOFF PASS`, 30 passed) once B's ECO routed the
+trunk afresh. r12d_eco4 was judged by the sign-off's timing group only.
+A rehearsal `make signoff` in a fresh clone of commit 61bf519, which
+has neither the round's hold step nor B's fresh trunk routing, built A in
+2 h 47 min to a `SIGNOFF PASS` (29 passed) with every own check and view
+passing, setup +0.169 ns, hold +0.0037 ns at fast, 72.40 mW and a 53-minute
+ECO round (runs/revision.rst, section 8); its B part was stopped. The
+release run of the revision, with both, has not been made yet.
 
-## RTL freeze## RTL freeze
+## RTL freeze
 
 The RTL is frozen at commit 416697c. From there an RTL change needs a
 reason from a report, a review finding or a failing test; none was made
