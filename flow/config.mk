@@ -328,9 +328,9 @@ export KCA_ECO_ROUTE_ALL ?= 1
 endif
 
 # With KCA_ECO_REFRESH = 1 the round reads the extraction again on the nets
-# that its repair tried and left unchanged, repairs setup and hold once
-# more, and puts delay cells at the hold endpoints that are still short
-# (kca_refresh_parasitics and kca_hold_delay_cells in eco_common.tcl). The
-# repair's own hold figure rests on estimates that it leaves on nets it
-# tried, and read 0.1 ns more than the sign-off on one endpoint.
+# that its repair tried and left unchanged, and puts delay cells at the
+# hold endpoints that are still short (kca_refresh_parasitics and
+# kca_hold_delay_cells in eco_common.tcl). The repair's own hold figure
+# rests on estimates that it leaves on nets it tried, and read 0.1 ns more
+# than the sign-off on one endpoint.
 export KCA_ECO_REFRESH ?= $(KCA_REVISION)

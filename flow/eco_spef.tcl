@@ -120,18 +120,6 @@ if {$::env(KCA_ECO_REFRESH)} {
   puts "eco: [kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)] touched nets keep their estimates"
   kca_eco_report "extraction again on unchanged nets"
   kca_repair_step $before {
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
-  }
-  kca_repair_step $before {
-    repair_timing -hold -hold_margin 0.1 -verbose
-  }
-  puts "eco: [kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)] touched nets keep their estimates"
-  kca_repair_step $before {
-    repair_timing -hold -hold_margin 0.1 -verbose
-  }
-  kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)
-  kca_eco_report "after hold repair, extraction on unchanged nets"
-  kca_repair_step $before {
     puts "eco: [kca_hold_delay_cells 0.05 1.5] hold delay cells"
   }
   kca_refresh_parasitics $before $::env(KCA_ECO_SPEF_DIR)
