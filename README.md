@@ -150,29 +150,31 @@ the trunk's nets afresh too.
 
 The following table sets the trials against the targets of release 1.2
 (runs/revision.rst, sections 6 and 7). r12d is one build to the final
-database; r12d_eco3 is its ECO round without the hold step, r12d_eco4
+database; r12d_eco3 is its ECO round without the hold step, r12d_eco5
 its round with it. They are trials, not releases.
 
 | Figure | Release 1.1 (run 22) | Trials | Target |
 |---|---|---|---|
 | Setup at slow, before the ECO round | -4.06 ns | -0.234 ns, no SRAM input over its limit (r12d) | -0.30 ns, none over |
-| Setup at slow after the ECO round | +0.044 ns | +0.173 ns (r12d_eco3), +0.145 ns (r12d_eco4) | +0.10 ns |
-| Hold after the ECO round, every corner | +0.0048 ns | +0.0047 ns at fast (r12d_eco3), +0.058 ns (r12d_eco4) | +0.02 ns |
+| Setup at slow after the ECO round | +0.044 ns | +0.173 ns (r12d_eco3), +0.166 ns (r12d_eco5) | +0.10 ns |
+| Hold after the ECO round, every corner | +0.0048 ns | +0.0047 ns at fast (r12d_eco3), +0.062 ns (r12d_eco5) | +0.02 ns |
 | Power at typical, workload run | 91.78 mW | 72.39 mW (r12d_eco3) | 84 mW |
 | Clock network power | 44.9 mW | 25.81 mW (r12d_eco3) | 36 mW |
 | Mean clock insertion of clk, slow | 4.33 ns | 2.660 ns (r12d_eco3) | 3.0 ns |
-| ECO round run time (`make eco`) | 2 h 12 min | 51 min at 8 threads (r12d, without the hold step); the round's script with it 57 min at 4 threads beside other runs (r12d_eco4) | under 1 h |
+| ECO round run time (`make eco`) | 2 h 12 min | 53 min at 8 threads without the hold step (rehearsal run); the round's script with it 40 min at 6 threads beside other runs (r12d_eco5) | under 1 h |
 | Clock-pin slew | 140.9 ps | 94.2 ps (r12d_eco3) | 150 ps |
 | Port-register clock spread | 0.271 ns | 0.272 ns at slow (r12d_eco3) | 0.5 ns |
 | Utilization, routed | 51.4% | 51.9% (r12d_eco3) | 50% to 54% |
 | Decap cells | none | 67,698, 0.828 mm2, 2.3 nF; DRC passes (r12d_eco3) | reported, DRC clean |
-| Hold cells | 4,400 | 1,955 (r12d_eco3), 2,083 (r12d_eco4) | reported |
+| Hold cells | 4,400 | 1,955 (r12d_eco3), 140 delay cells more in r12d_eco5 | reported |
 
 r12d_eco3's whole sign-off passed every check but its record, whose
 figures are release 1.1's (die area and power differ), and its own checks
 passed once the scan check traced clock pins through delay cells. B on
 r12d_eco3 signed off (`SIGNOFF PASS`, 30 passed) once B's ECO routed the
-trunk afresh. r12d_eco4 was judged by the sign-off's timing group only.
+trunk afresh, and so did B on r12d_eco4, whose round had an earlier
+form of the hold step. r12d_eco5 was judged by the sign-off's timing
+group.
 A rehearsal `make signoff` in a fresh clone of commit 61bf519, which
 has neither the round's hold step nor B's fresh trunk routing, built A in
 2 h 47 min to a `SIGNOFF PASS` (29 passed) with every own check and view
