@@ -457,8 +457,12 @@ Hold at fast (sign-off)                +0.0047 ns    +0.058 ns     +0.062 ns
 Parasitics, electrical, clocks         pass          pass          pass
 =====================================  ============  ============  ============
 
-r12d_eco4 and r12d_eco5 were judged by the sign-off command's timing
-group (``--only timing``) on the round's database. The repair passes
+r12d_eco4 was judged by the sign-off command's timing group
+(``--only timing``) on the round's database. r12d_eco5 then went through
+the flow's final report and GDS and the whole sign-off (8 threads), which
+passed 29 checks and failed only ``record`` (power 72.44 mW and the areas
+differ from release 1.1's record), and its own checks passed
+(utilization 51.9%). The repair passes
 between the two reads of the extraction (a setup pass and two hold
 passes) added 4 buffers and 18 minutes, so the round keeps r12d_eco5's
 form: the extraction read again, then delay cells. The script times come

@@ -173,8 +173,8 @@ figures are release 1.1's (die area and power differ), and its own checks
 passed once the scan check traced clock pins through delay cells. B on
 r12d_eco3 signed off (`SIGNOFF PASS`, 30 passed) once B's ECO routed the
 trunk afresh, and so did B on r12d_eco4, whose round had an earlier
-form of the hold step. r12d_eco5 was judged by the sign-off's timing
-group.
+form of the hold step. r12d_eco5's whole sign-off passed every check
+but its record (29 passed, 72.44 mW), and its own checks passed.
 A rehearsal `make signoff` in a fresh clone of commit 61bf519, which
 has neither the round's hold step nor B's fresh trunk routing, built A in
 2 h 47 min to a `SIGNOFF PASS` (29 passed) with every own check and view
