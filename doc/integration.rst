@@ -6,12 +6,16 @@
 koocanusa-ca Integration Notes
 ================================
 
-These notes describe release 1.1 (commit e7274b9). Their figures come
-from run 22, release 1.1's ``make signoff`` from a clean clone
-(runs/release_1_1.rst), in which both steppings were signed off. Release
-1.0 (commit 822ac78, runs/release.rst) had setup, slew and clock-pin
-misses in A; the pins, budgets, clocks, resets, supply pins, scan chains
-and spare pool are the same in both releases.
+These notes describe release 1.2 (commit 3e3bd2d). Their figures come
+from the release 1.2 run, release 1.2's ``make signoff`` from a clean
+clone (run record "koocanusa-ca Release 1.2 Run"), in which both
+steppings were signed off. Release 1.2 is a new layout of the same RTL on
+a smaller outline, with the block's own clock trunk and decap cells. Its
+ports, budgets, clocks, resets, supply pin pattern and scan chains are
+those of release 1.1 (commit e7274b9, run record "koocanusa-ca Release
+1.1 Run"). The outline, the pin positions, the number of supply straps,
+the clock insertion and the spare pool differ, and the figures below are
+release 1.2's.
 
 1. Placement in the Chip
 ========================
@@ -25,7 +29,8 @@ block.
 
 The outline is the die area of the stepping's final database and is given
 as SIZE in its abstract LEF, with the origin at the lower left corner. It is
-at most 6.2 mm2. Run 22 measured 4,939.68 x 1,251.18 um (6.180 mm2).
+at most 6.2 mm2. Release 1.2 measures 4,772.16 x 1,224.72 um (5.845
+mm2; release 1.1: 4,939.68 x 1,251.18 um).
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid. The abstract obstructs each layer from Metal1 to TopMetal1 over the
@@ -59,9 +64,9 @@ West     Clocks, resets, APB, scan    103    Metal3   Along the edge
 ----------------
 
 The functional port budgets are given in the following table. Each counts
-from the mean clock arrival at the block's port registers (4.33 ns after the
-``clk`` pin at the slow corner in run 22), and every
-minimum is 0 ns. The
+from the mean clock arrival at the block's port registers (2.669 ns after the
+``clk`` pin at the slow corner in the release 1.2 run; 4.33 ns in
+release 1.1), and every minimum is 0 ns. The
 timing models include the insertion delay and the arrival at each port
 register, so a chip that times the block by its models needs no further
 allowance.
@@ -120,15 +125,15 @@ CUT_STATE to see when a new set is in use.
 
 The timing models give the insertion delay from each clock pin to the
 registers as a range, and the load of the pin. The figures of the views of
-run 22 are listed in the following table.
+the release 1.2 run are listed in the following table.
 
 ===============  ==================  ==================  ===================
 Corner           ``clk`` (ns)        ``pclk`` (ns)       Pin load (fF),
                                                          clk / pclk
 ===============  ==================  ==================  ===================
-slow_1p08V_125C  3.71 to 4.84        0.77 to 0.96        147 / 72
-typ_1p20V_25C    2.43 to 3.16        0.50 to 0.63        134 / 70
-fast_1p32V_m40C  1.68 to 2.23        0.34 to 0.43        122 / 69
+slow_1p08V_125C  1.34 to 3.49        1.02 to 1.15        51 / 62
+typ_1p20V_25C    0.91 to 2.31        0.64 to 0.73        55 / 58
+fast_1p32V_m40C  0.67 to 1.64        0.43 to 0.49        60 / 55
 ===============  ==================  ==================  ===================
 
 4. Supply
@@ -141,8 +146,10 @@ The supply pins VDD and VSS are the block's TopMetal1 straps. They run
 north to south over the full height, 4 um wide at a pitch of 100.8 um per
 net, with VDD and VSS straps 50.4 um apart. Their centrelines are at
 x = 85.68 + 100.8k um for VDD and x = 35.28 + 100.8k um for VSS, with k
-from 0 to 48, so each net has 49 straps in run 22. The block draws nothing
-on TopVia2 or TopMetal2, and release 1.1 contains no decap cells.
+from 0 to 46, so each net has 47 straps (49 in release 1.1). The block
+draws nothing on TopVia2 or TopMetal2. Release 1.2 holds 67,680
+decap cells (0.828 mm2) between its standard cells; release 1.1
+had none.
 
 4.2 TopMetal2 feed
 ------------------
@@ -154,7 +161,7 @@ straps are listed in the following table, in block coordinates.
 ===========================  ==========================================
 Item                         Requirement
 ===========================  ==========================================
-Direction and length         East to west over the full 4,939.68 um,
+Direction and length         East to west over the full 4,772.16 um,
                              fed by the chip at both short edges
 Width                        20 um (at least 15 um)
 VDD centrelines              y = 52 + 208k um, k = 0 to 5
@@ -166,54 +173,66 @@ Spacing to other TopMetal2   5 um to any line wider than 5 um that runs
                              beside a strap for more than 50 um (TM2.bR)
 ===========================  ==========================================
 
-The sizes follow from the block's supply current of 76.5 mA per net
-(91.78 mW at 1.2 V, workload run at typical, run 22). The drop along the
-straps is limited to half of the block's 3% (18 mV), and the other half is
-left to the crossings and the block's own grid. Each strap is taken to
-carry every cell of the 208 um band around it, which the TopMetal1 straps
-in fact share with the neighbouring straps. The worst band draws 25.8 mA
-(VSS, at y = 988 um), and a 20 um strap of 0.0145 ohm per square fed at
-both ends then drops 13.2 mV (1.10%) with at most 13.9 mA in it. The
-densities and drops are given in the following table. The TopMetal2 row is
-this estimate, and the other rows come from the sign-off current tables of
-trial feed_208 (section 4.3).
+The sizes follow from the block's supply current of 60.4 mA per net
+(72.45 mW at 1.2 V, workload run at typical, release 1.2 run). The drop
+along the straps is limited to half of the block's 3% (18 mV), and the
+other half is left to the crossings and the block's own grid. Each strap
+is taken to carry every cell of its band (the cells nearer it than any
+other strap of its net), and each crossing the cells of the band that lie
+nearest its TopMetal1 strap (``scripts/probes/topmetal2_drop.py`` on the
+release run's database and the sign-off command's instance power). A
+20 um strap of 0.0145 ohm per square (the kit's typical is 0.011), fed at
+both ends, then drops at most 7.6 mV (0.64%), on the VDD strap at
+y = 884 um, which carries 14.7 mA with at most 7.7 mA in one piece (VSS:
+7.6 mV, 0.63%, at y = 780 um). The figures are given in the following
+table. The TopMetal2 and TopVia2 rows are this estimate; the TopVia2
+current is the most that the division gives one crossing, while the
+sign-off's current tables, in which the block's grid shares the load
+between straps, carry at most 0.34 mA in one TopMetal1 piece beside a
+crossing. The other rows come from those tables (``ir/NET.current.csv``
+of the release run's sign-off).
 
 =============================  ==============  ================  ==========
 Element                        Worst current   Limit             Drop
 =============================  ==============  ================  ==========
-TopMetal2 strap, 20 um         0.70 mA/um      16 mA/um          13.2 mV
-TopVia2, per crossing          0.64 mA         10 mA per cut     0.1 mV
-TopMetal1 strap, 4 um          0.09 mA/um      15 mA/um          (block)
-Metal1 rail, 0.44 um           0.24 mA/um      1 mA/um           (block)
+TopMetal2 strap, 20 um         0.39 mA/um      16 mA/um          7.6 mV
+TopVia2, per crossing          1.79 mA         10 mA per cut     0.1 mV
+TopMetal1 strap, 4 um          0.08 mA/um      15 mA/um          (block)
+Metal1 rail, 0.44 um           0.18 mA/um      1 mA/um           (block)
 =============================  ==============  ================  ==========
 
-The VDD and VSS straps cover 19% of the block on TopMetal2, so the
+The VDD and VSS straps cover 20% of the block on TopMetal2, so the
 chip's fill must bring the layer to the kit's density.
 
 4.3 Static drop
 ---------------
 
 The drop inside the block, from the TopVia2 crossings to the cells, is
-given in the following table. The sign-off figures are from the
-``ir`` check run on run 22's database after its ECO round
-(``base_eco1``) with the crossings of section 4.2 as the only feed points
-(trial feed_208). The chip's own drop to the straps' ends comes on top.
+given in the following table. The sign-off figures are from the ``ir``
+check of the release 1.2 run on A's database after its ECO round, whose
+feed points are the crossings of section 4.2 and nothing else (the
+``[power]`` sources of the sign-off configuration). The chip's own drop
+to the straps' ends comes on top.
 
 =================================  ==============  ==========================
 Figure                             Value           Source
 =================================  ==============  ==========================
 Block's share of the static drop   3% (36 mV at    Specification
                                    1.2 V)
-Static drop, VDD                   0.096%          Trial feed_208, sign-off
-Static drop, VSS                   0.134%          Trial feed_208, sign-off
-TopMetal2 straps across the block  0.83% (VDD),    Section 4.2
-                                   1.10% (VSS)
-Sum, worst rail                    1.24% (VSS)     --
-Power at typical, workload run     91.78 mW        Run 22, sign-off
+Static drop, VDD                   0.356%          Release 1.2 run, sign-off
+                                   (4.27 mV)
+Static drop, VSS                   0.059%          Release 1.2 run, sign-off
+                                   (0.71 mV)
+TopMetal2 straps across the block  0.64% (VDD),    Section 4.2
+                                   0.63% (VSS)
+Sum, worst rail                    1.00% (VDD)     --
+Power at typical, workload run     72.45 mW        Release 1.2 run, sign-off
 =================================  ==============  ==========================
 
-Run 22's own sign-off fed every TopMetal1 strap over its whole length and
-read 0.090% (VDD) and 0.130% (VSS).
+Release 1.1 was signed off with every TopMetal1 strap fed over its whole
+length (0.090% on VDD, 0.130% on VSS), and read 0.096% and 0.134% fed at
+its crossings alone (run record "koocanusa-ca Power Grid Trials",
+section 2).
 
 5. Test
 =======
@@ -241,8 +260,8 @@ Pin              Functional             Scan shift
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. They
 are stitched by location after placement, so their lengths change with each
 layout. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. The
-chains of run 22, 15,367 scan flops in all, are listed in the following
-table. The spare flops are on no chain in A.
+chains of the release 1.2 run, 15,367 scan flops in all, are listed in the
+following table. The spare flops are on no chain in A.
 
 =======  =========  ========
 Chain    Clock      Length
@@ -253,8 +272,8 @@ Chain    Clock      Length
 =======  =========  ========
 
 The longest chain sets the shift length of a pattern, 2,137 cycles. The
-scan shift simulation of run 22 after its ECO round returned each chain's
-pattern at its length.
+scan shift simulation of the release 1.2 run after its ECO round returned
+each chain's pattern at its length.
 
 6. Spare Pool
 =============
@@ -269,14 +288,14 @@ flop's clock is on ``clk``.
 The pool of the A stepping is given in the following table.
 
 ==================================  ==================================
-Figure                              A stepping (run 22)
+Figure                              A stepping (release 1.2)
 ==================================  ==================================
-Clusters                            252
-Spare cells                         3,276 (252 flops, 3,024 gates)
-Tie cells of the pool               1,260
-Share of all instances              2.90% of 113,142
-Worst distance to a spare flop      131.7 um
-Worst distance to the tenth gate    132.6 um
+Clusters                            239
+Spare cells                         3,107 (239 flops, 2,868 gates)
+Tie cells of the pool               1,195
+Share of all instances              2.84% of 109,553
+Worst distance to a spare flop      130.8 um
+Worst distance to the tenth gate    132.8 um
 ==================================  ==================================
 
 The B stepping uses part of this pool. The pool left after B is given in
@@ -356,21 +375,21 @@ The SDC files are those of sign-off. Their port budgets take the mean
 clock arrival from the sign-off installation's ``sdc.tcl``, so a flat run
 needs that file and ``::clock_tree_built`` set to 1 before ``read_sdc``.
 
-7.4 Views of run 22
--------------------
+7.4 Views of the release 1.2 run
+--------------------------------
 
-The views of run 22's database after its ECO round were built with ``make
-views VARIANT=base_eco1`` (about 7 minutes on 4 threads) and every
-read-back passed. The clock-to-output of
+The views of the release 1.2 run's database after its ECO round were
+built with ``make views VARIANT=base_eco1`` (about 4.5 minutes on 4 threads)
+and every read-back passed. The clock-to-output of
 ``readout_tvalid`` through the models at the small top is given in the
 following table, and falls from slow to fast as the read-back requires.
 
 =================  ==================
 Corner             Clock to output
 =================  ==================
-slow_1p08V_125C    5.842 ns
-typ_1p20V_25C      3.724 ns
-fast_1p32V_m40C    2.534 ns
+slow_1p08V_125C    3.506 ns
+typ_1p20V_25C      2.288 ns
+fast_1p32V_m40C    1.600 ns
 =================  ==================
 
 Not checked by the target are the models against flat timing of the
@@ -378,8 +397,8 @@ netlist and SPEF, and LVS of the netlist with supply pins against the GDS.
 ``make views-selftest`` runs each read-back on a damaged copy of a view and
 passes only when every one fails. The B views were built the same way
 from B's database on A's ECO round (``make views VARIANT=b``), and every
-read-back passed. Their clock-to-output of ``readout_tvalid`` is within 5 ps
-of A's (5.847, 3.727 and 2.536 ns).
+read-back passed. Their clock-to-output of ``readout_tvalid`` is within 6 ps
+of A's (3.500, 2.282 and 1.595 ns).
 
 8. Steppings
 ============
@@ -403,10 +422,10 @@ STATUS bit 7           Reserved, reads 0            Sticky link overflow
 ID register            0x4B43_0A01                  0x4B43_0A01
 Flow variant           ``base_eco1``                ``b``
 Views                  ``build/views/base_eco1``    ``build/views/b``
-Spare pool left        Section 6                    3,249 of 3,276 in run 22
-                                                    (23 buffers, 3 mux2 and 1
-                                                    flop used, 74 nets with
-                                                    changed pins, 107 nets
+Spare pool left        Section 6                    3,082 of 3,107 in release
+                                                    1.2 (21 buffers, 3 mux2 and
+                                                    1 flop used, 72 nets with
+                                                    changed pins, 152 nets
                                                     rerouted)
 =====================  ===========================  ================================
 

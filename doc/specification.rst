@@ -506,13 +506,16 @@ APB                11 ns        8.8 ns of 20 ns
 10. Floorplan
 =============
 
-The outline is derived in the implementation records in runs/ from the
-routed content of run 16 (3.15 mm2 with the macros and spares) for 52%
-utilization at about 4:1. The die is 4,939.68 x 1,251.18 um (6.18 mm2,
-against the goal of at most 6.2 mm2) and the core 4,919.52 x 1,228.50 um.
-The routed design must lie between 50% and 54% utilization, spares and
-macros counted and fillers left out. The macro rows, channels, bands, pins
-and the spare grid follow the outline by query.
+The outline is derived in the implementation records in runs/ for 52%
+utilization of the routed content at about 4:1. Release 1.2 derives it
+from the revision's routed content (2.95 mm2 with the macros and spares):
+the die is 4,772.16 x 1,224.72 um (5.845 mm2, against the goal of at most
+6.2 mm2) and the core 4,752.00 x 1,202.04 um. Release 1.1 had a die of
+4,939.68 x 1,251.18 um (6.18 mm2), derived from run 16's routed content
+(3.15 mm2), with the tree builder's trunk. The routed design must lie
+between 50% and 54% utilization, spares and macros counted and fillers
+left out. The macro rows, channels, bands, pins and the spare grid follow
+the outline by query.
 
 The core is a strip of about 4:1 with its long edges north and south. Data
 flows north to south: the hit pins on the north edge, the five hit buffers in
@@ -531,78 +534,71 @@ straps, which are the block's supply pins. Nothing is drawn on TopMetal2.
 10.1 Unit Areas and Regions
 ---------------------------
 
-In the unit plan of the flow (setting ``KCA_UNIT_PLAN``), rows 2 and 3 and
-the placement regions are derived from the cell area of each unit. Flops
-keep their unit's name through flat synthesis, and a logic cell is counted
-by the unit whose flop, macro or port it reaches in the fewest stages. The
+Rows 2 and 3 and the placement regions are derived from the cell area of
+each unit (flow setting ``KCA_UNIT_PLAN``, on in release 1.2). Flops keep
+their unit's name through flat synthesis, and a logic cell is counted by
+the unit whose flop, macro or port it reaches in the fewest stages. The
 synthesis figure is taken after the floorplan's removal of ABC buffers and
-the scan swap, and the routed figure on release 1.1's ECO database (clock
-tree, fillers and diodes left out). The units, their regions and the result
-of trial ``up_mid2`` at global placement are given in the following table.
+the scan swap, and the routed figure on release 1.2's database after its
+ECO round (clock tree, fillers, decap and diodes left out). The units,
+their regions and the result on that database are given in the following
+table.
 
 =================  ==========  ==========  ==============================  =========  ===========================
-Unit               Synthesis   Routed      Region (band, x in um)          Density    Result, trial ``up_mid2``
+Unit               Synthesis   Routed      Region (band, x in um)          Density    Result, release 1.2
                    (um2)       (um2)
 =================  ==========  ==========  ==============================  =========  ===========================
-Builder 0 to 3     178,717 to  198,129 to  rows 1 to 2, under the channel  --         centroids x 1015, 1881,
-(each)             179,773     200,478     between hit buffers p and p+1              3044 and 3890 um
-Linker 0           145,910     160,475     rows 2 to 3, 464.0 to 1527.1    0.45       1,536 of 1,536 registers
+Builder 0 to 3     178,717 to  197,452 to  rows 1 to 2, under the channel  --         centroids x 870, 1863,
+(each)             179,773     200,742     between hit buffers p and p+1              2885 and 3877 um
+Linker 0           145,910     158,990     rows 2 to 3, 308.7 to 1412.9    0.45       1,536 of 1,536 registers
                                                                                       south of row 2
-Linker 1           146,785     162,278     rows 2 to 3, 1547.1 to 2616.6   0.45       1,536 of 1,536
-Readout            162,997     184,593     rows 2 to 3 and down to the     0.48       1,531 of 1,531
-                                           south band, 2636.6 to 3386.5
-Linker 2           146,604     163,802     rows 2 to 3, 3406.5 to 4475.7   0.45       1,536 of 1,536
-Control            87,577      103,827     free                            --         centroid x 1023 um
-Sequencer          25,784      35,328      free                            --         centroid x 2506 um
-Ingress (each)     8,716 to    10,429 to   free                            --         north band
-                   8,765       10,763
+Linker 1           146,785     160,906     rows 2 to 3, 1432.9 to 2543.7   0.45       1,536 of 1,536
+Readout            162,997     183,467     rows 2 to 3 and down to row     0.48       1,531 of 1,531
+                                           3's bottom, 2563.7 to 3333.0
+Linker 2           146,604     160,790     rows 2 to 3, 3353.0 to 4463.5   0.45       1,536 of 1,536
+Control            87,577      102,361     free                            --         centroid x 1124 um
+Sequencer          25,784      36,234      free                            --         centroid x 2435 um
+Ingress (each)     8,716 to    9,491 to    free                            --         north band
+                   8,765       10,246
 =================  ==========  ==========  ==============================  =========  ===========================
+
+Every linker and readout register lies south of rows 1 and 2 and north of
+row 3 or level with it (the readout's column reaches into row 3's band,
+where no neighbour bank stands), and none of the 100 worst paths of the
+three linker windows and of the evolution loop crosses a macro row
+(``unit_rows.py --check`` and ``loop_rows.tcl`` on the release 1.2
+database after its ECO round, both PASS). Release 1.1's plan, with
+linker 2 across cell bank 3 and linker 1 north of row 2, and the
+comparison of candidate plans are in the implementation record
+"koocanusa-ca Unit Plan".
 
 A region holds a unit's registers and the logic that feeds only them, and
 it holds only during global placement. The planned density is that cell
 area over the region. The column widths are set from those members, which
 come to 145,734, 146,613, 162,478 and 146,565 um2 for linkers 0, 1, the
-readout and linker 2.
+readout and linker 2. The plan is met when each linker and the readout
+keep at least 95% of their registers on one side of every macro row and
+none of the 100 worst paths of either one-cycle loop crosses a macro row
+(``scripts/probes/unit_rows.py`` and ``scripts/probes/loop_rows.tcl``).
 
 10.2 Macro Positions
 --------------------
 
-Row 1 and the three row heights are those of release 1.1. Between rows 2
-and 3 the free height is 304.6 um (y = 199.7 to 504.3 um, each macro's pin
-halo of 9.78 um left out), so a linker column at 0.45 is 146,600 / 0.45 /
-304.6 = 1,069 um wide. No neighbour bank lies under the readout, so its
-column reaches down to row 3's bottom edge (451.4 um) and is 162,478 /
-0.48 / 451.4 = 750 um wide. With 20 um between columns, linker 0, linker
-1, the readout and linker 2 take 4,012 um, which are centred in the core
-from x = 464.0 um. Neighbour bank j is centred under linker j's column.
-Cell banks 1 and 2 are centred between the linker columns on either side
-of them, so the gap between cell banks j and j+1 lies over linker j. Cell
-banks 0 and 3 would lie half a linker pitch (544.6 um) beyond linkers 0
-and 2. Every cell bank must also lie between the centres of hit buffers p
-and p+1, where builder p sits, so a bank is held 20 um inside those
-centres. That moves cell bank 0 to 615.6 um, cell bank 1 to 1552.9 um and
-cell bank 3 to 4324.0 um (centres). The macro positions are given in the
-following table (lower-left corners, trial ``up_mid2``).
-
-=====  =============================  ====================================
-Row    Macros                         x (um)
-=====  =============================  ====================================
-2      u_cell_bank0..3 (R0)           317.3, 1254.7, 2713.4, 4025.8
-3      u_neighbour_bank0..2 (MX)      644.2, 1730.4, 3589.9
-=====  =============================  ====================================
-
-Builder p still lies between hit buffers p and p+1 and cell bank p, and
-linker j between cell banks j and j+1 over neighbour bank j. The readout's
-paths to cell bank 0 are about 2.4 mm long (1.9 mm in release 1.1). The
-readout stream pins are centred under the readout column.
-
-The revision (``KCA_REVISION``) has its own outline, derived for 52% of
-its routed content: die 4,772.16 x 1,224.72 um (5.84 mm2), core 4,752.00
-x 1,202.04 um. The same rules then give row 1 at y = 1,035.72 um with
-channels of 206.3 um, row 2 at 502.74 um and row 3 at 52.92 um, a free
-height of 293.3 um between rows 2 and 3 (y = 199.7 to 493.0 um), and the
-columns and macros of the following table (lower-left corners, trials
-r12c and r12d).
+Between the macro rows the same rules hold as in release 1.1: row 1 at
+y = 1,035.72 um with channels of 206.3 um, row 2 at 502.74 um and row 3
+at 52.92 um, which leave a free height of 293.3 um between rows 2 and 3
+(y = 199.7 to 493.0 um, each macro's pin halo of 9.78 um left out). A
+linker column at 0.45 is then about 146,600 / 0.45 / 293.3 = 1,111 um
+wide. No neighbour bank lies under the readout, so its column reaches
+down to row 3's bottom edge (52.9 um) and is 162,478 / 0.48 / 440.1 =
+769 um wide. With 20 um between columns, linker 0, linker 1, the readout
+and linker 2 are centred in the core. Neighbour bank j is centred under
+linker j's column. Cell banks 1 and 2 are centred between the linker
+columns on either side of them, so the gap between cell banks j and j+1
+lies over linker j. Every cell bank must also lie between the centres of
+hit buffers p and p+1, where builder p sits, so a bank is held 20 um
+inside those centres. The macro positions and columns are given in the
+following table (lower-left corners and west edges, release 1.2).
 
 =====  =============================  ====================================
 Row    Macros or columns              x (um)
@@ -614,6 +610,10 @@ Row    Macros or columns              x (um)
        linker 2 columns (west edges)  (widths 1104.2, 1110.8, 769.3,
                                       1110.5)
 =====  =============================  ====================================
+
+Builder p lies between hit buffers p and p+1 and cell bank p, and linker
+j between cell banks j and j+1 over neighbour bank j. The readout stream
+pins are centred under the readout column.
 
 11. Review Findings
 ===================

@@ -47,6 +47,9 @@ release.rst       all          Release 1.0: make signoff from a clean
                                clone of commit 822ac78, A and B
 release_1_1.rst   all          Release 1.1: make signoff from a clean
                                clone of commit e7274b9 (run 22), A and B
+release_1_2.rst   all          Release 1.2: make signoff from a clean
+                               clone of commit 3e3bd2d, A and B, against
+                               release 1.1 and the revision's targets
 mutants.rst       function     Proofs for the mutants that the bench
                                does not catch
 correlation.rst   all          Flow and sign-off timing on one database:
@@ -59,11 +62,13 @@ unit_plan.rst     floorplan    Unit areas, a column for each linker and
                                global placement and global routing
 revision.rst      all          Release 1.2 revision: its parts and the
                                routed trials r12a to r12d
-final.png         finish       Routed design, coloured by unit
+final.png         eco          Routed design of release 1.2 after its
+                               ECO round, coloured by unit
 r12b.png          finish       Routed design of the revision's trial r12b
 r12d.png          eco          Routed design of the revision's trial r12d
                                after its ECO round, on its own outline
-congestion.png    finish       Routed track usage by 20 um tile
+congestion.png    eco          Routed track usage by 20 um tile, same
+                               database as final.png
 ================  ===========  ===========================================
 
 2. Run Table
@@ -111,6 +116,7 @@ r12b   route       -0.053    -0.19     -0.016     none      0      1,900,426    
 r12c   route       -0.299    -3.56     -0.001     none      0      --           --
 r12d   route       -0.234    -1.01     -0.000     none      0      --           1,778
 r12d1  eco         +0.171    0         +0.009     none      0      1,910,683    1,951
+1.2    eco         +0.176    0         +0.062     none      0      1,913,112    2,104
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -170,7 +176,11 @@ r12d's hold cells are the delay cells of its final database. Run r12d1 is
 r12d after its ECO round, with its whole sign-off run, which failed (the
 trunk's supply pins and 50 trunk nets opened by the round's routing,
 revision record, section 6); its setup and hold were read with those nets
-partly annotated.
+partly annotated. Row 1.2 is the release 1.2 run, ``make signoff`` from a
+clean clone of commit 3e3bd2d (release 1.2 record), with the figures of
+its sign-off run after the ECO round; its final database before the
+round read setup -0.230 ns (TNS -0.988 ns) and hold -0.0003 ns in the
+sign-off command's timing group, and held 1,778 hold cells.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in

@@ -506,3 +506,12 @@ last on ``slope_cut[17]`` to ``slope_limit[7]`` as in r12d_eco3, power
 slew 97.6 ps, utilization 51.9%, die 5,844,560 um2. Hold at fast misses
 the target of +0.02 ns, which the ECO round's hold step (section 7)
 addresses. The record that the run wrote stays in its clone.
+
+9. Release Run
+==============
+
+The release run of the revision, one ``make signoff`` of commit 3e3bd2d
+in a fresh clone with the round's hold step and B's fresh trunk routing,
+signed off A (29 passed) and B (30 passed) with every own check, scan
+shift and view passing, and met every target of section 4. It is
+recorded in the release 1.2 record ("koocanusa-ca Release 1.2 Run").
