@@ -72,8 +72,10 @@ only the closing beat. Hits must be in non-decreasing phi within a slice.
 ---------
 
 ``hitN_tready`` is low while ``rst_n`` is asserted and while neither half of
-the layer's hit buffer can accept the slice. It does not depend on
-``hitN_tvalid``. After ``rst_n`` is released each layer discards beats up to
+the layer's hit buffer can accept the slice. After the closing beat that
+leaves no half free, ``hitN_tready`` stays high for one more cycle, and a
+beat taken in that cycle is held until a half is free. ``hitN_tready`` does
+not depend on ``hitN_tvalid``. After ``rst_n`` is released each layer discards beats up to
 and including its next closing beat.
 
 3. Readout Stream
@@ -136,7 +138,9 @@ evolution and readout; it never drops data.
 
 The APB port follows the AMBA APB protocol with ``pready`` and ``pslverr``.
 Addresses are byte addresses of 32-bit registers; bits [1:0] are ignored.
-Registers in ``pclk`` complete in the first access cycle. Registers in
+Registers in ``pclk`` complete in the first access cycle. Until the second
+rising ``pclk`` edge after ``presetn`` is released, ``pready`` stays low, so
+an access started then completes up to two cycles late. Registers in
 ``clk`` (marked core) need a request through the handshake and complete
 after several cycles of both clocks. The outcome of each special case is
 given below.
@@ -149,7 +153,9 @@ Write to a read-only register               pslverr high, no effect
 Core register while ``rst_n`` is asserted   pslverr high, prdata 0, no effect
 or its synchronized copy is still active
 ``rst_n`` asserted during a core access     the access completes with
-                                            pslverr high and prdata 0
+                                            pslverr high and prdata 0,
+                                            unless pready is already high,
+                                            when it completes normally
 Any access while ``presetn`` is asserted    not accepted, pready low
 W1C clear in the same core cycle as a set   the set wins: the bit stays set
 of the same bit
@@ -196,9 +202,16 @@ Offset   Name             Clock  Type   Default      Content
                                                      [31:16] slices dropped
 =======  ===============  =====  =====  ===========  ==========================
 
-Unused bits read 0. The counters saturate at 0xFFFF. CUT_STATE bit 1 is set
-when the core has acknowledged the commit of a set that equals the
-registers, and cleared by any cut write and by either reset.
+Unused bits read 0. The counters saturate at 0xFFFF. STATUS bits 0 and 2
+to 6, HIT_DROPS, LINK_DROPS and SLICES are updated within 16 core cycles of
+the beat that causes them (a dropped hit, a one-flag closing beat) or of the
+acceptance of the trailer of the slice whose build or link causes them. A
+slice dropped at alignment is counted before the first beat of the next
+slice that is built. CUT_STATE bit 0 reads 1 from a cut write or a reset
+until the commit of the set is acknowledged, also while hold withholds the
+commit. CUT_STATE bit 1 is set when the core has acknowledged the commit of
+a set that equals the registers, and cleared by any cut write and by either
+reset.
 
 4.3 STATUS
 ----------

@@ -140,11 +140,14 @@ that number and its hit count. If only one of the two flags is high, the beat
 is still a closing beat and the framing-error bit of STATUS is set. After a
 closing beat the ingress takes the other half, once that half is free.
 ``hitN_tready`` is low while no half is filling, and while ``rst_n`` is
-asserted.
+asserted. After the closing beat that leaves no half free, ``hitN_tready``
+stays high for one more cycle, and a beat taken in that cycle is held until
+a half is free.
 
 After ``rst_n`` is released, each ingress discards every beat up to and
 including the next closing beat. This realigns a layer that was cut in the
-middle of a slice.
+middle of a slice. Discarded hits are not counted, and a discarded closing
+beat with one flag still sets the framing-error bit.
 
 3.2 Alignment
 -------------
@@ -199,8 +202,9 @@ z(inner) computed without overflow, the builder works as follows.
 A pair holds at most 255 cells. Cells beyond 255 are dropped, counted in
 CELL_DROPS, and mark the slice as having a cell overflow. Dropped cells cost
 no write cycles, so an overflowing build takes no longer than a full one.
-CELL_DROPS and STATUS bit 1 can be updated up to a few thousand cycles after
-the slice that dropped the cells.
+Each builder passes its dropped cells to CELL_DROPS and STATUS bit 1 at one
+per core cycle, so both trail by one cycle for each dropped cell not yet
+counted, also into later slices.
 
 The window start written into the cell lets the linker find every cell of one
 middle hit without scanning the bank (section 5.2).
@@ -428,9 +432,11 @@ drive every flop directly.
 8.1 Worst case at LANES = 4
 ---------------------------
 
-The budget counts core cycles from the start of the build to the accepted
-trailer, with ``readout_tready`` held high. The bounds below assume every
-capacity full: 128 hits per layer, 255 cells per pair and full windows.
+The budget counts core cycles from the later of the slice's last closing
+beat and the acceptance of the previous trailer, with a committed cut set
+held, to the acceptance of its trailer, with ``readout_tready`` held high.
+The bounds below assume every capacity full: 128 hits per layer, 255 cells
+per pair and full windows.
 
 ============================  ===========================================  ======
 Step                          Count                                         Cycles
@@ -442,14 +448,15 @@ Build cell writes             255 writes, overlapped with compares except   255
 Link                          255 cells taken + 255 outer cells x C/LANES   765
 Evolve and readout, pairs     3 x 255 cells at one per cycle                765
 1 to 3
-Trailer and hand-offs         pipeline fill at each step                    40
-Total (upper bound)                                                         2,465
+Alignment, trailer and        alignment (about 5) and pipeline fill at      45
+hand-offs                     each step
+Total (upper bound)                                                         2,470
 ============================  ===========================================  ======
 
 Pair 0 readout (255 beats) runs in the link step on cell bank 0 cycles that
 linker 0 leaves free. Linker 0 uses at most 255 of them for fills, and its
-compare cycles leave at least 255 free. The margin to 2,560 cycles is 95
-cycles, 3.7% of the budget.
+compare cycles leave at least 255 free. The margin to 2,560 cycles is 90
+cycles, 3.5% of the budget.
 
 8.2 Measured cases
 ------------------
