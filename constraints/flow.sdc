@@ -18,6 +18,9 @@ unset_case_analysis [get_ports scan_en]
 
 # With scan_en free, its own tree to every scan enable pin is timed at the
 # functional period, and repair after the tree stalled on it at -2.6 ns.
-# In func it is held at 0, and in shift the 40 ns period of shift.sdc
-# times it at sign-off, so here it only keeps a loose bound.
+# So here its setup keeps only a loose bound. Sign-off holds it at 0 in func
+# and times it in shift, at the 40 ns period and 10 ns budget of shift.sdc,
+# against clk and against pclk. Its hold at the clk registers is the same
+# check here as in shift (a 0 ns minimum from the mean clk arrival), so the
+# flow repairs it; at the pclk registers it is timed only in shift.
 set_max_delay 20.0 -from [get_ports scan_en]

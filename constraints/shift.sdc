@@ -29,11 +29,13 @@ set_timing_derate -late  1.05 -net_delay
 # Test pins
 # ---------------------------------------------------------------------------
 
-# In shift every scan flop takes SCD and every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
-
-# The reset pins drive every flop directly through the synchronizer bypass.
+# test_mode is static for the whole test, so it is held here: the reset
+# pins drive every flop directly through the synchronizer bypass.
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is not held. The tester switches it from shift to capture and back
+# in every pattern, so it is timed as an input with the port budget below,
+# at every scan enable pin and clock-gate enable pin, rising and falling.
 
 # ---------------------------------------------------------------------------
 # Port groups
@@ -73,6 +75,12 @@ set_output_delay {*}$core_clock -min 0.0          $core_ports_out
 
 set_input_delay  {*}$apb_clock  -max $port_budget $apb_ports_in
 set_input_delay  {*}$apb_clock  -min 0.0          $apb_ports_in
+
+# scan_en also drives the scan enable pins of the pclk registers (chain 7),
+# so it keeps the same budget against pclk. Its paths to them are then
+# timed within pclk, with a hold check, and not only as a crossing from clk.
+set_input_delay  {*}$apb_clock  -max $port_budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_clock  -min 0.0          -add_delay [get_ports scan_en]
 set_output_delay {*}$apb_clock  -max $port_budget $apb_ports_out
 set_output_delay {*}$apb_clock  -min 0.0          $apb_ports_out
 
