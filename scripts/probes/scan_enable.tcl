@@ -17,7 +17,7 @@ proc fail_now {message} {
   exit 1
 }
 
-foreach name {ODB_FILE SPEF_FILE CORNER PDK_ROOT} {
+foreach name {ODB_FILE SPEF_FILE CORNER PDK_ROOT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail_now "$name is not set"
   }
@@ -27,11 +27,16 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$project
 set corner $::env(CORNER)
 # The SRAMs' fast corner is at -55 C, the cells' at -40 C.
 set sram_corner [string map {m40C m55C} $corner]
+# The views that the flow and the sign-off command read: the flow
+# platform's cell and 1P SRAM Liberty, whose revision differs from the
+# kit's (the kit's cells read hold at scan enable pins about 0.18 ns
+# shorter at fast), and the kit's 2P SRAM, which the platform lacks.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+  $platform/sg13g2_stdcell_$corner.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram_corner.lib]
+  $platform/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram_corner.lib]
 foreach file [concat $libs [list $::env(ODB_FILE) $::env(SPEF_FILE) $sdc_file]] {
   if {![file readable $file]} {
     fail_now "$file is missing"
