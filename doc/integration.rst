@@ -54,8 +54,10 @@ North    ``hitN_*``, N = 0 to 4       180    Metal2   Each layer's 36 pins
                                                       within 160 um above the
                                                       channel west of its hit
                                                       buffer
-South    ``readout_*``                67     Metal2   Within 400 um at the
-                                                      middle of the edge
+South    ``readout_*``                67     Metal2   Within 400 um,
+                                                      centred under the
+                                                      readout column (x
+                                                      about 2,948 um)
 West     Clocks, resets, APB, scan    103    Metal3   Along the edge
          and test pins
 =======  ===========================  =====  =======  =========================
@@ -88,16 +90,30 @@ Ports                        Direction  Clock  Budget (ns)  Driver or load
 ``pwdata``
 ``prdata``, ``pready``,      out        pclk   11.0         20 fF
 ``pslverr``
-``rst_n``, ``scan_en``,      in         clk    2.9          sg13g2_buf_4
-``test_mode``,
+``rst_n``,                   in         clk    2.9          sg13g2_buf_4
 ``scan_in[6:0]``
+``scan_en``                  in         clk,   10.0 in      sg13g2_buf_4
+                                        pclk   shift; low
+                                               in func
+``test_mode``                in         --     static,      sg13g2_buf_4
+                                               held for
+                                               the whole
+                                               test; no
+                                               budget
 ``scan_out[6:0]``            out        clk    2.9          10 fF
 ``presetn``, ``scan_in[7]``  in         pclk   2.9          sg13g2_buf_4
 ``scan_out[7]``              out        pclk   2.9          10 fF
 ===========================  =========  =====  ===========  ================
 
 In scan shift every port has a budget of 10 ns against the 40 ns shift
-clock of its side, with the same drivers and a 10 fF load.
+clock of its side, with the same drivers and a 10 fF load. ``scan_en``
+drives the scan enable pins of both sides, so its budget holds against
+each shift clock, and ``test_mode`` is held at 1. In the scan-enable run
+(the release 1.2 layout signed off with these constraints), ``scan_en``
+met setup by at least 22.906 ns at slow and hold by at least 0.212 ns at
+fast at each of A's 15,648 scan enable pins (15,367 scan flops and 281
+clock gates), and by at least 22.907 ns and 0.215 ns at B's 15,649
+(``spare_204_flop`` on a chain).
 
 3. Clocks and Resets
 ====================
@@ -360,7 +376,9 @@ off with 0.95 early and 1.05 late. ``scan_en`` and ``test_mode`` are held
 low by the functional SDC and carry no arcs, while ``scan_in`` keeps the
 setup and hold checks of the first flop of its chain. VDD and VSS appear as
 inputs without arcs. Scan shift is timed flat, with the netlist, the SPEF
-and the shift SDC.
+and the shift SDC, which holds ``test_mode`` at 1 and times ``scan_en``
+against both shift clocks at every scan enable pin, as the block's
+sign-off does (section 2.2).
 
 7.3 Parasitics and constraints
 ------------------------------

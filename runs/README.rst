@@ -69,6 +69,9 @@ r12d.png          eco          Routed design of the revision's trial r12d
                                after its ECO round, on its own outline
 congestion.png    eco          Routed track usage by 20 um tile, same
                                database as final.png
+scan_enable.rst   sign-off     scan_en timed in scan shift: the release
+                               1.2 layout rebuilt and A and B signed off
+                               with the new shift constraints
 ================  ===========  ===========================================
 
 2. Run Table
@@ -117,6 +120,7 @@ r12c   route       -0.299    -3.56     -0.001     none      0      --           
 r12d   route       -0.234    -1.01     -0.000     none      0      --           1,778
 r12d1  eco         +0.171    0         +0.009     none      0      1,910,683    1,951
 1.2    eco         +0.176    0         +0.062     none      0      1,913,112    2,104
+se     eco         +0.176    0         +0.062     none      0      1,913,112    2,104
 =====  ==========  ========  ========  =========  ========  =====  ===========  ==========
 
 From run 8 on, setup is at the slow corner with the tree built. Runs 8 and
@@ -181,6 +185,10 @@ clean clone of commit 3e3bd2d (release 1.2 record), with the figures of
 its sign-off run after the ECO round; its final database before the
 round read setup -0.230 ns (TNS -0.988 ns) and hold -0.0003 ns in the
 sign-off command's timing group, and held 1,778 hold cells.
+Row se is the scan-enable run (scan enable record): release 1.2's layout
+rebuilt on another machine from an empty build folder, with the figures
+of its sign-off after the ECO round, which equal row 1.2's, now with
+``scan_en`` timed in shift.
 
 Runs 1 to 3 are described in the placement run record. Run 4 repeated run
 3 on later RTL (builder queue rework) and runs 5 and 6 are described in

@@ -55,6 +55,29 @@ Every own check passed on A, B's scan shift passed with the new flop on one
 chain, and the views of both steppings were built with every read-back
 passing.
 
+**Scan enable is timed in shift (commit b7d5479).** The shift
+constraints no longer hold `scan_en` by case analysis: it keeps its 10 ns
+budget against both shift clocks, and sign-off checks its setup and hold
+at every scan enable pin it reaches (15,367 scan flops and 281 clock
+gates). The functional constraints hold it at 0, and both modes hold the
+static `test_mode`. The layout does not change. The scan-enable run
+(runs/scan_enable.rst) rebuilt release 1.2's layout on another machine
+from an empty build folder (`make eco`) and signed off both steppings with
+the new constraints at commit 62f725d (`make -k -j2 signoff-a
+signoff-b`):
+
+```
+SIGNOFF PASS koocanusa_ca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS koocanusa_ca-b: 30 passed; not applicable: rebuilt, levels, faults, record
+```
+
+Its databases and every sign-off figure of A and B in the tables below
+equal the release 1.2 run's; `scan_en` met setup by 22.906 ns at slow and
+hold by 0.212 ns at fast, with no repair. The one figure that differs is
+the ECO round's run time, 60 min 48 s in that run against 43 min 57 s, on
+a machine on which the flow to GDS also took 2 h 7 min against 1 h 18
+min: the round's target of under an hour was missed there by 48 s.
+
 The table gives the targets of release 1.2 against release 1.1 (run 22),
 each measured by the release 1.2 run.
 
@@ -92,6 +115,7 @@ names another run.
 | Global routing overflow | none | none; setup +0.241 ns after the stage's repair (margin 0.30 ns) | release 1.2 run |
 | Router violations, antenna | none | 0 and 0 | release 1.2 run, detailed routing and the ECO round |
 | Setup, routed, slow corner (func) | 0 | +0.176 ns | `signoff`, release 1.2 run |
+| `scan_en` in shift: setup and hold at every scan enable pin (15,648), against `clk` and `pclk` | 0 | setup +22.906 ns (slow), hold +0.212 ns (fast; +0.430 ns at the `pclk` pins); B, 15,649 pins: +22.907 ns and +0.215 ns | `signoff` shift timing, scan-enable run; `scripts/probes/scan_enable.tcl` |
 | Hold, routed | 0 | +0.231 / +0.157 / +0.062 ns (slow, typical, fast) | `signoff`, release 1.2 run |
 | Electrical | met | met at every corner in both modes (worst slew 0.502 ns against 0.595 ns) | `signoff`, release 1.2 run |
 | Port-register clock spread | at most 0.5 ns (func) | 0.275 ns at slow | `signoff`, release 1.2 run |
@@ -227,7 +251,10 @@ of their inputs changes (`flow/stage_stamps.py`), and an ECO round when its
 source database or scripts change. Every stage runs with 8 threads
 (`NUM_CORES`, fixed in the Makefile). The figures above were made by one
 `make signoff` from a clean clone of commit 3e3bd2d (the release 1.2 run,
-3 h 36 min; runs/release_1_2.rst). `make signoff ECO_ROUNDS=2` adds a
+3 h 36 min; runs/release_1_2.rst), and the sign-off figures again, with
+`scan_en` timed in shift, by the scan-enable run (runs/scan_enable.rst),
+which ran the same targets as `make eco` and then `make -k -j2 signoff-a
+signoff-b`. `make signoff ECO_ROUNDS=2` adds a
 second ECO round (`flow/eco_touch.tcl`), whose hold repair changes nothing
 on the revision (runs/revision.rst, section 7); both releases were built
 with one round.
